@@ -262,7 +262,8 @@ Leaf entry:
 order, and in each leaf in arrival order, four points a beat. Points of
 consecutive leaves share beats. Every beat but the last carries four points.
 On the last beat ``tkeep`` is set for the 8 bytes of each lane that carries a
-point, from lane 0 up. Each point has its input format, index included.
+point, from lane 0 up, and the other lanes hold no defined value. Each
+point has its input format, index included.
 
 ``m_axis_tvalid`` never falls before its beat is accepted, and
 ``m_axis_tdata``, ``tkeep``, ``tuser`` and ``tlast`` hold while

@@ -213,7 +213,48 @@ close to half its points. For 2,048 uniform random points the reference model
 gives the leaf sizes in the table below (tile seeds 1 to 20,
 ``model/kdb_model.py --stats``).
 
-.. TABLE-LEAF-SIZES
+.. list-table::
+   :header-rows: 1
+
+   * - BINS
+     - leaves
+     - smallest
+     - mean
+     - largest
+     - 1 to 8
+     - 9 to 16
+     - 17 to 24
+     - 25 and over
+   * - 16
+     - 2,511
+     - 1
+     - 16.31
+     - 43
+     - 9.7%
+     - 45.4%
+     - 34.1%
+     - 10.9%
+   * - 32
+     - 2,496
+     - 2
+     - 16.41
+     - 47
+     - 9.6%
+     - 44.7%
+     - 35.2%
+     - 10.5%
+   * - 48
+     - 2,503
+     - 2
+     - 16.36
+     - 48
+     - 9.6%
+     - 45.7%
+     - 34.1%
+     - 10.6%
+
+Leaves above 16 points are depth-7 nodes. The model's worst cycle estimate
+over the same tiles is 5,363, 5,360 and 5,365 cycles at 16, 32 and 48 bins.
 
 Hardware
 --------

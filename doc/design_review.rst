@@ -1,0 +1,103 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviews that had no part in it
+and were given only the requirements and the plan. A second reading of the
+plan followed. Each finding below was worked as a concrete case. The table
+gives the case, its severity, what was done, and the test or run that covers
+it. Test names are runs of the testbench (``+test=NAME``) and cases in
+``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-1
+     - Single-port table reads made the drain 1,150 cycles and a full tile
+       6,060 cycles at a pivot gap of 10.
+     - serious
+     - The drain reads the three tables in a pipeline and sends one beat a
+       node, 255 + 512 beats. Budget 5,423 cycles at a gap of 8.
+     - ``workload`` prints ``tile_cycles``; the throughput script runs it at
+       16, 32 and 48 bins.
+   * - DR-2
+     - A root split of 1,100 / 948 left rows 137, 136 and 135 live at once,
+       17 points in 16 staging slots.
+     - serious
+     - An 8-point boundary-row register seeds the next node's left buffer,
+       each staging buffer holds 24 points, one row write a cycle, left
+       first.
+     - Cases ``boundary_0`` to ``boundary_7`` (run ``directed``); the
+       staging occupancy assertion in the partition datapath.
+   * - DR-3
+     - Right points arriving a, b, d were stored d, b, a.
+     - serious
+     - A reversed flag on every right child; the partition and the drain
+       read such a node from its last row down with the lanes reversed.
+     - Every point beat of every run is compared with the model.
+   * - DR-4
+     - A wall of 1,100 points at x = 1,000 put the upper-edge pivot above the
+       maximum and made the root a 2,048-point leaf.
+     - serious
+     - The edge of the median bin nearer to half the samples is taken, and
+       never one outside the node's range.
+     - Case ``wall`` (run ``directed``).
+   * - DR-5
+     - With all 2,048 points equal the pivot was v + 1, so the tie-break of
+       ECO a never acts.
+     - serious
+     - A node of zero range takes the pivot v. The base makes it one leaf
+       by the one-way rule.
+     - Case ``equal`` (run ``directed``); the ECO a bench with its own
+       expected tree.
+   * - DR-6
+     - Two CTRL writes returned a request toggle to 0, so a core reset alone
+       lost the enable.
+     - serious
+     - The core pulls the whole configuration word at each tile start by a
+       four-phase handshake that either reset returns to idle.
+     - Run ``config``: each reset alone after one and after two writes,
+       then a full tile.
+   * - DR-7
+     - ``cells = 100000`` admits 150,000 synthesized cells.
+     - none
+     - Not adopted. The value is a ceiling on synthesis. The size target of
+       about 50,000 cells as placed is measured at each placement.
+     - Cell count in the runs table at each placement.
+   * - DR-8
+     - About 1,358 SRAM inputs need 50 ps of hold at FF, 3,000 to 4,000
+       delay cells that the estimate left out.
+     - minor
+     - Counted in the estimate and the channel area. The SRAM clock pins
+       hang on the register tree.
+     - Hold at FF and the hold-cell count in the first routed run's record.
+   * - DR-9
+     - The upper-edge pivot made left children 52 to 53% of their parent.
+     - minor
+     - The nearer-edge rule of DR-4.
+     - The model's leaf-size figures in the specification.
+   * - R2-1
+     - x alternating 10 and 11 has range 1, and every edge of the median bin
+       lay at or beyond the node's minimum or maximum.
+     - serious
+     - An edge is defined as the last value going left, and any pivot with
+       min <= p < max is legal, so one edge is always legal.
+     - Case ``alternate`` (run ``directed``).
+   * - R2-2
+     - Under ECO a, 900 duplicates at x = 10 in a node of 1,024 gave the
+       lower edge 9, so the tie-break never met a tie.
+     - serious
+     - In ECO a, a bin width of 1 takes bin m's own value as the pivot.
+     - Case ``duplicates`` in the base, and the ECO a bench.
+   * - R2-3
+     - A 20-point tile straight after a leaf-size change could be built with
+       the old size, because the pull took longer than the load.
+     - serious
+     - The tile starts at the first accepted beat, the pull starts there,
+       and the root's leaf decision waits for it.
+     - The ECO b bench (a 20-point tile after the change).
