@@ -1,0 +1,222 @@
+// Tile loader
+
+module kdb_loader (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+
+  input  logic         s_axis_tvalid,
+  output logic         s_axis_tready,
+  input  logic [255:0] s_axis_tdata,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]  s_axis_tkeep,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic         s_axis_tlast,
+
+  input  logic         load_enable,
+  output logic         tile_first_beat,
+  output logic         load_done,
+  output logic [11:0]  tile_points,
+  output logic [95:0]  tile_bounds,
+  output logic         tile_overlong,
+
+  output logic         a_ce,
+  output logic         a_we,
+  output logic [7:0]   a_row,
+  output logic [511:0] a_wdata
+);
+
+  localparam int unsigned MAX_POINTS = 2048;
+
+  logic         loading;
+  logic         accept;
+  logic         loading_next;
+  logic         gated_clk;
+
+  logic         beat_valid;
+  logic         beat_first;
+  logic         beat_last;
+  logic [255:0] beat_data;
+  logic [3:0]   beat_keep;
+
+  logic [11:0]  count;
+  logic         overlong;
+  logic [11:0]  base_count;
+  logic         full;
+  logic [3:0]   lane_kept;
+  logic [3:0]   lane_valid;
+  logic [2:0]   lane_total;
+  logic         half;
+  logic         row_write;
+
+  logic [15:0]  lane_min [4][3];
+  logic [15:0]  lane_max [4][3];
+  logic [15:0]  pair_min [2][3];
+  logic [15:0]  pair_max [2][3];
+
+  logic         merge_valid;
+  logic         merge_first;
+  logic         merge_last;
+  logic [15:0]  beat_min [3];
+  logic [15:0]  beat_max [3];
+  logic [15:0]  tile_min [3];
+  logic [15:0]  tile_max [3];
+  logic         done_pending;
+
+  // Accept beats
+  assign accept          = s_axis_tvalid & s_axis_tready;
+  assign tile_first_beat = accept & ~loading;
+  assign loading_next    = accept ? ~s_axis_tlast : loading;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      loading       <= 1'b0;
+      s_axis_tready <= 1'b0;
+    end else begin
+      loading       <= loading_next;
+      s_axis_tready <= loading_next | (load_enable & ~accept);
+    end
+  end
+
+  // Gate the data registers outside a tile
+  kdb_clock_gate u_clock_gate (
+    .clk        (clk),
+    .enable     (accept | beat_valid | merge_valid),
+    .test_enable(scan_en),
+    .gated_clk  (gated_clk)
+  );
+
+  // Register the beat
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_valid <= 1'b0;
+      beat_first <= 1'b0;
+      beat_last  <= 1'b0;
+    end else begin
+      beat_valid <= accept;
+      beat_first <= tile_first_beat;
+      beat_last  <= accept & s_axis_tlast;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (accept) begin
+      beat_data <= s_axis_tdata;
+      beat_keep <= {s_axis_tkeep[24], s_axis_tkeep[16], s_axis_tkeep[8], s_axis_tkeep[0]};
+    end
+  end
+
+  // Find the lanes that carry points
+  assign base_count = beat_first ? 12'd0 : count;
+  assign full       = base_count == 12'(MAX_POINTS);
+  assign half       = base_count[2];
+
+  assign lane_kept[0] = ~beat_last | beat_keep[0];
+  assign lane_kept[1] = lane_kept[0] & (~beat_last | beat_keep[1]);
+  assign lane_kept[2] = lane_kept[1] & (~beat_last | beat_keep[2]);
+  assign lane_kept[3] = lane_kept[2] & (~beat_last | beat_keep[3]);
+
+  assign lane_valid = (beat_valid & ~full) ? lane_kept : 4'b0000;
+  assign lane_total = 3'(lane_valid[0]) + 3'(lane_valid[1]) + 3'(lane_valid[2]) + 3'(lane_valid[3]);
+
+  // Write a row when its second half arrives or the tile ends
+  assign row_write = beat_valid & (half ? (lane_total != 3'd0 | beat_last) : (beat_last & lane_total != 3'd0));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count    <= 12'd0;
+      overlong <= 1'b0;
+      a_ce     <= 1'b0;
+      a_row    <= 8'd0;
+    end else begin
+      if (beat_valid) begin
+        count    <= base_count + 12'(lane_total);
+        overlong <= (overlong & ~beat_first) | (full & lane_kept[0]);
+      end
+      a_ce <= row_write;
+      if (row_write)
+        a_row <= base_count[10:3];
+    end
+  end
+
+  assign a_we = a_ce;
+
+  // Assemble the row in the write data register
+  always_ff @(posedge gated_clk) begin
+    if (beat_valid & ~full) begin
+      if (half)
+        a_wdata[511:256] <= beat_data;
+      else
+        a_wdata[255:0] <= beat_data;
+    end
+  end
+
+  // Reduce the beat to its bounds
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int axis = 0; axis < 3; axis++) begin
+        lane_min[lane][axis] = lane_valid[lane] ? beat_data[64*lane + 16*axis +: 16] : 16'hFFFF;
+        lane_max[lane][axis] = lane_valid[lane] ? beat_data[64*lane + 16*axis +: 16] : 16'h0000;
+      end
+    end
+    for (int pair = 0; pair < 2; pair++) begin
+      for (int axis = 0; axis < 3; axis++) begin
+        pair_min[pair][axis] = lane_min[2*pair][axis] < lane_min[2*pair+1][axis] ? lane_min[2*pair][axis] : lane_min[2*pair+1][axis];
+        pair_max[pair][axis] = lane_max[2*pair][axis] > lane_max[2*pair+1][axis] ? lane_max[2*pair][axis] : lane_max[2*pair+1][axis];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      merge_valid <= 1'b0;
+      merge_first <= 1'b0;
+      merge_last  <= 1'b0;
+    end else begin
+      merge_valid <= beat_valid;
+      merge_first <= beat_first;
+      merge_last  <= beat_last;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (beat_valid) begin
+      for (int axis = 0; axis < 3; axis++) begin
+        beat_min[axis] <= pair_min[0][axis] < pair_min[1][axis] ? pair_min[0][axis] : pair_min[1][axis];
+        beat_max[axis] <= pair_max[0][axis] > pair_max[1][axis] ? pair_max[0][axis] : pair_max[1][axis];
+      end
+    end
+  end
+
+  // Merge into the tile bounds, which are zero for an empty tile
+  always_ff @(posedge gated_clk) begin
+    if (merge_valid) begin
+      for (int axis = 0; axis < 3; axis++) begin
+        if (merge_last & count == 12'd0) begin
+          tile_min[axis] <= 16'h0000;
+          tile_max[axis] <= 16'h0000;
+        end else if (merge_first) begin
+          tile_min[axis] <= beat_min[axis];
+          tile_max[axis] <= beat_max[axis];
+        end else begin
+          tile_min[axis] <= beat_min[axis] < tile_min[axis] ? beat_min[axis] : tile_min[axis];
+          tile_max[axis] <= beat_max[axis] > tile_max[axis] ? beat_max[axis] : tile_max[axis];
+        end
+      end
+    end
+  end
+
+  // Report the tile once the bounds have settled
+  always_ff @(posedge clk) begin
+    if (rst)
+      done_pending <= 1'b0;
+    else
+      done_pending <= merge_valid & merge_last;
+  end
+
+  assign load_done     = done_pending;
+  assign tile_points   = count;
+  assign tile_overlong = overlong;
+  assign tile_bounds   = {tile_max[2], tile_max[1], tile_max[0], tile_min[2], tile_min[1], tile_min[0]};
+
+endmodule
