@@ -48,23 +48,816 @@ module kdb_partition (
   input  logic [511:0]  b_rdata
 );
 
-  assign part_ready = 1'b0;
-  assign level_done = 1'b0;
-  assign sample_valid = 1'b0;
-  assign sample_last = 1'b0;
-  assign sample_mask = '0;
-  assign sample_value = '0;
-  assign result_valid = 1'b0;
-  assign result_left_count = '0;
-  assign result_left_bounds = '0;
-  assign result_right_bounds = '0;
-  assign a_ce = 1'b0;
-  assign a_we = 1'b0;
-  assign a_row = '0;
-  assign a_wdata = '0;
-  assign b_ce = 1'b0;
-  assign b_we = 1'b0;
-  assign b_row = '0;
-  assign b_wdata = '0;
+  // The first partition read follows the last sample read by this many
+  // cycles, so that the pivot reaches the compare stage with the first row.
+  localparam int PIVOT_GAP = 8;
+  localparam int QUEUE_DEPTH = 6;
+  localparam int SLOTS = 24;
+
+  localparam logic [1:0] KIND_LEFT = 2'd0;
+  localparam logic [1:0] KIND_RIGHT = 2'd1;
+  localparam logic [1:0] KIND_MERGE = 2'd2;
+  localparam logic [1:0] KIND_BOUNDARY = 2'd3;
+
+  typedef enum logic [2:0] {
+    READ_IDLE,
+    READ_SAMPLE,
+    READ_GAP,
+    READ_DEAD,
+    READ_ROWS
+  } read_mode_t;
+
+  typedef struct packed {
+    logic        valid;
+    logic        sample;
+    logic        sample_last;
+    logic        first;
+    logic        last;
+    logic        reversed;
+    logic        copy;
+    logic        level_last;
+    logic [1:0]  axis;
+    logic [7:0]  mask;
+    logic [10:0] start;
+    logic [10:0] last_address;
+    logic [4:0]  start_slot;
+    logic [4:0]  last_slot;
+  } row_tag_t;
+
+  typedef struct packed {
+    logic [7:0]  row;
+    logic [1:0]  phys;
+    logic [1:0]  kind;
+    logic [2:0]  split;
+  } row_write_t;
+
+  typedef struct packed {
+    logic        valid;
+    logic        first;
+    logic        last;
+    logic [11:0] left_count;
+  } bounds_tag_t;
+
+  function automatic logic [1:0] row_phase(input logic [7:0] row);
+    return 2'(row % 8'd3);
+  endfunction
+
+  function automatic logic [95:0] bounds_merge(input logic [95:0] one, input logic [95:0] other);
+    logic [95:0] merged;
+    for (int axis = 0; axis < 3; axis++) begin
+      merged[16*axis +: 16] = (one[16*axis +: 16] < other[16*axis +: 16]) ? one[16*axis +: 16] : other[16*axis +: 16];
+      merged[48 + 16*axis +: 16] = (one[48 + 16*axis +: 16] > other[48 + 16*axis +: 16]) ? one[48 + 16*axis +: 16] : other[48 + 16*axis +: 16];
+    end
+    return merged;
+  endfunction
+
+  function automatic logic [95:0] bounds_of(input logic [63:0] point, input logic valid);
+    logic [95:0] bounds;
+    for (int axis = 0; axis < 3; axis++) begin
+      bounds[16*axis +: 16] = valid ? point[16*axis +: 16] : 16'hFFFF;
+      bounds[48 + 16*axis +: 16] = valid ? point[16*axis +: 16] : 16'h0000;
+    end
+    return bounds;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Read stage
+  // ------------------------------------------------------------------
+
+  read_mode_t  read_mode;
+  logic [7:0]  read_row;
+  logic [7:0]  node_first_row;
+  logic [7:0]  node_last_row;
+  logic [10:0] node_start;
+  logic [10:0] node_last_address;
+  logic [4:0]  node_start_slot;
+  logic [4:0]  node_last_slot;
+  logic        node_reversed;
+  logic        node_split;
+  logic [1:0]  node_axis;
+  logic        node_level_last;
+  logic [3:0]  wait_count;
+  logic [3:0]  sample_age;
+
+  logic        command_fire;
+  logic        rows_final;
+  logic [10:0] command_last_address;
+  logic [7:0]  command_first_row;
+  logic [7:0]  command_last_row;
+  logic        read_issue;
+  row_tag_t    read_tag;
+  row_tag_t    tag_request;
+  row_tag_t    tag_access;
+  row_tag_t    tag_arrive;
+
+  assign rows_final = node_reversed ? (read_row == node_first_row) : (read_row == node_last_row);
+  assign part_ready = (read_mode == READ_IDLE) || (read_mode == READ_ROWS && rows_final);
+  assign command_fire = part_valid && part_ready;
+  assign command_last_address = part_start + 11'(part_count - 12'd1);
+  assign command_first_row = part_start[10:3];
+  assign command_last_row = command_last_address[10:3];
+
+  // Step through samples, gap and rows of each node
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_mode <= READ_IDLE;
+      wait_count <= '0;
+    end else if (command_fire) begin
+      if (part_split) begin
+        read_mode <= READ_SAMPLE;
+      end else if (read_mode == READ_ROWS && node_split) begin
+        read_mode <= READ_DEAD;
+        wait_count <= 4'd1;
+      end else begin
+        read_mode <= READ_ROWS;
+      end
+    end else begin
+      case (read_mode)
+        READ_SAMPLE: begin
+          if (9'(read_row) + 9'd2 > 9'(node_last_row)) begin
+            read_mode <= READ_GAP;
+            wait_count <= 4'(PIVOT_GAP - 1);
+          end
+        end
+        READ_GAP, READ_DEAD: begin
+          if (wait_count == 4'd1) begin
+            read_mode <= READ_ROWS;
+          end
+          wait_count <= wait_count - 4'd1;
+        end
+        READ_ROWS: begin
+          if (rows_final) begin
+            read_mode <= READ_IDLE;
+          end
+        end
+        default: begin
+          read_mode <= READ_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (command_fire) begin
+      node_start <= part_start;
+      node_last_address <= command_last_address;
+      node_first_row <= command_first_row;
+      node_last_row <= command_last_row;
+      node_start_slot <= {row_phase(command_first_row), part_start[2:0]};
+      node_last_slot <= {row_phase(command_last_row), command_last_address[2:0]};
+      node_reversed <= part_reversed;
+      node_split <= part_split;
+      node_axis <= part_axis;
+      node_level_last <= part_last;
+      if (part_split || !part_reversed) begin
+        read_row <= command_first_row;
+      end else begin
+        read_row <= command_last_row;
+      end
+    end else begin
+      case (read_mode)
+        READ_SAMPLE: begin
+          read_row <= read_row + 8'd2;
+          if (9'(read_row) + 9'd2 > 9'(node_last_row)) begin
+            read_row <= node_reversed ? node_last_row : node_first_row;
+          end
+        end
+        READ_ROWS: begin
+          read_row <= node_reversed ? read_row - 8'd1 : read_row + 8'd1;
+        end
+        default: begin
+          read_row <= read_row;
+        end
+      endcase
+    end
+  end
+
+  // Tag each row read with its node
+  assign read_issue = (read_mode == READ_SAMPLE) || (read_mode == READ_ROWS);
+
+  always_comb begin
+    read_tag.valid = read_issue;
+    read_tag.sample = read_mode == READ_SAMPLE;
+    read_tag.sample_last = (read_mode == READ_SAMPLE) && (9'(read_row) + 9'd2 > 9'(node_last_row));
+    read_tag.first = (read_mode == READ_ROWS) && (node_reversed ? read_row == node_last_row : read_row == node_first_row);
+    read_tag.last = (read_mode == READ_ROWS) && rows_final;
+    read_tag.reversed = (read_mode == READ_ROWS) && node_reversed;
+    read_tag.copy = !node_split;
+    read_tag.level_last = node_level_last;
+    read_tag.axis = node_axis;
+    for (int lane = 0; lane < 8; lane++) begin
+      read_tag.mask[lane] = (read_row != node_first_row || 3'(lane) >= node_start[2:0])
+                          && (read_row != node_last_row || 3'(lane) <= node_last_address[2:0]);
+    end
+    read_tag.start = node_start;
+    read_tag.last_address = node_last_address;
+    read_tag.start_slot = node_start_slot;
+    read_tag.last_slot = node_last_slot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tag_request <= '0;
+      tag_access <= '0;
+      tag_arrive <= '0;
+    end else begin
+      tag_request <= read_tag;
+      tag_access <= tag_request;
+      tag_arrive <= tag_access;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Register and axis select stage
+  // ------------------------------------------------------------------
+
+  row_tag_t     tag_capture;
+  logic [511:0] row_data;
+  row_tag_t     tag_select;
+  logic [63:0]  select_point [8];
+  logic [15:0]  select_coordinate [8];
+
+  // Capture the row as it arrives
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tag_capture <= '0;
+    end else begin
+      tag_capture <= tag_arrive;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tag_arrive.valid) begin
+      row_data <= level_source ? b_rdata : a_rdata;
+    end
+  end
+
+  // Put the row in arrival order and pick the split axis
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tag_select <= '0;
+    end else begin
+      tag_select <= tag_capture;
+      if (tag_capture.reversed) begin
+        for (int lane = 0; lane < 8; lane++) begin
+          tag_select.mask[lane] <= tag_capture.mask[7 - lane];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tag_capture.valid) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        select_point[lane] <= row_data[64*(tag_capture.reversed ? 7 - lane : lane) +: 64];
+        select_coordinate[lane] <= row_data[64*(tag_capture.reversed ? 7 - lane : lane) + 16*tag_capture.axis +: 16];
+      end
+    end
+  end
+
+  // Send half 0 of each sample row to the sampler
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sample_valid <= 1'b0;
+      sample_last <= 1'b0;
+    end else begin
+      sample_valid <= tag_capture.valid && tag_capture.sample;
+      sample_last <= tag_capture.valid && tag_capture.sample_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tag_capture.valid && tag_capture.sample) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        sample_mask[lane] <= tag_capture.mask[2*lane];
+        sample_value[16*lane +: 16] <= row_data[128*lane + 16*tag_capture.axis +: 16];
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Compare stage
+  // ------------------------------------------------------------------
+
+  row_tag_t    tag_compare;
+  logic [63:0] compare_point [8];
+  logic [7:0]  less;
+  logic [7:0]  equal;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tag_compare <= '0;
+    end else begin
+      tag_compare <= tag_select;
+      tag_compare.valid <= tag_select.valid && !tag_select.sample;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tag_select.valid) begin
+      compare_point <= select_point;
+      for (int lane = 0; lane < 8; lane++) begin
+        less[lane] <= select_coordinate[lane] < pivot_value;
+        equal[lane] <= select_coordinate[lane] == pivot_value;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Count and slot stage
+  // ------------------------------------------------------------------
+
+  logic [7:0]  go_left;
+  logic [7:0]  go_right;
+  logic [3:0]  left_number;
+  logic [3:0]  right_number;
+  logic [2:0]  left_lane [8];
+  logic [2:0]  right_lane [8];
+  logic [2:0]  position;
+
+  logic [11:0] left_pointer;
+  logic [4:0]  left_slot;
+  logic [11:0] right_pointer;
+  logic [4:0]  right_slot;
+  logic [11:0] left_base;
+  logic [4:0]  left_slot_base;
+  logic [11:0] right_base;
+  logic [4:0]  right_slot_base;
+  logic [11:0] left_next;
+  logic [5:0]  left_slot_sum;
+  logic [4:0]  left_slot_next;
+  logic [11:0] right_next;
+  logic [5:0]  right_slot_difference;
+  logic [4:0]  right_slot_next;
+  logic [SLOTS-1:0] left_take_next;
+  logic [2:0]  left_from_next [SLOTS];
+  logic [SLOTS-1:0] right_take_next;
+  logic [2:0]  right_from_next [SLOTS];
+
+  logic        left_cross_next;
+  logic        right_cross_next;
+  logic        merge_next;
+  logic [7:0]  node_end_row;
+  logic        node_end_open;
+
+  assign go_left = tag_compare.mask & (tag_compare.copy ? 8'hFF : (less | equal));
+  assign go_right = tag_compare.mask & ~go_left;
+
+  // Rank the lanes going each way
+  always_comb begin
+    left_number = '0;
+    right_number = '0;
+    for (int rank = 0; rank < 8; rank++) begin
+      left_lane[rank] = '0;
+      right_lane[rank] = '0;
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      position = left_number[2:0];
+      if (go_left[lane]) begin
+        left_lane[position] = 3'(lane);
+      end
+      left_number = left_number + {3'b000, go_left[lane]};
+      position = right_number[2:0];
+      if (go_right[lane]) begin
+        right_lane[position] = 3'(lane);
+      end
+      right_number = right_number + {3'b000, go_right[lane]};
+    end
+  end
+
+  // Advance the write pointers
+  assign left_base = tag_compare.first ? {1'b0, tag_compare.start} : left_pointer;
+  assign left_slot_base = tag_compare.first ? tag_compare.start_slot : left_slot;
+  assign right_base = tag_compare.first ? {1'b0, tag_compare.last_address} : right_pointer;
+  assign right_slot_base = tag_compare.first ? tag_compare.last_slot : right_slot;
+
+  assign left_next = left_base + 12'(left_number);
+  assign left_slot_sum = 6'(left_slot_base) + 6'(left_number);
+  assign left_slot_next = (left_slot_sum >= 6'(SLOTS)) ? 5'(left_slot_sum - 6'(SLOTS)) : left_slot_sum[4:0];
+  assign right_next = right_base - 12'(right_number);
+  assign right_slot_difference = 6'(right_slot_base) - 6'(right_number);
+  assign right_slot_next = right_slot_difference[5] ? 5'(right_slot_difference + 6'(SLOTS)) : right_slot_difference[4:0];
+
+  always_ff @(posedge clk) begin
+    if (tag_compare.valid) begin
+      left_pointer <= left_next;
+      left_slot <= left_slot_next;
+      right_pointer <= right_next;
+      right_slot <= right_slot_next;
+    end
+  end
+
+  // Point each staging slot at the lane that fills it
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      left_take_next[slot] = 1'b0;
+      left_from_next[slot] = '0;
+      right_take_next[slot] = 1'b0;
+      right_from_next[slot] = '0;
+      for (int rank = 0; rank < 8; rank++) begin
+        if (4'(rank) < left_number && left_slot_base == 5'((slot - rank + SLOTS) % SLOTS)) begin
+          left_take_next[slot] = 1'b1;
+          left_from_next[slot] = left_lane[rank];
+        end
+        if (4'(rank) < right_number && right_slot_base == 5'((slot + rank) % SLOTS)) begin
+          right_take_next[slot] = 1'b1;
+          right_from_next[slot] = right_lane[rank];
+        end
+      end
+    end
+  end
+
+  // Find the rows that this row completes
+  assign node_end_row = tag_compare.last_address[10:3];
+  assign node_end_open = tag_compare.last_address[2:0] != 3'd7;
+  assign left_cross_next = left_base[11:3] != left_next[11:3];
+  assign right_cross_next = right_base[11:3] != right_next[11:3];
+  assign merge_next = tag_compare.last && left_next[2:0] != 3'd0;
+
+  logic             scatter_valid;
+  logic [SLOTS-1:0] left_take;
+  logic [2:0]       left_from [SLOTS];
+  logic [SLOTS-1:0] right_take;
+  logic [2:0]       right_from [SLOTS];
+  logic [63:0]      scatter_point [8];
+  logic             seed;
+  logic [1:0]       seed_phys;
+  logic [7:0]       seed_row;
+  logic [2:0]       seed_lanes;
+  logic             left_cross;
+  logic [7:0]       left_cross_row;
+  logic [1:0]       left_cross_phys;
+  logic             right_cross;
+  logic             right_cross_hold;
+  logic [7:0]       right_cross_row;
+  logic [1:0]       right_cross_phys;
+  logic             merge;
+  logic             merge_hold;
+  logic [7:0]       merge_row;
+  logic [1:0]       merge_phys;
+  logic [2:0]       merge_split;
+  logic             level_end;
+  logic             level_end_open;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scatter_valid <= 1'b0;
+      seed <= 1'b0;
+      left_cross <= 1'b0;
+      right_cross <= 1'b0;
+      merge <= 1'b0;
+      level_end <= 1'b0;
+    end else begin
+      scatter_valid <= tag_compare.valid;
+      seed <= tag_compare.valid && tag_compare.first && tag_compare.start[2:0] != 3'd0;
+      left_cross <= tag_compare.valid && left_cross_next;
+      right_cross <= tag_compare.valid && right_cross_next;
+      merge <= tag_compare.valid && merge_next;
+      level_end <= tag_compare.valid && tag_compare.last && tag_compare.level_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tag_compare.valid) begin
+      left_take <= left_take_next;
+      left_from <= left_from_next;
+      right_take <= right_take_next;
+      right_from <= right_from_next;
+      scatter_point <= compare_point;
+      seed_phys <= tag_compare.start_slot[4:3];
+      seed_row <= tag_compare.start[10:3];
+      seed_lanes <= tag_compare.start[2:0];
+      left_cross_row <= left_base[10:3];
+      left_cross_phys <= left_slot_base[4:3];
+      right_cross_row <= right_base[10:3];
+      right_cross_phys <= right_slot_base[4:3];
+      right_cross_hold <= right_base[10:3] == node_end_row && node_end_open;
+      merge_row <= left_next[10:3];
+      merge_phys <= left_slot_next[4:3];
+      merge_split <= left_next[2:0];
+      merge_hold <= left_next[10:3] == node_end_row && node_end_open;
+      level_end_open <= node_end_open;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Scatter and row write stage
+  // ------------------------------------------------------------------
+
+  logic             staging_clk;
+  logic [63:0]      left_buffer [SLOTS];
+  logic [63:0]      right_buffer [SLOTS];
+  logic [63:0]      boundary [8];
+  logic [7:0]       boundary_row;
+  logic [63:0]      left_buffer_next [SLOTS];
+  logic [63:0]      right_buffer_next [SLOTS];
+
+  kdb_clock_gate u_staging_gate (
+    .clk        (clk),
+    .enable     (scatter_valid),
+    .test_enable(scan_en),
+    .gated_clk  (staging_clk)
+  );
+
+  // Scatter the lanes, and seed the first row from the boundary row
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      left_buffer_next[slot] = left_buffer[slot];
+      if (seed && 2'(slot / 8) == seed_phys && 3'(slot % 8) < seed_lanes) begin
+        left_buffer_next[slot] = boundary[slot % 8];
+      end
+      if (left_take[slot]) begin
+        left_buffer_next[slot] = scatter_point[left_from[slot]];
+      end
+      right_buffer_next[slot] = right_buffer[slot];
+      if (right_take[slot]) begin
+        right_buffer_next[slot] = scatter_point[right_from[slot]];
+      end
+    end
+  end
+
+  always_ff @(posedge staging_clk) begin
+    left_buffer <= left_buffer_next;
+    right_buffer <= right_buffer_next;
+  end
+
+  // Carry the shared end row over to the next node
+  always_ff @(posedge staging_clk) begin
+    if (right_cross && right_cross_hold) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        boundary[lane] <= right_buffer_next[8*right_cross_phys + lane];
+      end
+      boundary_row <= right_cross_row;
+    end else if (merge && merge_hold) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        boundary[lane] <= (3'(lane) < merge_split) ? left_buffer_next[8*merge_phys + lane]
+                                                   : right_buffer_next[8*merge_phys + lane];
+      end
+      boundary_row <= merge_row;
+    end
+  end
+
+  // Queue the completed rows, oldest first
+  row_write_t              queue [QUEUE_DEPTH];
+  logic [2:0]              queue_count;
+  logic                    flush;
+  logic                    level_closing;
+  row_write_t              pending [QUEUE_DEPTH + 4];
+  logic [3:0]              pending_count;
+  row_write_t              head;
+  logic                    head_valid;
+  logic                    head_queued;
+  logic [63:0]             head_left [8];
+  logic [63:0]             head_right [8];
+  logic [511:0]            write_data;
+
+  always_comb begin
+    for (int entry = 0; entry < QUEUE_DEPTH + 4; entry++) begin
+      pending[entry] = '0;
+    end
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      pending[entry] = queue[entry];
+    end
+    pending_count = 4'(queue_count);
+    if (flush) begin
+      pending[pending_count] = '{row: boundary_row, phys: 2'd0, kind: KIND_BOUNDARY, split: 3'd0};
+      pending_count = pending_count + 4'd1;
+    end
+    if (left_cross) begin
+      pending[pending_count] = '{row: left_cross_row, phys: left_cross_phys, kind: KIND_LEFT, split: 3'd0};
+      pending_count = pending_count + 4'd1;
+    end
+    if (merge && !merge_hold) begin
+      pending[pending_count] = '{row: merge_row, phys: merge_phys, kind: KIND_MERGE, split: merge_split};
+      pending_count = pending_count + 4'd1;
+    end
+    if (right_cross && !right_cross_hold) begin
+      pending[pending_count] = '{row: right_cross_row, phys: right_cross_phys, kind: KIND_RIGHT, split: 3'd0};
+      pending_count = pending_count + 4'd1;
+    end
+  end
+
+  assign head = pending[0];
+  assign head_valid = pending_count != 4'd0;
+  assign head_queued = queue_count != 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_count <= '0;
+      flush <= 1'b0;
+      level_closing <= 1'b0;
+      level_done <= 1'b0;
+    end else begin
+      queue_count <= head_valid ? 3'(pending_count - 4'd1) : 3'd0;
+      flush <= level_end && level_end_open;
+      level_done <= 1'b0;
+      if (level_end) begin
+        level_closing <= 1'b1;
+      end else if (level_closing && !flush && pending_count <= 4'd1) begin
+        level_closing <= 1'b0;
+        level_done <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      queue[entry] <= pending[entry + 1];
+    end
+  end
+
+  // Assemble the row to write, from the buffers as they stand or as this
+  // cycle leaves them when the row completes in this cycle
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      head_left[lane] = head_queued ? left_buffer[8*head.phys + lane] : left_buffer_next[8*head.phys + lane];
+      head_right[lane] = head_queued ? right_buffer[8*head.phys + lane] : right_buffer_next[8*head.phys + lane];
+      case (head.kind)
+        KIND_LEFT: write_data[64*lane +: 64] = head_left[lane];
+        KIND_RIGHT: write_data[64*lane +: 64] = head_right[lane];
+        KIND_MERGE: write_data[64*lane +: 64] = (3'(lane) < head.split) ? head_left[lane] : head_right[lane];
+        default: write_data[64*lane +: 64] = boundary[lane];
+      endcase
+    end
+  end
+
+  // Drive both sides, the source with reads and the other with writes
+  logic [511:0] row_wdata;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      a_ce <= 1'b0;
+      a_we <= 1'b0;
+      b_ce <= 1'b0;
+      b_we <= 1'b0;
+    end else begin
+      a_ce <= level_source ? head_valid : read_issue;
+      a_we <= level_source && head_valid;
+      b_ce <= level_source ? read_issue : head_valid;
+      b_we <= !level_source && head_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    a_row <= level_source ? head.row : read_row;
+    b_row <= level_source ? read_row : head.row;
+    if (head_valid) begin
+      row_wdata <= write_data;
+    end
+  end
+
+  assign a_wdata = row_wdata;
+  assign b_wdata = row_wdata;
+
+  // ------------------------------------------------------------------
+  // Child bounds
+  // ------------------------------------------------------------------
+
+  logic        bounds_clk;
+  bounds_tag_t bounds_tag [3];
+  logic [95:0] left_pairs [4];
+  logic [95:0] right_pairs [4];
+  logic [95:0] left_quads [2];
+  logic [95:0] right_quads [2];
+  logic [95:0] left_row_bounds;
+  logic [95:0] right_row_bounds;
+  logic [95:0] left_bounds;
+  logic [95:0] right_bounds;
+  logic [11:0] left_count_next;
+
+  assign left_count_next = left_next - {1'b0, tag_compare.start};
+
+  kdb_clock_gate u_bounds_gate (
+    .clk        (clk),
+    .enable     (tag_compare.valid | bounds_tag[0].valid | bounds_tag[1].valid | bounds_tag[2].valid),
+    .test_enable(scan_en),
+    .gated_clk  (bounds_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bounds_tag[0] <= '0;
+      bounds_tag[1] <= '0;
+      bounds_tag[2] <= '0;
+      result_valid <= 1'b0;
+    end else begin
+      bounds_tag[0] <= '{valid: tag_compare.valid, first: tag_compare.first, last: tag_compare.last, left_count: left_count_next};
+      bounds_tag[1] <= bounds_tag[0];
+      bounds_tag[2] <= bounds_tag[1];
+      result_valid <= bounds_tag[2].valid && bounds_tag[2].last;
+    end
+  end
+
+  // Reduce eight lanes to one in three registered steps
+  always_ff @(posedge bounds_clk) begin
+    for (int pair = 0; pair < 4; pair++) begin
+      left_pairs[pair] <= bounds_merge(bounds_of(compare_point[2*pair], go_left[2*pair]),
+                                       bounds_of(compare_point[2*pair + 1], go_left[2*pair + 1]));
+      right_pairs[pair] <= bounds_merge(bounds_of(compare_point[2*pair], go_right[2*pair]),
+                                        bounds_of(compare_point[2*pair + 1], go_right[2*pair + 1]));
+    end
+    for (int quad = 0; quad < 2; quad++) begin
+      left_quads[quad] <= bounds_merge(left_pairs[2*quad], left_pairs[2*quad + 1]);
+      right_quads[quad] <= bounds_merge(right_pairs[2*quad], right_pairs[2*quad + 1]);
+    end
+    left_row_bounds <= bounds_merge(left_quads[0], left_quads[1]);
+    right_row_bounds <= bounds_merge(right_quads[0], right_quads[1]);
+  end
+
+  // Accumulate over the node
+  always_ff @(posedge bounds_clk) begin
+    if (bounds_tag[2].valid) begin
+      left_bounds <= bounds_tag[2].first ? left_row_bounds : bounds_merge(left_bounds, left_row_bounds);
+      right_bounds <= bounds_tag[2].first ? right_row_bounds : bounds_merge(right_bounds, right_row_bounds);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bounds_tag[2].valid && bounds_tag[2].last) begin
+      result_left_count <= bounds_tag[2].left_count;
+    end
+  end
+
+  assign result_left_bounds = left_bounds;
+  assign result_right_bounds = right_bounds;
+
+  // ------------------------------------------------------------------
+  // Checks
+  // ------------------------------------------------------------------
+
+  logic [SLOTS-1:0] left_written;
+  logic [SLOTS-1:0] right_written;
+
+  always_comb begin
+    left_written = left_take;
+    right_written = right_take;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (seed && 2'(slot / 8) == seed_phys && 3'(slot % 8) < seed_lanes) begin
+        left_written[slot] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      // Pivot gap
+      if (read_mode == READ_ROWS && read_tag.first && node_split) begin
+        assert (sample_age <= 4'd10)
+          else $error("pivot gap of %0d cycles", sample_age);
+      end
+
+      // Pointer loop
+      if (tag_compare.valid) begin
+        assert ($signed({1'b0, left_next}) <= $signed({right_next[11], right_next}) + 13'sd1)
+          else $error("left pointer %0d passed right pointer %0d", left_next, right_next);
+        if (tag_compare.last) begin
+          assert ({1'b0, left_next} == 13'($signed({right_next[11], right_next}) + 13'sd1))
+            else $error("left and right counts do not add up at node end");
+        end
+        if (left_cross_next) begin
+          assert (left_base[10:3] >= tag_compare.start[10:3] && left_base[10:3] <= node_end_row)
+            else $error("left write to row %0d outside the node", left_base[10:3]);
+        end
+        if (right_cross_next) begin
+          assert (right_base[10:3] >= tag_compare.start[10:3] && right_base[10:3] <= node_end_row)
+            else $error("right write to row %0d outside the node", right_base[10:3]);
+        end
+      end
+
+      // Staging occupancy: a row waiting in the queue is never overwritten
+      for (int entry = 1; entry < QUEUE_DEPTH; entry++) begin
+        if (3'(entry) < queue_count) begin
+          for (int slot = 0; slot < SLOTS; slot++) begin
+            if (2'(slot / 8) == queue[entry].phys) begin
+              if (queue[entry].kind == KIND_LEFT || queue[entry].kind == KIND_MERGE) begin
+                assert (!left_written[slot])
+                  else $error("left staging overflow into waiting row %0d", queue[entry].row);
+              end
+              if (queue[entry].kind == KIND_RIGHT || queue[entry].kind == KIND_MERGE) begin
+                assert (!right_written[slot])
+                  else $error("right staging overflow into waiting row %0d", queue[entry].row);
+              end
+            end
+          end
+        end
+      end
+      assert (pending_count <= 4'(QUEUE_DEPTH + 1))
+        else $error("row write queue overflow");
+      if (seed) begin
+        assert (boundary_row == seed_row)
+          else $error("boundary row %0d does not seed row %0d", boundary_row, seed_row);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sample_age <= '0;
+    end else if (read_mode == READ_SAMPLE) begin
+      sample_age <= 4'd1;
+    end else if (sample_age != 4'd15) begin
+      sample_age <= sample_age + 4'd1;
+    end
+  end
 
 endmodule

@@ -66,34 +66,738 @@ module kdb_sequencer #(
   input  logic [95:0]   result_right_bounds
 );
 
-  assign build_done = 1'b0;
-  assign final_side = 1'b0;
-  assign list_half = 1'b0;
-  assign node_count = '0;
-  assign leaf_count = '0;
-  assign tree_depth = '0;
-  assign node_ce = 1'b0;
-  assign node_we = 1'b0;
-  assign node_addr = '0;
-  assign node_wdata = '0;
-  assign bounds_ce = 1'b0;
-  assign bounds_we = 1'b0;
-  assign bounds_addr = '0;
-  assign bounds_wdata = '0;
-  assign leaf_ce = 1'b0;
-  assign leaf_we = 1'b0;
-  assign leaf_addr = '0;
-  assign leaf_wdata = '0;
-  assign level_source = 1'b0;
-  assign part_valid = 1'b0;
-  assign part_start = '0;
-  assign part_count = '0;
-  assign part_reversed = 1'b0;
-  assign part_split = 1'b0;
-  assign part_axis = '0;
-  assign part_last = 1'b0;
-  assign bin_min = '0;
-  assign bin_max = '0;
-  assign bin_shift = '0;
+  localparam int LEAF_SIZE = 16;
+  localparam int MAX_DEPTH = 7;
+  localparam int FETCH_STAGES = 9;
+  localparam int NODE_DEPTH = 4;
+  localparam int OPEN_DEPTH = 6;
+  localparam int NODE_WRITES = 8;
+  localparam int BOUNDS_WRITES = 4;
+  localparam int LEAF_WRITES = 4;
+
+  typedef enum logic [1:0] {
+    BUILD_IDLE,
+    BUILD_ROOT,
+    BUILD_LEVEL,
+    BUILD_FINISH
+  } build_state_t;
+
+  typedef struct packed {
+    logic [10:0] start;
+    logic [11:0] count;
+    logic        reversed;
+    logic [7:0]  id;
+    logic [2:0]  depth;
+    logic        split;
+    logic        last;
+    logic [1:0]  axis;
+    logic [15:0] minimum;
+    logic [15:0] maximum;
+    logic [4:0]  shift;
+  } node_job_t;
+
+  typedef struct packed {
+    logic [10:0] start;
+    logic [11:0] count;
+    logic        reversed;
+    logic [7:0]  id;
+    logic [2:0]  depth;
+    logic        split;
+    logic [1:0]  axis;
+    logic [15:0] pivot;
+  } open_node_t;
+
+  typedef struct packed {
+    logic [7:0]  address;
+    logic [63:0] entry;
+  } node_write_t;
+
+  typedef struct packed {
+    logic [7:0]  address;
+    logic [95:0] entry;
+  } bounds_write_t;
+
+  typedef struct packed {
+    logic [7:0]  address;
+    logic [31:0] entry;
+  } leaf_write_t;
+
+  function automatic logic [63:0] node_entry(
+    input logic [15:0] split_value,
+    input logic [1:0]  axis,
+    input logic [7:0]  left,
+    input logic [7:0]  right,
+    input logic [10:0] start,
+    input logic [11:0] count,
+    input logic        leaf,
+    input logic        reversed,
+    input logic [2:0]  depth
+  );
+    return {2'b00, depth, reversed, leaf, count, start, right, left, axis, split_value};
+  endfunction
+
+  function automatic logic [31:0] leaf_entry(
+    input logic [10:0] start,
+    input logic [11:0] count,
+    input logic        reversed,
+    input logic [7:0]  id
+  );
+    return {id, reversed, count, start};
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Build state
+  // ------------------------------------------------------------------
+
+  build_state_t build_state;
+  logic [2:0]   level;
+  logic         half;
+  logic [7:0]   frontier_length;
+  logic [7:0]   next_slot;
+  logic [8:0]   next_id;
+  logic         any_inner;
+  logic [2:0]   deepest;
+  logic         rows_done;
+  logic         tables_idle;
+  logic         level_idle;
+  logic         root_pending;
+  logic [11:0]  root_count;
+  logic [95:0]  root_bounds;
+
+  // ------------------------------------------------------------------
+  // Fetch of frontier entries
+  // ------------------------------------------------------------------
+
+  logic [7:0]   fetch_slot;
+  logic [FETCH_STAGES-1:0] fetch_stage;
+  logic [31:0]  fetch_entry [3:8];
+  logic         fetch_last [0:8];
+  logic [63:0]  fetched_node;
+  logic [95:0]  fetched_bounds;
+  logic [15:0]  range_x;
+  logic [15:0]  range_y;
+  logic [15:0]  range_z;
+  logic [2:0]   fetched_depth [7:8];
+  logic         fetched_split [7:8];
+  logic [95:0]  fetched_box;
+  logic [1:0]   chosen_axis;
+  logic [15:0]  chosen_minimum;
+  logic [15:0]  chosen_maximum;
+  logic [15:0]  chosen_range;
+  logic [16:0]  shift_reached;
+  logic [4:0]   shift_next;
+  logic         fetch_issue;
+  logic         fetch_more;
+  logic [3:0]   fetch_load;
+  node_job_t    job_queue [NODE_DEPTH];
+  logic [2:0]   job_count;
+  node_job_t    job_new;
+  logic         job_push;
+  logic         job_pop;
+  logic         leaf_write_now;
+
+  assign fetch_more = build_state == BUILD_LEVEL && fetch_slot != frontier_length;
+  always_comb begin
+    fetch_load = 4'(job_count);
+    for (int stage = 0; stage < FETCH_STAGES; stage++) begin
+      fetch_load = fetch_load + {3'b000, fetch_stage[stage]};
+    end
+  end
+  assign fetch_issue = fetch_more && fetch_load < 4'(NODE_DEPTH) && !leaf_write_now;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_stage <= '0;
+    end else begin
+      fetch_stage <= {fetch_stage[FETCH_STAGES-2:0], fetch_issue};
+    end
+  end
+
+  // Carry each entry through the table reads
+  always_ff @(posedge clk) begin
+    fetch_last[0] <= fetch_slot == frontier_length - 8'd1;
+    for (int stage = 1; stage <= 8; stage++) begin
+      fetch_last[stage] <= fetch_last[stage - 1];
+    end
+    fetch_entry[3] <= leaf_rdata;
+    for (int stage = 4; stage <= 8; stage++) begin
+      fetch_entry[stage] <= fetch_entry[stage - 1];
+    end
+    if (fetch_stage[5]) begin
+      fetched_node <= node_rdata;
+      fetched_bounds <= bounds_rdata[95:0];
+    end
+  end
+
+  // Measure the ranges of the three axes
+  always_ff @(posedge clk) begin
+    if (fetch_stage[6]) begin
+      range_x <= fetched_bounds[63:48] - fetched_bounds[15:0];
+      range_y <= fetched_bounds[79:64] - fetched_bounds[31:16];
+      range_z <= fetched_bounds[95:80] - fetched_bounds[47:32];
+      fetched_box <= fetched_bounds;
+      fetched_depth[7] <= fetched_node[61:59];
+      fetched_split[7] <= !fetched_node[57];
+    end
+  end
+
+  // Pick the widest axis, the lowest one on a tie
+  always_ff @(posedge clk) begin
+    if (fetch_stage[7]) begin
+      fetched_depth[8] <= fetched_depth[7];
+      fetched_split[8] <= fetched_split[7];
+      if (range_x >= range_y && range_x >= range_z) begin
+        chosen_axis <= 2'd0;
+        chosen_minimum <= fetched_box[15:0];
+        chosen_maximum <= fetched_box[63:48];
+        chosen_range <= range_x;
+      end else if (range_y >= range_z) begin
+        chosen_axis <= 2'd1;
+        chosen_minimum <= fetched_box[31:16];
+        chosen_maximum <= fetched_box[79:64];
+        chosen_range <= range_y;
+      end else begin
+        chosen_axis <= 2'd2;
+        chosen_minimum <= fetched_box[47:32];
+        chosen_maximum <= fetched_box[95:80];
+        chosen_range <= range_z;
+      end
+    end
+  end
+
+  // Find the smallest bin width that fits the range into the bins
+  always_comb begin
+    for (int shift = 0; shift <= 16; shift++) begin
+      shift_reached[shift] = 24'(chosen_range) >= (24'(BINS) << shift);
+    end
+    shift_next = '0;
+    for (int shift = 0; shift <= 16; shift++) begin
+      shift_next = shift_next + {4'b0000, shift_reached[shift]};
+    end
+  end
+
+  always_comb begin
+    job_new.start = fetch_entry[8][10:0];
+    job_new.count = fetch_entry[8][22:11];
+    job_new.reversed = fetch_entry[8][23];
+    job_new.id = fetch_entry[8][31:24];
+    job_new.depth = fetched_depth[8];
+    job_new.split = fetched_split[8];
+    job_new.last = fetch_last[8];
+    job_new.axis = chosen_axis;
+    job_new.minimum = chosen_minimum;
+    job_new.maximum = chosen_maximum;
+    job_new.shift = shift_next;
+  end
+
+  assign job_push = fetch_stage[8];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      job_count <= '0;
+    end else begin
+      job_count <= job_count + {2'b00, job_push} - {2'b00, job_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < NODE_DEPTH; entry++) begin
+      if (job_pop) begin
+        if (entry + 1 < NODE_DEPTH) begin
+          job_queue[entry] <= job_queue[entry + 1];
+        end
+        if (job_push && 3'(entry) == job_count - 3'd1) begin
+          job_queue[entry] <= job_new;
+        end
+      end else if (job_push && 3'(entry) == job_count) begin
+        job_queue[entry] <= job_new;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Node commands
+  // ------------------------------------------------------------------
+
+  open_node_t open_queue [OPEN_DEPTH];
+  logic [2:0] open_head;
+  logic [2:0] open_tail;
+  logic [2:0] open_count;
+  logic [OPEN_DEPTH-1:0] pivot_wanted;
+  logic [2:0] pivot_entry;
+  logic [3:0] node_reserved;
+  logic [2:0] bounds_reserved;
+  logic [2:0] leaf_reserved;
+  logic [3:0] node_write_count;
+  logic [2:0] bounds_write_count;
+  logic [2:0] leaf_write_count;
+  logic       command_fire;
+  logic [15:0] command_minimum;
+  logic [15:0] command_maximum;
+  logic [4:0] command_shift;
+  logic       command_room;
+  node_job_t  job_head;
+  open_node_t result_node;
+  logic       result_pop;
+
+  assign job_head = job_queue[0];
+  assign command_fire = part_valid && part_ready;
+
+  // Issue a node only when its table writes are sure to find room
+  always_comb begin
+    command_room = job_count != 3'd0 && open_count != 3'(OPEN_DEPTH);
+    if (job_head.split) begin
+      command_room = command_room
+                  && 5'(node_write_count) + 5'(node_reserved) + 5'd3 <= 5'(NODE_WRITES)
+                  && 4'(bounds_write_count) + 4'(bounds_reserved) + 4'd2 <= 4'(BOUNDS_WRITES)
+                  && 4'(leaf_write_count) + 4'(leaf_reserved) + 4'd2 <= 4'(LEAF_WRITES);
+    end else begin
+      command_room = command_room
+                  && 5'(node_write_count) + 5'(node_reserved) + 5'd1 <= 5'(NODE_WRITES)
+                  && 4'(leaf_write_count) + 4'(leaf_reserved) + 4'd1 <= 4'(LEAF_WRITES);
+    end
+  end
+
+  assign job_pop = (!part_valid || command_fire) && command_room;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      part_valid <= 1'b0;
+    end else if (job_pop) begin
+      part_valid <= 1'b1;
+    end else if (command_fire) begin
+      part_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_pop) begin
+      part_start <= job_head.start;
+      part_count <= job_head.count;
+      part_reversed <= job_head.reversed;
+      part_split <= job_head.split;
+      part_axis <= job_head.axis;
+      part_last <= job_head.last;
+      command_minimum <= job_head.minimum;
+      command_maximum <= job_head.maximum;
+      command_shift <= job_head.shift;
+    end
+  end
+
+  // Hand the bins over only as the node starts, since the node before it
+  // may still be sampling while this one waits in the command register
+  always_ff @(posedge clk) begin
+    if (command_fire && part_split) begin
+      bin_min <= command_minimum;
+      bin_max <= command_maximum;
+      bin_shift <= command_shift;
+    end
+  end
+
+  // Track the nodes between issue and result, in order
+  assign result_node = open_queue[open_head];
+  assign result_pop = result_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open_head <= '0;
+      open_tail <= '0;
+      open_count <= '0;
+      pivot_wanted <= '0;
+    end else begin
+      if (job_pop) begin
+        open_tail <= (open_tail == 3'(OPEN_DEPTH - 1)) ? 3'd0 : open_tail + 3'd1;
+      end
+      if (result_pop) begin
+        open_head <= (open_head == 3'(OPEN_DEPTH - 1)) ? 3'd0 : open_head + 3'd1;
+      end
+      open_count <= open_count + {2'b00, job_pop} - {2'b00, result_pop};
+      if (pivot_valid) begin
+        pivot_wanted[pivot_entry] <= 1'b0;
+      end
+      if (job_pop) begin
+        pivot_wanted[open_tail] <= job_head.split;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_pop) begin
+      open_queue[open_tail] <= '{start: job_head.start, count: job_head.count, reversed: job_head.reversed,
+                                 id: job_head.id, depth: job_head.depth, split: job_head.split,
+                                 axis: job_head.axis, pivot: 16'd0};
+    end
+    if (pivot_valid) begin
+      open_queue[pivot_entry].pivot <= pivot_value;
+    end
+  end
+
+  // Give each pivot to the oldest split that has none yet, because a short
+  // node can start the next one before its own pivot arrives
+  always_comb begin
+    pivot_entry = open_head;
+    for (int offset = OPEN_DEPTH - 1; offset >= 0; offset--) begin
+      if (pivot_wanted[(32'(open_head) + offset) % OPEN_DEPTH]) begin
+        pivot_entry = 3'((32'(open_head) + offset) % OPEN_DEPTH);
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Table writes for each result
+  // ------------------------------------------------------------------
+
+  logic [11:0]   left_count;
+  logic [11:0]   right_count;
+  logic [2:0]    child_depth;
+  logic          one_way;
+  logic          left_leaf;
+  logic          right_leaf;
+  logic [10:0]   right_start;
+  node_write_t   node_new [3];
+  logic [1:0]    node_new_count;
+  bounds_write_t bounds_new [2];
+  logic [1:0]    bounds_new_count;
+  leaf_write_t   leaf_new [2];
+  logic [1:0]    leaf_new_count;
+  logic          result_split;
+  logic [7:0]    list_base;
+
+  assign left_count = result_left_count;
+  assign right_count = result_node.count - result_left_count;
+  assign right_start = result_node.start + result_left_count[10:0];
+  assign child_depth = result_node.depth + 3'd1;
+  assign one_way = left_count == 12'd0 || right_count == 12'd0;
+  assign left_leaf = left_count <= 12'(LEAF_SIZE) || child_depth == 3'(MAX_DEPTH);
+  assign right_leaf = right_count <= 12'(LEAF_SIZE) || child_depth == 3'(MAX_DEPTH);
+  assign result_split = result_node.split && !one_way;
+  assign list_base = {!half, 7'd0};
+
+  always_comb begin
+    node_new[0] = '0;
+    node_new[1] = '0;
+    node_new[2] = '0;
+    bounds_new[0] = '0;
+    bounds_new[1] = '0;
+    leaf_new[0] = '0;
+    leaf_new[1] = '0;
+    node_new_count = 2'd1;
+    bounds_new_count = 2'd0;
+    leaf_new_count = 2'd1;
+    if (root_pending) begin
+      node_new[0] = '{address: 8'd0,
+                      entry: node_entry(16'd0, 2'd0, 8'd0, 8'd0, 11'd0, root_count,
+                                        root_count <= 12'(LEAF_SIZE), 1'b0, 3'd0)};
+      bounds_new[0] = '{address: 8'd0, entry: root_bounds};
+      bounds_new_count = 2'd1;
+      leaf_new[0] = '{address: 8'd0, entry: leaf_entry(11'd0, root_count, 1'b0, 8'd0)};
+    end else if (!result_node.split) begin
+      // Leaf copied in arrival order
+      node_new[0] = '{address: result_node.id,
+                      entry: node_entry(16'd0, 2'd0, next_slot, 8'd0, result_node.start, result_node.count,
+                                        1'b1, 1'b0, result_node.depth)};
+      leaf_new[0] = '{address: list_base | next_slot,
+                      entry: leaf_entry(result_node.start, result_node.count, 1'b0, result_node.id)};
+    end else if (one_way) begin
+      // Split that sent every point one way
+      node_new[0] = '{address: result_node.id,
+                      entry: node_entry(16'd0, 2'd0, next_slot, 8'd0, result_node.start, result_node.count,
+                                        1'b1, left_count == 12'd0, result_node.depth)};
+      leaf_new[0] = '{address: list_base | next_slot,
+                      entry: leaf_entry(result_node.start, result_node.count, left_count == 12'd0, result_node.id)};
+    end else begin
+      // Inner node and two children
+      node_new[0] = '{address: result_node.id,
+                      entry: node_entry(result_node.pivot, result_node.axis, next_id[7:0], next_id[7:0] + 8'd1,
+                                        result_node.start, result_node.count, 1'b0, result_node.reversed,
+                                        result_node.depth)};
+      node_new[1] = '{address: next_id[7:0],
+                      entry: node_entry(16'd0, 2'd0, left_leaf ? next_slot : 8'd0, 8'd0, result_node.start,
+                                        left_count, left_leaf, 1'b0, child_depth)};
+      node_new[2] = '{address: next_id[7:0] + 8'd1,
+                      entry: node_entry(16'd0, 2'd0, right_leaf ? next_slot + 8'd1 : 8'd0, 8'd0, right_start,
+                                        right_count, right_leaf, 1'b1, child_depth)};
+      node_new_count = 2'd3;
+      bounds_new[0] = '{address: next_id[7:0], entry: result_left_bounds};
+      bounds_new[1] = '{address: next_id[7:0] + 8'd1, entry: result_right_bounds};
+      bounds_new_count = 2'd2;
+      leaf_new[0] = '{address: list_base | next_slot,
+                      entry: leaf_entry(result_node.start, left_count, 1'b0, next_id[7:0])};
+      leaf_new[1] = '{address: list_base | (next_slot + 8'd1),
+                      entry: leaf_entry(right_start, right_count, 1'b1, next_id[7:0] + 8'd1)};
+      leaf_new_count = 2'd2;
+    end
+  end
+
+  // Queue the writes of each table
+  node_write_t   node_writes [NODE_WRITES];
+  bounds_write_t bounds_writes [BOUNDS_WRITES];
+  leaf_write_t   leaf_writes [LEAF_WRITES];
+  node_write_t   node_pending [NODE_WRITES + 3];
+  bounds_write_t bounds_pending [BOUNDS_WRITES + 2];
+  leaf_write_t   leaf_pending [LEAF_WRITES + 2];
+  logic [3:0]    node_pending_count;
+  logic [2:0]    bounds_pending_count;
+  logic [2:0]    leaf_pending_count;
+  logic          table_push;
+  logic          node_fetch_now;
+  logic          node_write_now;
+  logic          bounds_write_now;
+
+  assign table_push = result_pop || root_pending;
+  assign node_fetch_now = fetch_stage[2];
+  assign node_write_now = node_write_count != 4'd0 && !node_fetch_now;
+  assign bounds_write_now = bounds_write_count != 3'd0 && !node_fetch_now;
+  assign leaf_write_now = leaf_write_count != 3'd0;
+
+  always_comb begin
+    for (int entry = 0; entry < NODE_WRITES + 3; entry++) begin
+      node_pending[entry] = '0;
+    end
+    for (int entry = 0; entry < NODE_WRITES; entry++) begin
+      node_pending[entry] = node_writes[entry];
+    end
+    node_pending_count = node_write_count;
+    if (table_push) begin
+      for (int entry = 0; entry < 3; entry++) begin
+        if (2'(entry) < node_new_count) begin
+          node_pending[node_pending_count] = node_new[entry];
+          node_pending_count = node_pending_count + 4'd1;
+        end
+      end
+    end
+
+    for (int entry = 0; entry < BOUNDS_WRITES + 2; entry++) begin
+      bounds_pending[entry] = '0;
+    end
+    for (int entry = 0; entry < BOUNDS_WRITES; entry++) begin
+      bounds_pending[entry] = bounds_writes[entry];
+    end
+    bounds_pending_count = bounds_write_count;
+    if (table_push) begin
+      for (int entry = 0; entry < 2; entry++) begin
+        if (2'(entry) < bounds_new_count) begin
+          bounds_pending[bounds_pending_count] = bounds_new[entry];
+          bounds_pending_count = bounds_pending_count + 3'd1;
+        end
+      end
+    end
+
+    for (int entry = 0; entry < LEAF_WRITES + 2; entry++) begin
+      leaf_pending[entry] = '0;
+    end
+    for (int entry = 0; entry < LEAF_WRITES; entry++) begin
+      leaf_pending[entry] = leaf_writes[entry];
+    end
+    leaf_pending_count = leaf_write_count;
+    if (table_push) begin
+      for (int entry = 0; entry < 2; entry++) begin
+        if (2'(entry) < leaf_new_count) begin
+          leaf_pending[leaf_pending_count] = leaf_new[entry];
+          leaf_pending_count = leaf_pending_count + 3'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      node_write_count <= '0;
+      bounds_write_count <= '0;
+      leaf_write_count <= '0;
+    end else begin
+      node_write_count <= node_pending_count - {3'b000, node_write_now};
+      bounds_write_count <= bounds_pending_count - {2'b00, bounds_write_now};
+      leaf_write_count <= leaf_pending_count - {2'b00, leaf_write_now};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < NODE_WRITES; entry++) begin
+      node_writes[entry] <= node_write_now ? node_pending[entry + 1] : node_pending[entry];
+    end
+    for (int entry = 0; entry < BOUNDS_WRITES; entry++) begin
+      bounds_writes[entry] <= bounds_write_now ? bounds_pending[entry + 1] : bounds_pending[entry];
+    end
+    for (int entry = 0; entry < LEAF_WRITES; entry++) begin
+      leaf_writes[entry] <= leaf_write_now ? leaf_pending[entry + 1] : leaf_pending[entry];
+    end
+  end
+
+  // Reserve room for the writes of every node in flight
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      node_reserved <= '0;
+      bounds_reserved <= '0;
+      leaf_reserved <= '0;
+    end else begin
+      node_reserved <= node_reserved
+                     + (job_pop ? (job_head.split ? 4'd3 : 4'd1) : 4'd0)
+                     - (result_pop ? (result_node.split ? 4'd3 : 4'd1) : 4'd0);
+      bounds_reserved <= bounds_reserved
+                       + (job_pop && job_head.split ? 3'd2 : 3'd0)
+                       - (result_pop && result_node.split ? 3'd2 : 3'd0);
+      leaf_reserved <= leaf_reserved
+                     + (job_pop ? (job_head.split ? 3'd2 : 3'd1) : 3'd0)
+                     - (result_pop ? (result_node.split ? 3'd2 : 3'd1) : 3'd0);
+    end
+  end
+
+  // Drive the table ports, frontier reads taking the node and bounds
+  // ports in their fixed slot and queued writes taking the leaf port
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      node_ce <= 1'b0;
+      node_we <= 1'b0;
+      bounds_ce <= 1'b0;
+      bounds_we <= 1'b0;
+      leaf_ce <= 1'b0;
+      leaf_we <= 1'b0;
+    end else begin
+      node_ce <= node_fetch_now || node_write_now;
+      node_we <= node_write_now;
+      bounds_ce <= node_fetch_now || bounds_write_now;
+      bounds_we <= bounds_write_now;
+      leaf_ce <= fetch_issue || leaf_write_now;
+      leaf_we <= leaf_write_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    node_addr <= node_fetch_now ? leaf_rdata[31:24] : node_writes[0].address;
+    node_wdata <= node_writes[0].entry;
+    bounds_addr <= node_fetch_now ? leaf_rdata[31:24] : bounds_writes[0].address;
+    bounds_wdata <= {32'd0, bounds_writes[0].entry};
+    leaf_addr <= leaf_write_now ? leaf_writes[0].address : {half, fetch_slot[6:0]};
+    leaf_wdata <= leaf_writes[0].entry;
+  end
+
+  // ------------------------------------------------------------------
+  // Levels
+  // ------------------------------------------------------------------
+
+  assign tables_idle = node_write_count == 4'd0 && bounds_write_count == 3'd0 && leaf_write_count == 3'd0;
+  assign level_idle = !fetch_more && fetch_stage == '0 && job_count == 3'd0 && !part_valid
+                   && open_count == 3'd0 && rows_done && tables_idle;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      build_state <= BUILD_IDLE;
+      build_done <= 1'b0;
+      root_pending <= 1'b0;
+      rows_done <= 1'b0;
+      fetch_slot <= '0;
+      level_source <= 1'b0;
+      final_side <= 1'b0;
+      list_half <= 1'b0;
+      node_count <= '0;
+      leaf_count <= '0;
+      tree_depth <= '0;
+    end else begin
+      build_done <= 1'b0;
+      root_pending <= 1'b0;
+      if (fetch_issue) begin
+        fetch_slot <= fetch_slot + 8'd1;
+      end
+      if (level_done) begin
+        rows_done <= 1'b1;
+      end
+      if (result_pop && result_split) begin
+        next_id <= next_id + 9'd2;
+        next_slot <= next_slot + 8'd2;
+        any_inner <= any_inner || !left_leaf || !right_leaf;
+        if (child_depth > deepest) begin
+          deepest <= child_depth;
+        end
+      end else if (result_pop) begin
+        next_slot <= next_slot + 8'd1;
+      end
+
+      case (build_state)
+        BUILD_IDLE: begin
+          if (build_start) begin
+            build_state <= BUILD_ROOT;
+            root_pending <= 1'b1;
+            root_count <= tile_points;
+            root_bounds <= tile_bounds;
+            level <= '0;
+            half <= 1'b0;
+            level_source <= 1'b0;
+            frontier_length <= 8'd1;
+            next_slot <= '0;
+            next_id <= 9'd1;
+            deepest <= '0;
+            any_inner <= 1'b0;
+            rows_done <= 1'b0;
+            fetch_slot <= '0;
+          end
+        end
+
+        // Write the root entries, then stop at once for a leaf root
+        BUILD_ROOT: begin
+          if (!root_pending && tables_idle) begin
+            if (root_count <= 12'(LEAF_SIZE)) begin
+              build_state <= BUILD_FINISH;
+              next_slot <= 8'd1;
+            end else begin
+              build_state <= BUILD_LEVEL;
+            end
+          end
+        end
+
+        // Start the next level once this one has written every table entry
+        BUILD_LEVEL: begin
+          if (level_idle) begin
+            rows_done <= 1'b0;
+            if (any_inner) begin
+              level <= level + 3'd1;
+              half <= !half;
+              level_source <= !level_source;
+              frontier_length <= next_slot;
+              next_slot <= '0;
+              any_inner <= 1'b0;
+              fetch_slot <= '0;
+            end else begin
+              build_state <= BUILD_FINISH;
+              level_source <= !level_source;
+              half <= !half;
+            end
+          end
+        end
+
+        default: begin
+          build_state <= BUILD_IDLE;
+          build_done <= 1'b1;
+          final_side <= level_source;
+          list_half <= half;
+          node_count <= next_id;
+          leaf_count <= next_slot;
+          tree_depth <= deepest;
+        end
+      endcase
+    end
+  end
+
+  // Check the handshakes and the tree limits
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(result_valid && open_count == 3'd0))
+        else $error("node result with no node in flight");
+      assert (!(pivot_valid && pivot_wanted == '0))
+        else $error("pivot with no split waiting for it");
+      assert (!(result_valid && pivot_wanted[open_head]))
+        else $error("node result before its pivot");
+      assert (!(job_push && job_count == 3'(NODE_DEPTH) && !job_pop))
+        else $error("frontier fetch overflow");
+      assert (node_pending_count <= 4'(NODE_WRITES) + 4'(node_write_now))
+        else $error("node write queue overflow");
+      assert (!(result_pop && next_slot > 8'd126 && result_split))
+        else $error("frontier longer than 128 nodes");
+      if (build_state == BUILD_LEVEL && level_idle && any_inner) begin
+        assert (level != 3'(MAX_DEPTH - 1))
+          else $error("more than seven levels");
+      end
+    end
+  end
 
 endmodule
