@@ -428,15 +428,16 @@ module kdb_drain (
   assign move         = beat_ready & ~out_valid[write_pointer];
   assign beat_points  = result_end - send_pos;
 
+  // Send zero in the lanes past the last point
   always_comb begin
-    for (int lane = 0; lane < 4; lane++)
-      beat_data[64*lane +: 64] = ring[4*beat_slot + lane];
     beat_keep = 32'hFFFF_FFFF;
     if (beat_is_last & send_pos >= point_base) begin
       beat_keep[31:24] = {8{beat_points > 12'd3}};
       beat_keep[23:16] = {8{beat_points > 12'd2}};
       beat_keep[15:8]  = {8{beat_points > 12'd1}};
     end
+    for (int lane = 0; lane < 4; lane++)
+      beat_data[64*lane +: 64] = beat_keep[8*lane] ? ring[4*beat_slot + lane] : 64'd0;
   end
 
   always_ff @(posedge clk) begin
