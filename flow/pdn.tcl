@@ -1,0 +1,37 @@
+# Power grid
+
+# Connect the supply pins
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build the cell grid
+# M1 and M2 rails under the cells, M5 straps every 10.8 um, and a mesh of M8 and M9 over all,
+# whose M9 straps are the block's supply pins. Vias stack from M2 to M5 and from M5 to M8.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 5.4
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# The default via arrays break the cut spacing of the kit's rules on V6 and V8 (0.045 um and more),
+# so the stacks through them get wider cut pitches.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Strap the macros
+# Each macro's M4 supply bars are crossed by M5 straps every 4.32 um, which stack up to the M8 mesh.
+# The straps are wider than the cell grid's, since each 256x128 macro draws about 5.7 mA at full activity.
+define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.216 -pitch 4.32 -offset 1.08
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078
+
+pdngen
+
+# Check every supply pin and net
+check_supplies -floorplanning

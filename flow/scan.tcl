@@ -1,0 +1,448 @@
+# Scan insertion
+
+set scan_clock_chains {clk 15 pclk 1}
+set scan_chain_file $build_dir/place/scan_chains.txt
+
+# Give each flip-flop kind its scan twin
+# By the kit's Liberty functions a scan flip-flop's QN gives the captured D, or SI in shift, just as
+# the plain flip-flops' QN or Q gives D. The twin's QN therefore takes over the old output net with no
+# inverter, and the chains do not invert.
+set scan_twins {
+  {^DFFHQNx([1-3])_(ASAP7_75t_[A-Z]+)$} SDFHx
+  {^DFFHQx(4)_(ASAP7_75t_[A-Z]+)$}      SDFHx
+  {^DFFLQNx([1-3])_(ASAP7_75t_[A-Z]+)$} SDFLx
+  {^DFFLQx(4)_(ASAP7_75t_[A-Z]+)$}      SDFLx
+}
+
+proc scan_twin {master_name} {
+  foreach {pattern twin} $::scan_twins {
+    if {[regexp $pattern $master_name -> drive suffix]} {
+      return ${twin}${drive}_$suffix
+    }
+  }
+  return ""
+}
+
+proc is_flip_flop {master_name} {
+  return [regexp {^(DFF|SDF|ASYNC_DFF|DHL|DLL)} $master_name]
+}
+
+proc is_scan_flip_flop {master_name} {
+  return [regexp {^SDF[HL]x} $master_name]
+}
+
+# Swap every flip-flop for its scan twin
+proc scan_swap {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set scan_enable [$block findNet scan_en]
+  if {$scan_enable == "NULL"} {
+    puts "ERROR: no scan_en net"
+    exit 1
+  }
+
+  set swapped 0
+  set failures 0
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![is_flip_flop $master_name] || [is_scan_flip_flop $master_name]} {
+      continue
+    }
+    set twin_name [scan_twin $master_name]
+    set twin [$db findMaster $twin_name]
+    if {$twin_name == "" || $twin == "NULL"} {
+      puts "ERROR: [$inst getName] ($master_name) has no scan twin"
+      incr failures
+      continue
+    }
+
+    # Note the old connections
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && ![$iterm isSpecial]} {
+        dict set nets [[$iterm getMTerm] getName] $net
+      }
+    }
+    if {[dict exists $nets Q]} {
+      dict set nets QN [dict get $nets Q]
+      dict unset nets Q
+    }
+
+    # Replace the instance under its own name
+    set name [$inst getName]
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block $twin $name]
+    dict for {pin net} $nets {
+      [$inst findITerm $pin] connect $net
+    }
+    [$inst findITerm SE] connect $scan_enable
+    incr swapped
+  }
+
+  if {$failures > 0} {
+    puts "ERROR: $failures flip-flops could not be swapped"
+    exit 1
+  }
+  puts "scan: swapped $swapped flip-flops to scan flip-flops"
+}
+
+# Trace a clock pin back to its port
+# Buffers, inverters and clock gates are passed through, so registers behind a gate join their root clock.
+proc clock_root {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net == "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] == "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver "NULL"
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver == "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^ICG} $master_name]} {
+      set iterm [$inst findITerm CLK]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master_name]} {
+      set iterm [$inst findITerm A]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Trace a net back through buffers and inverter pairs to the pin or port that drives it
+# An odd number of inverters on the way marks the driver with a leading "!".
+proc logical_driver {net} {
+  set sign ""
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] == "INPUT"} {
+        return "$sign[$bterm getName]"
+      }
+    }
+    set driver "NULL"
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver == "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^(INV|CKINV)} $master_name]} {
+      set sign [expr {$sign == "" ? "!" : ""}]
+    } elseif {![regexp {^(BUF|HB)} $master_name]} {
+      return "$sign[plain_name [$inst getName]]/[[$driver getMTerm] getName]"
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net == "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Drop the database's escapes, so that names read as in the Verilog netlist
+proc plain_name {name} {
+  return [string map {\\ {}} $name]
+}
+
+proc is_sync_first_stage {name} {
+  return [regexp {(^|[./])meta($|[$\[])} $name]
+}
+
+# Order a chain's flip-flops through its strip
+# The west half runs north to south and the east half back north, so both ends lie near the scan pins.
+proc strip_order {flops} {
+  set by_x [lsort -real -index 1 $flops]
+  set half [expr {([llength $by_x] + 1) / 2}]
+  set west [lsort -real -decreasing -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
+  set east [lsort -real -index 2 [lrange $by_x $half end]]
+  set order {}
+  foreach flop [concat $west $east] {
+    lappend order [lindex $flop 0]
+  }
+  return $order
+}
+
+# Keep a synchronizer's first stage off the end of a chain
+proc move_sync_from_end {order} {
+  set last [expr {[llength $order] - 1}]
+  for {set i $last} {$i > 0} {incr i -1} {
+    if {![is_sync_first_stage [[lindex $order $i] getName]]} {
+      break
+    }
+  }
+  if {$i == $last} {
+    return $order
+  }
+  set keep [lindex $order $i]
+  set order [lreplace $order $i $i]
+  return [linsert $order end $keep]
+}
+
+# Drive a scan output port from the end of its chain
+# The RTL ties the scan outputs low: the tie is cut off, and a port buffer kept if synthesis left one.
+proc connect_scan_out {port net} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set port_net [$bterm getNet]
+  set driver "NULL"
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+
+  set inst "NULL"
+  if {$driver != "NULL"} {
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+  }
+  if {$inst != "NULL" && [regexp {^BUF} $master_name]} {
+    set input [$inst findITerm A]
+    set tie_net [$input getNet]
+    $input disconnect
+    $input connect $net
+  } else {
+    if {$inst != "NULL" && ![regexp {^TIE} $master_name]} {
+      puts "ERROR: $port is driven by [$inst getName], not by a tie"
+      exit 1
+    }
+    if {$driver != "NULL"} {
+      $driver disconnect
+    }
+    set tie_net $port_net
+    set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+    set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_[string map {[ _ ] {}} $port]]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+  }
+
+  # Remove ties left without loads
+  if {$tie_net != "NULL" && $tie_net != $port_net} {
+    set loads 0
+    set ties {}
+    foreach iterm [$tie_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend ties [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads == 0 && [llength [$tie_net getBTerms]] == 0} {
+      foreach tie $ties {
+        odb::dbInst_destroy $tie
+      }
+      odb::dbNet_destroy $tie_net
+    }
+  }
+}
+
+# Stitch the chains by location
+proc scan_stitch {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # Sort flip-flops by root clock
+  set domains {}
+  set failures 0
+  set first_stages 0
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![is_flip_flop $master_name]} {
+      continue
+    }
+    if {![is_scan_flip_flop $master_name]} {
+      puts "ERROR: [$inst getName] ($master_name) is not a scan flip-flop"
+      incr failures
+      continue
+    }
+    set root [clock_root [$inst findITerm CLK]]
+    if {![dict exists $::scan_clock_chains $root]} {
+      puts "ERROR: [$inst getName] is clocked from '$root', which has no scan chain"
+      incr failures
+      continue
+    }
+    if {[is_sync_first_stage [$inst getName]]} {
+      incr first_stages
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    dict lappend domains $root [list $inst $x $y]
+  }
+  if {$failures > 0} {
+    puts "ERROR: $failures flip-flops cannot be stitched"
+    exit 1
+  }
+  if {$first_stages == 0} {
+    puts "ERROR: no synchronizer first stage found by name, so chain ends cannot be checked"
+    exit 1
+  }
+  puts "scan: $first_stages synchronizer first stages kept off chain ends"
+
+  # Cut each clock's flip-flops into strips of equal count, west to east
+  set chain 0
+  set chains {}
+  dict for {clock count} $::scan_clock_chains {
+    if {![dict exists $domains $clock]} {
+      puts "ERROR: no flip-flops on $clock"
+      exit 1
+    }
+    set flops [lsort -real -index 1 [dict get $domains $clock]]
+    set total [llength $flops]
+    set start 0
+    for {set k 0} {$k < $count} {incr k} {
+      set length [expr {$total / $count + ($k < $total % $count ? 1 : 0)}]
+      set strip [lrange $flops $start [expr {$start + $length - 1}]]
+      set order [move_sync_from_end [strip_order $strip]]
+      lappend chains [list $chain $clock $order]
+      incr start $length
+      incr chain
+    }
+  }
+
+  # Connect scan inputs, flip-flop to flip-flop, and scan outputs
+  foreach entry $chains {
+    lassign $entry chain clock order
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    foreach inst $order {
+      [$inst findITerm SI] connect $net
+      set output [$inst findITerm QN]
+      set net [$output getNet]
+      if {$net == "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_scan_out"]
+        $output connect $net
+      }
+    }
+    connect_scan_out "scan_out\[$chain\]" $net
+  }
+
+  # Write the chain list
+  file mkdir [file dirname $::scan_chain_file]
+  set out [open $::scan_chain_file w]
+  puts $out "# chain clock scan_in scan_out length"
+  foreach entry $chains {
+    lassign $entry chain clock order
+    puts $out "chain $chain $clock scan_in\[$chain\] scan_out\[$chain\] [llength $order]"
+  }
+  puts $out "# chain position instance"
+  foreach entry $chains {
+    lassign $entry chain clock order
+    set position 0
+    foreach inst $order {
+      puts $out "cell $chain $position [plain_name [$inst getName]]"
+      incr position
+    }
+  }
+  close $out
+
+  foreach entry $chains {
+    lassign $entry chain clock order
+    puts [format "scan: chain %2d on %-4s %5d flip-flops" $chain $clock [llength $order]]
+  }
+  puts "scan: wrote $::scan_chain_file"
+}
+
+# Find an instance by its Verilog name
+proc find_plain_inst {name} {
+  if {![info exists ::plain_insts]} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      set ::plain_insts([plain_name [$inst getName]]) $inst
+    }
+  }
+  if {[info exists ::plain_insts($name)]} {
+    return $::plain_insts($name)
+  }
+  return "NULL"
+}
+
+# Check the chains and enables against the netlist
+# Buffers that repair has put on scan nets are traced through.
+proc scan_verify {} {
+  set block [ord::get_db_block]
+  set failures 0
+
+  # Check every enable
+  foreach inst [$block getInsts] {
+    set se [$inst findITerm SE]
+    if {$se == "NULL"} {
+      continue
+    }
+    set net [$se getNet]
+    set driver [expr {$net == "NULL" ? "" : [logical_driver $net]}]
+    if {$driver != "scan_en"} {
+      puts "ERROR: [plain_name [$inst getName]]/SE is driven by '$driver', not by scan_en"
+      incr failures
+    }
+  }
+
+  # Walk each chain of the list
+  set previous {}
+  set chain -1
+  set file [open $::scan_chain_file]
+  foreach line [split [read $file] "\n"] {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[lindex $fields 0] == "chain" && [llength $fields] == 6} {
+      lassign $fields - number clock scan_in scan_out length
+      dict set outputs $number $scan_out
+      dict set inputs $number $scan_in
+    } elseif {[lindex $fields 0] == "cell" && [llength $fields] == 4} {
+      lassign $fields - number position name
+      set inst [find_plain_inst $name]
+      if {$inst == "NULL"} {
+        puts "ERROR: chain $number lists $name, which is not in the design"
+        incr failures
+        continue
+      }
+      if {$number != $chain} {
+        set expected [dict get $inputs $number]
+        set chain $number
+      } else {
+        set expected "$previous/QN"
+      }
+      set net [[$inst findITerm SI] getNet]
+      set driver [expr {$net == "NULL" ? "" : [logical_driver $net]}]
+      if {$driver != $expected} {
+        puts "ERROR: $name/SI is driven by '$driver', not by $expected"
+        incr failures
+      }
+      set previous $name
+      dict set lasts $number $name
+    } elseif {[llength $fields] > 0 && [string index $line 0] != "#"} {
+      puts "ERROR: unread line in $::scan_chain_file: $line"
+      incr failures
+    }
+  }
+  close $file
+
+  # Check every scan output
+  dict for {number port} $outputs {
+    set driver [logical_driver [[$block findBTerm $port] getNet]]
+    if {$driver != "[dict get $lasts $number]/QN"} {
+      puts "ERROR: $port is driven by '$driver', not by the end of chain $number"
+      incr failures
+    }
+  }
+
+  if {$failures > 0} {
+    puts "ERROR: $failures scan connections are wrong"
+    exit 1
+  }
+  puts "scan: every chain and enable checked against the netlist"
+}
