@@ -63,7 +63,6 @@ module kdb_partition (
     READ_IDLE,
     READ_SAMPLE,
     READ_GAP,
-    READ_DEAD,
     READ_ROWS
   } read_mode_t;
 
@@ -86,7 +85,7 @@ module kdb_partition (
 
   typedef struct packed {
     logic [7:0]  row;
-    logic [1:0]  phys;
+    logic [1:0]  line;
     logic [1:0]  kind;
     logic [2:0]  split;
   } row_write_t;
@@ -120,9 +119,7 @@ module kdb_partition (
     return bounds;
   endfunction
 
-  // ------------------------------------------------------------------
   // Read stage
-  // ------------------------------------------------------------------
 
   read_mode_t  read_mode;
   logic [7:0]  read_row;
@@ -165,9 +162,6 @@ module kdb_partition (
     end else if (command_fire) begin
       if (part_split) begin
         read_mode <= READ_SAMPLE;
-      end else if (read_mode == READ_ROWS && node_split) begin
-        read_mode <= READ_DEAD;
-        wait_count <= 4'd1;
       end else begin
         read_mode <= READ_ROWS;
       end
@@ -179,7 +173,7 @@ module kdb_partition (
             wait_count <= 4'(PIVOT_GAP - 1);
           end
         end
-        READ_GAP, READ_DEAD: begin
+        READ_GAP: begin
           if (wait_count == 4'd1) begin
             read_mode <= READ_ROWS;
           end
@@ -267,9 +261,7 @@ module kdb_partition (
     end
   end
 
-  // ------------------------------------------------------------------
   // Register and axis select stage
-  // ------------------------------------------------------------------
 
   row_tag_t     tag_capture;
   logic [511:0] row_data;
@@ -335,9 +327,7 @@ module kdb_partition (
     end
   end
 
-  // ------------------------------------------------------------------
   // Compare stage
-  // ------------------------------------------------------------------
 
   row_tag_t    tag_compare;
   logic [63:0] compare_point [8];
@@ -363,9 +353,7 @@ module kdb_partition (
     end
   end
 
-  // ------------------------------------------------------------------
   // Count and slot stage
-  // ------------------------------------------------------------------
 
   logic [7:0]  go_left;
   logic [7:0]  go_right;
@@ -481,20 +469,20 @@ module kdb_partition (
   logic [2:0]       right_from [SLOTS];
   logic [63:0]      scatter_point [8];
   logic             seed;
-  logic [1:0]       seed_phys;
+  logic [1:0]       seed_line;
   logic [7:0]       seed_row;
   logic [2:0]       seed_lanes;
   logic             left_cross;
   logic [7:0]       left_cross_row;
-  logic [1:0]       left_cross_phys;
+  logic [1:0]       left_cross_line;
   logic             right_cross;
   logic             right_cross_hold;
   logic [7:0]       right_cross_row;
-  logic [1:0]       right_cross_phys;
+  logic [1:0]       right_cross_line;
   logic             merge;
   logic             merge_hold;
   logic [7:0]       merge_row;
-  logic [1:0]       merge_phys;
+  logic [1:0]       merge_line;
   logic [2:0]       merge_split;
   logic             level_end;
   logic             level_end_open;
@@ -524,25 +512,23 @@ module kdb_partition (
       right_take <= right_take_next;
       right_from <= right_from_next;
       scatter_point <= compare_point;
-      seed_phys <= tag_compare.start_slot[4:3];
+      seed_line <= tag_compare.start_slot[4:3];
       seed_row <= tag_compare.start[10:3];
       seed_lanes <= tag_compare.start[2:0];
       left_cross_row <= left_base[10:3];
-      left_cross_phys <= left_slot_base[4:3];
+      left_cross_line <= left_slot_base[4:3];
       right_cross_row <= right_base[10:3];
-      right_cross_phys <= right_slot_base[4:3];
+      right_cross_line <= right_slot_base[4:3];
       right_cross_hold <= right_base[10:3] == node_end_row && node_end_open;
       merge_row <= left_next[10:3];
-      merge_phys <= left_slot_next[4:3];
+      merge_line <= left_slot_next[4:3];
       merge_split <= left_next[2:0];
       merge_hold <= left_next[10:3] == node_end_row && node_end_open;
       level_end_open <= node_end_open;
     end
   end
 
-  // ------------------------------------------------------------------
   // Scatter and row write stage
-  // ------------------------------------------------------------------
 
   logic             staging_clk;
   logic [63:0]      left_buffer [SLOTS];
@@ -563,7 +549,7 @@ module kdb_partition (
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       left_buffer_next[slot] = left_buffer[slot];
-      if (seed && 2'(slot / 8) == seed_phys && 3'(slot % 8) < seed_lanes) begin
+      if (seed && 2'(slot / 8) == seed_line && 3'(slot % 8) < seed_lanes) begin
         left_buffer_next[slot] = boundary[slot % 8];
       end
       if (left_take[slot]) begin
@@ -585,13 +571,13 @@ module kdb_partition (
   always_ff @(posedge staging_clk) begin
     if (right_cross && right_cross_hold) begin
       for (int lane = 0; lane < 8; lane++) begin
-        boundary[lane] <= right_buffer_next[8*right_cross_phys + lane];
+        boundary[lane] <= right_buffer_next[8*right_cross_line + lane];
       end
       boundary_row <= right_cross_row;
     end else if (merge && merge_hold) begin
       for (int lane = 0; lane < 8; lane++) begin
-        boundary[lane] <= (3'(lane) < merge_split) ? left_buffer_next[8*merge_phys + lane]
-                                                   : right_buffer_next[8*merge_phys + lane];
+        boundary[lane] <= (3'(lane) < merge_split) ? left_buffer_next[8*merge_line + lane]
+                                                   : right_buffer_next[8*merge_line + lane];
       end
       boundary_row <= merge_row;
     end
@@ -620,19 +606,19 @@ module kdb_partition (
     end
     pending_count = 4'(queue_count);
     if (flush) begin
-      pending[pending_count] = '{row: boundary_row, phys: 2'd0, kind: KIND_BOUNDARY, split: 3'd0};
+      pending[pending_count] = '{row: boundary_row, line: 2'd0, kind: KIND_BOUNDARY, split: 3'd0};
       pending_count = pending_count + 4'd1;
     end
     if (left_cross) begin
-      pending[pending_count] = '{row: left_cross_row, phys: left_cross_phys, kind: KIND_LEFT, split: 3'd0};
+      pending[pending_count] = '{row: left_cross_row, line: left_cross_line, kind: KIND_LEFT, split: 3'd0};
       pending_count = pending_count + 4'd1;
     end
     if (merge && !merge_hold) begin
-      pending[pending_count] = '{row: merge_row, phys: merge_phys, kind: KIND_MERGE, split: merge_split};
+      pending[pending_count] = '{row: merge_row, line: merge_line, kind: KIND_MERGE, split: merge_split};
       pending_count = pending_count + 4'd1;
     end
     if (right_cross && !right_cross_hold) begin
-      pending[pending_count] = '{row: right_cross_row, phys: right_cross_phys, kind: KIND_RIGHT, split: 3'd0};
+      pending[pending_count] = '{row: right_cross_row, line: right_cross_line, kind: KIND_RIGHT, split: 3'd0};
       pending_count = pending_count + 4'd1;
     end
   end
@@ -670,8 +656,8 @@ module kdb_partition (
   // cycle leaves them when the row completes in this cycle
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
-      head_left[lane] = head_queued ? left_buffer[8*head.phys + lane] : left_buffer_next[8*head.phys + lane];
-      head_right[lane] = head_queued ? right_buffer[8*head.phys + lane] : right_buffer_next[8*head.phys + lane];
+      head_left[lane] = head_queued ? left_buffer[8*head.line + lane] : left_buffer_next[8*head.line + lane];
+      head_right[lane] = head_queued ? right_buffer[8*head.line + lane] : right_buffer_next[8*head.line + lane];
       case (head.kind)
         KIND_LEFT: write_data[64*lane +: 64] = head_left[lane];
         KIND_RIGHT: write_data[64*lane +: 64] = head_right[lane];
@@ -709,9 +695,7 @@ module kdb_partition (
   assign a_wdata = row_wdata;
   assign b_wdata = row_wdata;
 
-  // ------------------------------------------------------------------
   // Child bounds
-  // ------------------------------------------------------------------
 
   logic        bounds_clk;
   bounds_tag_t bounds_tag [3];
@@ -781,9 +765,7 @@ module kdb_partition (
   assign result_left_bounds = left_bounds;
   assign result_right_bounds = right_bounds;
 
-  // ------------------------------------------------------------------
   // Checks
-  // ------------------------------------------------------------------
 
   logic [SLOTS-1:0] left_written;
   logic [SLOTS-1:0] right_written;
@@ -792,7 +774,7 @@ module kdb_partition (
     left_written = left_take;
     right_written = right_take;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      if (seed && 2'(slot / 8) == seed_phys && 3'(slot % 8) < seed_lanes) begin
+      if (seed && 2'(slot / 8) == seed_line && 3'(slot % 8) < seed_lanes) begin
         left_written[slot] = 1'b1;
       end
     end
@@ -824,11 +806,11 @@ module kdb_partition (
         end
       end
 
-      // Staging occupancy: a row waiting in the queue is never overwritten
+      // Staging occupancy
       for (int entry = 1; entry < QUEUE_DEPTH; entry++) begin
         if (3'(entry) < queue_count) begin
           for (int slot = 0; slot < SLOTS; slot++) begin
-            if (2'(slot / 8) == queue[entry].phys) begin
+            if (2'(slot / 8) == queue[entry].line) begin
               if (queue[entry].kind == KIND_LEFT || queue[entry].kind == KIND_MERGE) begin
                 assert (!left_written[slot])
                   else $error("left staging overflow into waiting row %0d", queue[entry].row);
