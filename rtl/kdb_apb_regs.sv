@@ -53,6 +53,9 @@ module kdb_apb_regs (
   logic [1:0]  irq_set;
   logic [1:0]  irq_clear;
 
+  // Drop ready at the edge the reset takes effect, not one edge later
+  assign apb_pready = ~prst;
+
   assign setup = apb_psel & ~apb_penable;
   assign write = apb_psel & apb_penable & apb_pwrite & apb_pready;
 
@@ -76,11 +79,9 @@ module kdb_apb_regs (
   // Register the read data and the error in the setup cycle
   always_ff @(posedge pclk) begin
     if (prst) begin
-      apb_pready  <= 1'b0;
       apb_prdata  <= 32'd0;
       apb_pslverr <= 1'b0;
     end else begin
-      apb_pready  <= 1'b1;
       apb_pslverr <= setup & ~mapped;
       if (setup)
         apb_prdata <= read_value;

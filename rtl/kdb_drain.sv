@@ -479,7 +479,8 @@ module kdb_drain (
     end
   end
 
-  assign m_axis_tvalid = out_valid[read_pointer];
+  // Drop valid at the edge the reset takes effect, not one edge later
+  assign m_axis_tvalid = out_valid[read_pointer] & ~rst;
   assign m_axis_tdata  = out_data[read_pointer];
   assign m_axis_tkeep  = out_keep[read_pointer];
   assign m_axis_tuser  = out_user[read_pointer];

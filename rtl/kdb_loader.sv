@@ -29,6 +29,7 @@ module kdb_loader (
   localparam int unsigned MAX_POINTS = 2048;
 
   logic         loading;
+  logic         ready_state;
   logic         accept;
   logic         loading_next;
   logic         gated_clk;
@@ -70,13 +71,16 @@ module kdb_loader (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      loading       <= 1'b0;
-      s_axis_tready <= 1'b0;
+      loading     <= 1'b0;
+      ready_state <= 1'b0;
     end else begin
-      loading       <= loading_next;
-      s_axis_tready <= loading_next | (load_enable & ~accept);
+      loading     <= loading_next;
+      ready_state <= loading_next | (load_enable & ~accept);
     end
   end
+
+  // Close the input at the edge the reset takes effect, not one edge later
+  assign s_axis_tready = ready_state & ~rst;
 
   // Gate the data registers outside a tile
   kdb_clock_gate u_clock_gate (
