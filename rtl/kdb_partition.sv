@@ -92,13 +92,18 @@ module kdb_partition (
 
   typedef struct packed {
     logic        valid;
+    logic        split;
     logic        first;
     logic        last;
-    logic [11:0] left_count;
+    logic [11:0] left_end;
+    logic [10:0] start;
   } bounds_tag_t;
 
+  // Reduce a row number modulo 3 through the sum of its base-4 digits
   function automatic logic [1:0] row_phase(input logic [7:0] row);
-    return 2'(row % 8'd3);
+    logic [3:0] digits;
+    digits = 4'(row[1:0]) + 4'(row[3:2]) + 4'(row[5:4]) + 4'(row[7:6]);
+    return 2'(digits % 4'd3);
   endfunction
 
   function automatic logic [95:0] bounds_merge(input logic [95:0] one, input logic [95:0] other);
@@ -127,8 +132,6 @@ module kdb_partition (
   logic [7:0]  node_last_row;
   logic [10:0] node_start;
   logic [10:0] node_last_address;
-  logic [4:0]  node_start_slot;
-  logic [4:0]  node_last_slot;
   logic        node_reversed;
   logic        node_split;
   logic [1:0]  node_axis;
@@ -197,8 +200,6 @@ module kdb_partition (
       node_last_address <= command_last_address;
       node_first_row <= command_first_row;
       node_last_row <= command_last_row;
-      node_start_slot <= {row_phase(command_first_row), part_start[2:0]};
-      node_last_slot <= {row_phase(command_last_row), command_last_address[2:0]};
       node_reversed <= part_reversed;
       node_split <= part_split;
       node_axis <= part_axis;
@@ -245,8 +246,8 @@ module kdb_partition (
     end
     read_tag.start = node_start;
     read_tag.last_address = node_last_address;
-    read_tag.start_slot = node_start_slot;
-    read_tag.last_slot = node_last_slot;
+    read_tag.start_slot = {row_phase(node_first_row), node_start[2:0]};
+    read_tag.last_slot = {row_phase(node_last_row), node_last_address[2:0]};
   end
 
   always_ff @(posedge clk) begin
@@ -623,8 +624,23 @@ module kdb_partition (
     end
   end
 
-  assign head = pending[0];
-  assign head_valid = pending_count != 4'd0;
+  // Take the oldest waiting row, or else the first one completed now
+  always_comb begin
+    if (queue_count != 3'd0) begin
+      head = queue[0];
+    end else if (flush) begin
+      head = '{row: boundary_row, line: 2'd0, kind: KIND_BOUNDARY, split: 3'd0};
+    end else if (left_cross) begin
+      head = '{row: left_cross_row, line: left_cross_line, kind: KIND_LEFT, split: 3'd0};
+    end else if (merge && !merge_hold) begin
+      head = '{row: merge_row, line: merge_line, kind: KIND_MERGE, split: merge_split};
+    end else begin
+      head = '{row: right_cross_row, line: right_cross_line, kind: KIND_RIGHT, split: 3'd0};
+    end
+  end
+
+  assign head_valid = queue_count != 3'd0 || flush || left_cross || (merge && !merge_hold)
+                   || (right_cross && !right_cross_hold);
   assign head_queued = queue_count != 3'd0;
 
   always_ff @(posedge clk) begin
@@ -698,6 +714,7 @@ module kdb_partition (
   // Child bounds
 
   logic        bounds_clk;
+  logic        bounds_enable;
   bounds_tag_t bounds_tag [3];
   logic [95:0] left_pairs [4];
   logic [95:0] right_pairs [4];
@@ -707,13 +724,14 @@ module kdb_partition (
   logic [95:0] right_row_bounds;
   logic [95:0] left_bounds;
   logic [95:0] right_bounds;
-  logic [11:0] left_count_next;
-
-  assign left_count_next = left_next - {1'b0, tag_compare.start};
+  assign bounds_enable = (tag_compare.valid && !tag_compare.copy)
+                      || (bounds_tag[0].valid && bounds_tag[0].split)
+                      || (bounds_tag[1].valid && bounds_tag[1].split)
+                      || (bounds_tag[2].valid && bounds_tag[2].split);
 
   kdb_clock_gate u_bounds_gate (
     .clk        (clk),
-    .enable     (tag_compare.valid | bounds_tag[0].valid | bounds_tag[1].valid | bounds_tag[2].valid),
+    .enable     (bounds_enable),
     .test_enable(scan_en),
     .gated_clk  (bounds_clk)
   );
@@ -725,7 +743,8 @@ module kdb_partition (
       bounds_tag[2] <= '0;
       result_valid <= 1'b0;
     end else begin
-      bounds_tag[0] <= '{valid: tag_compare.valid, first: tag_compare.first, last: tag_compare.last, left_count: left_count_next};
+      bounds_tag[0] <= '{valid: tag_compare.valid, split: !tag_compare.copy, first: tag_compare.first,
+                         last: tag_compare.last, left_end: left_next, start: tag_compare.start};
       bounds_tag[1] <= bounds_tag[0];
       bounds_tag[2] <= bounds_tag[1];
       result_valid <= bounds_tag[2].valid && bounds_tag[2].last;
@@ -748,9 +767,9 @@ module kdb_partition (
     right_row_bounds <= bounds_merge(right_quads[0], right_quads[1]);
   end
 
-  // Accumulate over the node
+  // Accumulate over the node, holding the last split's bounds through copies
   always_ff @(posedge bounds_clk) begin
-    if (bounds_tag[2].valid) begin
+    if (bounds_tag[2].valid && bounds_tag[2].split) begin
       left_bounds <= bounds_tag[2].first ? left_row_bounds : bounds_merge(left_bounds, left_row_bounds);
       right_bounds <= bounds_tag[2].first ? right_row_bounds : bounds_merge(right_bounds, right_row_bounds);
     end
@@ -758,7 +777,7 @@ module kdb_partition (
 
   always_ff @(posedge clk) begin
     if (bounds_tag[2].valid && bounds_tag[2].last) begin
-      result_left_count <= bounds_tag[2].left_count;
+      result_left_count <= bounds_tag[2].left_end - {1'b0, bounds_tag[2].start};
     end
   end
 

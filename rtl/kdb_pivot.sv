@@ -22,33 +22,41 @@ module kdb_pivot #(
 
   localparam int LANES = 4;
   localparam int WIDTH = 10;
+  localparam int GROUPS = (BINS + 7) / 8;
+  localparam int EDGE = 20;
 
-  logic [5:0]       step;
-  logic [15:0]      minimum;
+  logic [4:0]       step;
   logic [15:0]      maximum;
+  logic [EDGE-1:0]  below_minimum;
   logic [4:0]       shift;
   logic [WIDTH-1:0] lane_sum [BINS];
   logic [WIDTH-1:0] bin_count [BINS];
-  logic [WIDTH-1:0] partial_sum [BINS];
-  logic [WIDTH-1:0] partial_next [BINS];
-  logic [WIDTH-1:0] prefix [BINS];
-  logic [WIDTH-1:0] prefix_next [BINS];
+  logic [WIDTH-1:0] pairs [BINS];
+  logic [WIDTH-1:0] quads [BINS];
+  logic [WIDTH-1:0] in_group_next [BINS];
+  logic [WIDTH-1:0] in_group [BINS];
+  logic [WIDTH-1:0] group_base_next [GROUPS];
+  logic [WIDTH-1:0] group_base [GROUPS];
+  logic [WIDTH-1:0] total_next;
+  logic [WIDTH-1:0] total;
+  logic signed [WIDTH+2:0] threshold [GROUPS];
   logic [BINS-1:0]  reached;
   logic [BINS-1:0]  first;
   logic [5:0]       median_next;
-  logic [WIDTH-1:0] at_median_next;
-  logic [WIDTH-1:0] below_median_next;
+  logic [WIDTH-1:0] at_in_group_next;
+  logic [WIDTH-1:0] below_in_group_next;
+  logic [WIDTH-1:0] median_base_next;
   logic [5:0]       median;
-  logic [WIDTH-1:0] at_median;
-  logic [WIDTH-1:0] below_median;
-  logic [WIDTH-1:0] total;
-  logic [23:0]      upper_next;
-  logic [23:0]      lower_next;
-  logic [23:0]      upper;
-  logic [23:0]      lower;
-  logic             prefer_upper;
+  logic [WIDTH-1:0] at_in_group;
+  logic [WIDTH-1:0] below_in_group;
+  logic [WIDTH-1:0] median_base;
+  logic [WIDTH:0]   at_median;
+  logic [WIDTH:0]   below_median;
+  logic [EDGE-1:0]  upper;
+  logic [EDGE-1:0]  lower;
   logic             lower_possible;
   logic             zero_range;
+  logic             prefer_upper;
   logic             upper_legal;
   logic             lower_legal;
 
@@ -58,7 +66,7 @@ module kdb_pivot #(
       step <= '0;
       pivot_valid <= 1'b0;
     end else begin
-      step <= {step[4:0], histogram_valid};
+      step <= {step[3:0], histogram_valid};
       pivot_valid <= step[4];
     end
   end
@@ -76,58 +84,70 @@ module kdb_pivot #(
   always_ff @(posedge clk) begin
     if (histogram_valid) begin
       bin_count <= lane_sum;
-      minimum <= bin_min;
       maximum <= bin_max;
+      below_minimum <= EDGE'(bin_min) - EDGE'(1);
       shift <= bin_shift;
+      zero_range <= bin_min == bin_max;
     end
   end
 
-  // Prefix sum within each group of eight bins
+  // Prefix sum in_group each group of eight bins, in three doubling steps
   always_comb begin
     for (int bin = 0; bin < BINS; bin++) begin
-      partial_next[bin] = '0;
-      for (int below = (bin/8)*8; below <= bin; below++) begin
-        partial_next[bin] = partial_next[bin] + bin_count[below];
-      end
+      pairs[bin] = bin_count[bin];
+      if (bin % 2 == 1) pairs[bin] = bin_count[bin] + bin_count[bin - 1];
+    end
+    for (int bin = 0; bin < BINS; bin++) begin
+      quads[bin] = pairs[bin];
+      if (bin % 4 >= 2) quads[bin] = pairs[bin] + pairs[(bin/4)*4 + 1];
+    end
+    for (int bin = 0; bin < BINS; bin++) begin
+      in_group_next[bin] = quads[bin];
+      if (bin % 8 >= 4) in_group_next[bin] = quads[bin] + quads[(bin/8)*8 + 3];
     end
   end
 
   always_ff @(posedge clk) begin
     if (step[0]) begin
-      partial_sum <= partial_next;
+      in_group <= in_group_next;
     end
   end
 
-  // Prefix sum, whole groups of eight below
+  // Count the samples below each group and in all
   always_comb begin
-    for (int bin = 0; bin < BINS; bin++) begin
-      prefix_next[bin] = partial_sum[bin];
-      for (int group = 1; group * 8 <= bin; group++) begin
-        prefix_next[bin] = prefix_next[bin] + partial_sum[(bin/8 - group)*8 + 7];
-      end
+    total_next = '0;
+    for (int group = 0; group < GROUPS; group++) begin
+      group_base_next[group] = total_next;
+      total_next = total_next + in_group[(group*8 + 7 < BINS) ? group*8 + 7 : BINS - 1];
     end
   end
 
   always_ff @(posedge clk) begin
     if (step[1]) begin
-      prefix <= prefix_next;
+      group_base <= group_base_next;
+      total <= total_next;
     end
   end
 
-  // Find the first bin that holds half the samples
+  // Find the first bin whose prefix count reaches half the samples
   always_comb begin
+    for (int group = 0; group < GROUPS; group++) begin
+      threshold[group] = $signed({3'b000, total}) - $signed({2'b00, group_base[group], 1'b0});
+    end
     for (int bin = 0; bin < BINS; bin++) begin
-      reached[bin] = {prefix[bin], 1'b0} >= {1'b0, prefix[BINS-1]};
+      reached[bin] = $signed({2'b00, in_group[bin], 1'b0}) >= threshold[bin/8];
     end
     first = reached & ~(reached << 1);
     median_next = '0;
-    at_median_next = '0;
-    below_median_next = '0;
+    at_in_group_next = '0;
+    below_in_group_next = '0;
+    median_base_next = '0;
     for (int bin = 0; bin < BINS; bin++) begin
       if (first[bin]) begin
         median_next = median_next | 6'(bin);
-        at_median_next = at_median_next | prefix[bin];
-        if (bin > 0) below_median_next = below_median_next | prefix[bin-1];
+        at_in_group_next = at_in_group_next | in_group[bin];
+        if (bin % 8 != 0) below_in_group_next = below_in_group_next | in_group[bin - 1];
+        median_base_next = median_base_next | group_base[bin/8];
       end
     end
   end
@@ -135,36 +155,33 @@ module kdb_pivot #(
   always_ff @(posedge clk) begin
     if (step[2]) begin
       median <= median_next;
-      at_median <= at_median_next;
-      below_median <= below_median_next;
-      total <= prefix[BINS-1];
+      at_in_group <= at_in_group_next;
+      below_in_group <= below_in_group_next;
+      median_base <= median_base_next;
     end
   end
 
-  // Form both edges of the median bin
-  always_comb begin
-    upper_next = 24'(minimum) + (24'(median + 6'd1) << shift) - 24'd1;
-    lower_next = 24'(minimum) + (24'(median) << shift) - 24'd1;
-  end
-
+  // Form the prefix counts and both edges of the median bin
   always_ff @(posedge clk) begin
     if (step[3]) begin
-      upper <= upper_next;
-      lower <= lower_next;
-      prefer_upper <= 11'(at_median) + 11'(below_median) <= 11'(total);
+      at_median <= {1'b0, median_base} + {1'b0, at_in_group};
+      below_median <= {1'b0, median_base} + {1'b0, below_in_group};
+      upper <= below_minimum + (EDGE'(median + 6'd1) << shift);
+      lower <= below_minimum + (EDGE'(median) << shift);
       lower_possible <= median != 6'd0;
-      zero_range <= minimum == maximum;
     end
   end
 
-  // Take the preferred edge when it is legal, else the other
-  assign upper_legal = upper < 24'(maximum);
-  assign lower_legal = lower_possible && lower < 24'(maximum);
+  // Take the edge whose prefix count is nearer half, when it is legal
+  assign prefer_upper = {1'b0, at_median} + {1'b0, below_median} <= {2'b00, total};
+  assign upper_legal = upper < EDGE'(maximum);
+  assign lower_legal = lower_possible && lower < EDGE'(maximum);
 
   always_ff @(posedge clk) begin
     if (step[4]) begin
+      // A node of zero range takes its one value, held here as the maximum
       if (zero_range) begin
-        pivot_value <= minimum;
+        pivot_value <= maximum;
       end else if (prefer_upper ? upper_legal : !lower_legal) begin
         pivot_value <= upper[15:0];
       end else begin

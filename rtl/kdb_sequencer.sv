@@ -339,6 +339,7 @@ module kdb_sequencer #(
   node_job_t  job_head;
   open_node_t result_node;
   logic       result_pop;
+  logic [11:0] result_left;
 
   assign job_head = job_queue[0];
   assign command_fire = part_valid && part_ready;
@@ -396,7 +397,22 @@ module kdb_sequencer #(
 
   // Track the nodes between issue and result, in order
   assign result_node = open_queue[open_head];
-  assign result_pop = result_valid;
+
+  // Take each result a cycle later, since the partition holds the bounds
+  // of its last split through the copies that follow
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      result_pop <= 1'b0;
+    end else begin
+      result_pop <= result_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (result_valid) begin
+      result_left <= result_left_count;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -463,9 +479,9 @@ module kdb_sequencer #(
   logic          result_split;
   logic [7:0]    list_base;
 
-  assign left_count = result_left_count;
-  assign right_count = result_node.count - result_left_count;
-  assign right_start = result_node.start + result_left_count[10:0];
+  assign left_count = result_left;
+  assign right_count = result_node.count - result_left;
+  assign right_start = result_node.start + result_left[10:0];
   assign child_depth = result_node.depth + 3'd1;
   assign one_way = left_count == 12'd0 || right_count == 12'd0;
   assign left_leaf = left_count <= 12'(LEAF_SIZE) || child_depth == 3'(MAX_DEPTH);
@@ -781,11 +797,11 @@ module kdb_sequencer #(
   // Check the handshakes and the tree limits
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(result_valid && open_count == 3'd0))
+      assert (!(result_pop && open_count == 3'd0))
         else $error("node result with no node in flight");
       assert (!(pivot_valid && pivot_wanted == '0))
         else $error("pivot with no split waiting for it");
-      assert (!(result_valid && pivot_wanted[open_head]))
+      assert (!(result_pop && pivot_wanted[open_head]))
         else $error("node result before its pivot");
       assert (!(job_push && job_count == 3'(NODE_DEPTH) && !job_pop))
         else $error("frontier fetch overflow");
