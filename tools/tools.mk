@@ -1,0 +1,86 @@
+# Tool command lines
+
+# Versions, hashed into each stage's stamp
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null)
+EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
+
+# Slow libraries in the order that synthesis reads them
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CELL_LIBS := $(foreach vt,L SL R,$(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib.gz)) $(wildcard $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_*.lib))
+MACRO_LIBS := $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(LIB_DIR)/$(macro).lib)
+
+# Check that a tool is on the path
+define need_tool
+	@command -v $(1) >/dev/null || { echo "$(1) not found on PATH" >&2; exit 1; }
+endef
+
+# Synthesis
+define run_synth
+	$(call need_tool,gatesyn)
+	@echo "synth: $(TOP) with BINS=$(or $(BINS),default) on $(THREADS) threads"
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_SDC=$(FUNC_SDC) SYNTH_SOURCES="$(RTL)" \
+	SYNTH_BINS=$(BINS) SYNTH_THREADS=$(THREADS) \
+	gatesyn --run-record $(SYNTH_DIR)/run_record.json tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
+endef
+
+# Place and route steps, each a flow script run from the project root
+define run_layout
+	$(call need_tool,laypnr)
+	@echo "$(1): running flow/$(1).tcl on $(THREADS) threads"
+	BUILD_DIR=$(BUILD) FUNC_SDC=$(FUNC_SDC) \
+	laypnr -exit -no_splash -threads $(THREADS) -log $(BUILD)/$(1)/$(1).log flow/$(1).tcl
+endef
+
+# Layout scripts that only read a database
+define run_layout_check
+	$(call need_tool,laypnr)
+	BUILD_DIR=$(BUILD) FUNC_SDC=$(FUNC_SDC) \
+	laypnr -exit -no_splash -threads $(THREADS) $(1)
+endef
+
+# Equivalence of a netlist to the RTL
+# The checker refuses paths through links and inputs in its own folder, so it runs in the real
+# folder with its inputs one level down. The scan outputs are taken off both sides, since the RTL
+# ties them low and the layout stitches the chains to them.
+define run_eqcheck
+	$(call need_tool,gatesyn)
+	$(call need_tool,eqcheck)
+	@echo "eqcheck: $(NETLIST) against the RTL with BINS=$(or $(BINS),default)"
+	rm -rf $(EQ_DIR)/in $(EQ_DIR)/eqcheck.log $(EQ_DIR)/report.json
+	mkdir -p $(EQ_DIR)/in
+	gatesyn ref --top $(TOP) $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) $(if $(BINS),-G BINS=$(BINS)) \
+		--threads $(THREADS) --remove-port scan_out --findings $(EQ_DIR)/in/ref.findings \
+		-o $(EQ_DIR)/in/ref.v $(RTL)
+	python3 tools/drop_ports.py --top $(TOP) --port scan_out $(NETLIST) $(EQ_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	golden_x=free; \
+	if grep -q -E '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/ref.findings; then \
+	  golden_x=dont_care; \
+	  echo "eqcheck: the reference holds unknown values, so they match any value"; \
+	fi; \
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: $(TOP)"; \
+	  echo "verilog_design2_top: $(TOP)"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(CELL_LIBS) $(MACRO_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: $$golden_x"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [clk, pclk]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "reset: {rst_n: 0, presetn: 0}"; \
+	  echo "reset_cycles: 8"; \
+	  echo "hints: [in/stages]"; \
+	  echo "budget_wall_s: $(EQ_BUDGET_S)"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; \
+	} > $(EQ_DIR)/job.yaml
+	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml
+endef
+
+comma := ,
+space := $(empty) $(empty)
