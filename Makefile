@@ -1,0 +1,160 @@
+# Lemur-KDB build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+THREADS ?= 4
+BINS ?=
+BUILD := build
+TOP := kdb
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC := constraints/kdb_func.sdc
+SHIFT_SDC := constraints/kdb_shift.sdc
+SIGNOFF_CONFIG := signoff/kdb.toml
+SIGNOFF_FILES := $(SIGNOFF_CONFIG) signoff/kdb.limits.toml design.json
+
+SYNTH_DIR := $(BUILD)/synth
+FLOORPLAN_DIR := $(BUILD)/floorplan
+PLACE_DIR := $(BUILD)/place
+CTS_DIR := $(BUILD)/cts
+ROUTE_DIR := $(BUILD)/route
+FINAL_DIR := $(BUILD)/final
+EQ_DIR := $(BUILD)/eqcheck
+EARLY_DIR := $(BUILD)/early
+
+NETLIST ?= $(PLACE_DIR)/kdb.v
+EQ_BUDGET_S ?= 3600
+CHECK_FLOORPLAN ?= scripts/check_floorplan.tcl
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place cts route finish eqcheck early check-floorplan ci-flow ci signoff clean FORCE
+
+all: place
+
+# Content stamps
+# A stage reruns only when the hash of its inputs and settings changes. The stamp is rewritten only
+# then, so its date moves only with its content and make's date checks follow the content.
+define stamp
+	@mkdir -p $(@D)
+	@for file in $(1); do [ -f "$$file" ] || { echo "missing input $$file" >&2; exit 1; }; done
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+endef
+
+# Synthesis
+SYNTH_INPUTS := $(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+SYNTH_SETTINGS := BINS=$(BINS) $(SYNTH_VERSION)
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
+
+$(SYNTH_DIR)/kdb.v: $(SYNTH_DIR)/inputs.sha
+	$(run_synth)
+	python3 tools/count_cells.py $@ --top $(TOP) --output $(SYNTH_DIR)/cells.rpt > /dev/null
+
+# Print the cell counts, and hold SLVT to at most 32% of the cells
+synth: $(SYNTH_DIR)/kdb.v
+	@cat $(SYNTH_DIR)/cells.rpt
+	@python3 tools/count_cells.py $(SYNTH_DIR)/kdb.v --top $(TOP) --max-slvt-pct 32 > /dev/null
+
+# Floorplan, with scan swap, taps and power grid
+FLOW_COMMON := flow/setup.tcl flow/scan.tcl $(FUNC_SDC)
+
+$(FLOORPLAN_DIR)/inputs.sha: FORCE
+	$(call stamp,$(SYNTH_DIR)/kdb.v $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl,$(LAYOUT_VERSION))
+
+$(FLOORPLAN_DIR)/kdb.odb $(FLOORPLAN_DIR)/kdb.def &: $(FLOORPLAN_DIR)/inputs.sha $(SYNTH_DIR)/kdb.v
+	$(call run_layout,floorplan)
+
+floorplan: $(FLOORPLAN_DIR)/kdb.odb
+
+# Global placement, scan stitching and legalization
+$(PLACE_DIR)/inputs.sha: FORCE $(FLOORPLAN_DIR)/kdb.odb
+	$(call stamp,$(FLOORPLAN_DIR)/kdb.odb $(FLOW_COMMON) flow/place.tcl,$(LAYOUT_VERSION))
+
+$(PLACE_DIR)/kdb.odb $(PLACE_DIR)/kdb.def $(PLACE_DIR)/kdb.v &: $(PLACE_DIR)/inputs.sha $(FLOORPLAN_DIR)/kdb.odb
+	$(call run_layout,place)
+
+place: $(PLACE_DIR)/kdb.odb
+
+# Clock tree
+$(CTS_DIR)/inputs.sha: FORCE $(PLACE_DIR)/kdb.odb
+	$(call stamp,$(PLACE_DIR)/kdb.odb $(FLOW_COMMON) flow/cts.tcl,$(LAYOUT_VERSION))
+
+$(CTS_DIR)/kdb.odb &: $(CTS_DIR)/inputs.sha $(PLACE_DIR)/kdb.odb
+	$(call run_layout,cts)
+
+cts: $(CTS_DIR)/kdb.odb
+
+# Routing
+$(ROUTE_DIR)/inputs.sha: FORCE $(CTS_DIR)/kdb.odb
+	$(call stamp,$(CTS_DIR)/kdb.odb $(FLOW_COMMON) flow/route.tcl,$(LAYOUT_VERSION))
+
+$(ROUTE_DIR)/kdb.odb &: $(ROUTE_DIR)/inputs.sha $(CTS_DIR)/kdb.odb
+	$(call run_layout,route)
+
+route: $(ROUTE_DIR)/kdb.odb
+
+# Fill, final views and GDS
+$(FINAL_DIR)/inputs.sha: FORCE $(ROUTE_DIR)/kdb.odb
+	$(call stamp,$(ROUTE_DIR)/kdb.odb $(FLOW_COMMON) flow/finish.tcl,$(LAYOUT_VERSION))
+
+$(FINAL_DIR)/kdb.def $(FINAL_DIR)/kdb.gds &: $(FINAL_DIR)/inputs.sha $(ROUTE_DIR)/kdb.odb
+	$(call run_layout,finish)
+
+finish: $(FINAL_DIR)/kdb.def
+
+# Equivalence of a netlist (by default the placed one) to the RTL
+$(EQ_DIR)/inputs.sha: FORCE $(NETLIST) $(SYNTH_DIR)/kdb.v
+	$(call stamp,$(NETLIST) $(SYNTH_DIR)/kdb.v $(RTL) tools/drop_ports.py tools/tools.mk,NETLIST=$(NETLIST) BINS=$(BINS) $(SYNTH_VERSION) $(EQUIV_VERSION))
+
+$(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha
+	rm -f $@
+	$(run_eqcheck)
+	touch $@
+
+eqcheck: $(EQ_DIR)/pass
+	@echo "eqcheck: $(NETLIST) is equivalent to the RTL"
+
+# Constraint and tap checks on the placed design
+$(EARLY_DIR)/inputs.sha: FORCE $(PLACE_DIR)/kdb.def
+	$(call stamp,$(PLACE_DIR)/kdb.def $(FUNC_SDC) $(SHIFT_SDC) $(SIGNOFF_FILES),)
+
+$(EARLY_DIR)/pass: $(EARLY_DIR)/inputs.sha
+	rm -f $@
+	@echo "early: constraints and taps of $(PLACE_DIR)/kdb.def"
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/kdb.def --out $(EARLY_DIR) -j $(THREADS)
+	touch $@
+
+early: $(EARLY_DIR)/pass
+
+# Floorplan and scan targets of the placed design
+check-floorplan: $(PLACE_DIR)/kdb.odb
+	@[ -f $(CHECK_FLOORPLAN) ] || { echo "check-floorplan: $(CHECK_FLOORPLAN) not found" >&2; exit 1; }
+	$(call run_layout_check,$(CHECK_FLOORPLAN))
+
+# Flow of each landing, through global placement
+ci-flow:
+	$(MAKE) synth
+	$(MAKE) floorplan
+	$(MAKE) place
+	$(MAKE) eqcheck
+	$(MAKE) early
+	$(MAKE) check-floorplan
+
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS)
+	$(MAKE) ci-flow
+
+# Full sign-off from a clean build
+signoff: finish
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(EQ_DIR) $(EARLY_DIR)
+
+FORCE:
