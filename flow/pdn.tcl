@@ -7,12 +7,14 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the cell grid
-# M1 and M2 rails under the cells, M5 straps every 10.8 um, and a mesh of M8 and M9 over all,
+# M1 and M2 rails under the cells, M5 straps every 5.4 um, and a mesh of M8 and M9 over all,
 # whose M9 straps are the block's supply pins. Vias stack from M2 to M5 and from M5 to M8.
+# The M5 pitch is the stock grid's, because the thin rails carry the cells' current to the straps
+# and a busy cluster between straps 10.8 um apart dropped twice as far.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
