@@ -289,16 +289,46 @@ foreach line [split [read $file] "\n"] {
 close $file
 
 # Check the chains
-# Fifteen chains on clk within 1% of their mean length, one on pclk, every flip-flop on one chain,
-# and no chain ending on a synchronizer's first stage.
+# Fifteen chains on clk within 1% of their mean length, one on pclk, every flip-flop on one chain
+# of its root clock, and no chain ending on a synchronizer's first stage.
 proc plain_name {name} {
   return [string map {\\ {}} $name]
 }
 
+# Trace a clock pin through buffers, inverters and clock gates to its port
+proc clock_port {iterm} {
+  for {set depth 0} {$depth < 32 && $iterm != "NULL"} {incr depth} {
+    set net [$iterm getNet]
+    if {$net == "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next "NULL"
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set inst [$candidate getInst]
+        set master_name [[$inst getMaster] getName]
+        if {[string match ICG* $master_name]} {
+          set next [$inst findITerm CLK]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master_name]} {
+          set next [$inst findITerm A]
+        }
+      }
+    }
+    set iterm $next
+  }
+  return ""
+}
+
 set flops {}
+set flop_clocks {}
 foreach inst [$block getInsts] {
   if {[regexp {^(DFF|SDF|ASYNC_DFF|DHL|DLL)} [[$inst getMaster] getName]]} {
-    dict set flops [plain_name [$inst getName]] 0
+    set name [plain_name [$inst getName]]
+    dict set flops $name 0
+    dict set flop_clocks $name [clock_port [$inst findITerm CLK]]
   }
 }
 if {[dict size $chains] != 16} {
@@ -326,6 +356,9 @@ dict for {number chain} $chains {
       fail "$name is on more than one chain"
     }
     dict set flops $name 1
+    if {[dict exists $flop_clocks $name] && [dict get $flop_clocks $name] != $clock} {
+      fail "$name on chain $number is clocked from '[dict get $flop_clocks $name]', not $clock"
+    }
   }
   if {[regexp {(^|[./])meta($|[$\[])} [lindex $members end]]} {
     fail "chain $number ends on the synchronizer first stage [lindex $members end]"
