@@ -263,7 +263,7 @@ module kdb #(
       cycle_count <= 16'd0;
     else if (tile_started)
       cycle_count <= 16'd2;
-    else if (cycle_count != 16'hFFFF)
+    else if (phase != PHASE_IDLE && cycle_count != 16'hFFFF)
       cycle_count <= cycle_count + 16'd1;
   end
 
@@ -583,14 +583,77 @@ module kdb #(
   end
 
   // Point banks, two points a word
-  kdb_sram_256x128 u_bank_a0 (.clk(clk), .ce(a_ce), .we(a_we), .addr(a_row), .wdata(a_wdata[127:0]),   .rdata(a_rdata[127:0]));
-  kdb_sram_256x128 u_bank_a1 (.clk(clk), .ce(a_ce), .we(a_we), .addr(a_row), .wdata(a_wdata[255:128]), .rdata(a_rdata[255:128]));
-  kdb_sram_256x128 u_bank_a2 (.clk(clk), .ce(a_ce), .we(a_we), .addr(a_row), .wdata(a_wdata[383:256]), .rdata(a_rdata[383:256]));
-  kdb_sram_256x128 u_bank_a3 (.clk(clk), .ce(a_ce), .we(a_we), .addr(a_row), .wdata(a_wdata[511:384]), .rdata(a_rdata[511:384]));
-  kdb_sram_256x128 u_bank_b0 (.clk(clk), .ce(b_ce), .we(b_we), .addr(b_row), .wdata(b_wdata[127:0]),   .rdata(b_rdata[127:0]));
-  kdb_sram_256x128 u_bank_b1 (.clk(clk), .ce(b_ce), .we(b_we), .addr(b_row), .wdata(b_wdata[255:128]), .rdata(b_rdata[255:128]));
-  kdb_sram_256x128 u_bank_b2 (.clk(clk), .ce(b_ce), .we(b_we), .addr(b_row), .wdata(b_wdata[383:256]), .rdata(b_rdata[383:256]));
-  kdb_sram_256x128 u_bank_b3 (.clk(clk), .ce(b_ce), .we(b_we), .addr(b_row), .wdata(b_wdata[511:384]), .rdata(b_rdata[511:384]));
+  kdb_sram_256x128 u_bank_a0 (
+    .clk  (clk),
+    .ce   (a_ce),
+    .we   (a_we),
+    .addr (a_row),
+    .wdata(a_wdata[127:0]),
+    .rdata(a_rdata[127:0])
+  );
+
+  kdb_sram_256x128 u_bank_a1 (
+    .clk  (clk),
+    .ce   (a_ce),
+    .we   (a_we),
+    .addr (a_row),
+    .wdata(a_wdata[255:128]),
+    .rdata(a_rdata[255:128])
+  );
+
+  kdb_sram_256x128 u_bank_a2 (
+    .clk  (clk),
+    .ce   (a_ce),
+    .we   (a_we),
+    .addr (a_row),
+    .wdata(a_wdata[383:256]),
+    .rdata(a_rdata[383:256])
+  );
+
+  kdb_sram_256x128 u_bank_a3 (
+    .clk  (clk),
+    .ce   (a_ce),
+    .we   (a_we),
+    .addr (a_row),
+    .wdata(a_wdata[511:384]),
+    .rdata(a_rdata[511:384])
+  );
+
+  kdb_sram_256x128 u_bank_b0 (
+    .clk  (clk),
+    .ce   (b_ce),
+    .we   (b_we),
+    .addr (b_row),
+    .wdata(b_wdata[127:0]),
+    .rdata(b_rdata[127:0])
+  );
+
+  kdb_sram_256x128 u_bank_b1 (
+    .clk  (clk),
+    .ce   (b_ce),
+    .we   (b_we),
+    .addr (b_row),
+    .wdata(b_wdata[255:128]),
+    .rdata(b_rdata[255:128])
+  );
+
+  kdb_sram_256x128 u_bank_b2 (
+    .clk  (clk),
+    .ce   (b_ce),
+    .we   (b_we),
+    .addr (b_row),
+    .wdata(b_wdata[383:256]),
+    .rdata(b_rdata[383:256])
+  );
+
+  kdb_sram_256x128 u_bank_b3 (
+    .clk  (clk),
+    .ce   (b_ce),
+    .we   (b_we),
+    .addr (b_row),
+    .wdata(b_wdata[511:384]),
+    .rdata(b_rdata[511:384])
+  );
 
   // Tree tables
   kdb_sram_256x64 u_node_table (
