@@ -137,6 +137,9 @@ module kdb_partition (
   logic [1:0]  node_axis;
   logic        node_level_last;
   logic [3:0]  wait_count;
+  logic [8:0]  rows_left;
+  logic [8:0]  node_rows;
+  logic        first_pending;
   logic [3:0]  sample_age;
 
   logic        command_fire;
@@ -144,18 +147,22 @@ module kdb_partition (
   logic [10:0] command_last_address;
   logic [7:0]  command_first_row;
   logic [7:0]  command_last_row;
+  logic [11:0] command_rows;
+  logic        samples_final;
   logic        read_issue;
   row_tag_t    read_tag;
   row_tag_t    tag_request;
   row_tag_t    tag_access;
   row_tag_t    tag_arrive;
 
-  assign rows_final = node_reversed ? (read_row == node_first_row) : (read_row == node_last_row);
+  assign rows_final = rows_left == 9'd1;
+  assign samples_final = rows_left <= 9'd2;
   assign part_ready = (read_mode == READ_IDLE) || (read_mode == READ_ROWS && rows_final);
   assign command_fire = part_valid && part_ready;
   assign command_last_address = part_start + 11'(part_count - 12'd1);
   assign command_first_row = part_start[10:3];
   assign command_last_row = command_last_address[10:3];
+  assign command_rows = 12'(part_count + {9'd0, part_start[2:0]} + 12'd7) >> 3;
 
   // Step through samples, gap and rows of each node
   always_ff @(posedge clk) begin
@@ -171,7 +178,7 @@ module kdb_partition (
     end else begin
       case (read_mode)
         READ_SAMPLE: begin
-          if (9'(read_row) + 9'd2 > 9'(node_last_row)) begin
+          if (samples_final) begin
             read_mode <= READ_GAP;
             wait_count <= 4'(PIVOT_GAP - 1);
           end
@@ -194,16 +201,20 @@ module kdb_partition (
     end
   end
 
+  // Count down the rows of the node, two a sample
   always_ff @(posedge clk) begin
     if (command_fire) begin
       node_start <= part_start;
       node_last_address <= command_last_address;
       node_first_row <= command_first_row;
       node_last_row <= command_last_row;
+      node_rows <= 9'(command_rows);
       node_reversed <= part_reversed;
       node_split <= part_split;
       node_axis <= part_axis;
       node_level_last <= part_last;
+      rows_left <= 9'(command_rows);
+      first_pending <= 1'b1;
       if (part_split || !part_reversed) begin
         read_row <= command_first_row;
       end else begin
@@ -213,12 +224,16 @@ module kdb_partition (
       case (read_mode)
         READ_SAMPLE: begin
           read_row <= read_row + 8'd2;
-          if (9'(read_row) + 9'd2 > 9'(node_last_row)) begin
+          rows_left <= rows_left - 9'd2;
+          if (samples_final) begin
             read_row <= node_reversed ? node_last_row : node_first_row;
+            rows_left <= node_rows;
           end
         end
         READ_ROWS: begin
           read_row <= node_reversed ? read_row - 8'd1 : read_row + 8'd1;
+          rows_left <= rows_left - 9'd1;
+          first_pending <= 1'b0;
         end
         default: begin
           read_row <= read_row;
@@ -233,8 +248,8 @@ module kdb_partition (
   always_comb begin
     read_tag.valid = read_issue;
     read_tag.sample = read_mode == READ_SAMPLE;
-    read_tag.sample_last = (read_mode == READ_SAMPLE) && (9'(read_row) + 9'd2 > 9'(node_last_row));
-    read_tag.first = (read_mode == READ_ROWS) && (node_reversed ? read_row == node_last_row : read_row == node_first_row);
+    read_tag.sample_last = (read_mode == READ_SAMPLE) && samples_final;
+    read_tag.first = (read_mode == READ_ROWS) && first_pending;
     read_tag.last = (read_mode == READ_ROWS) && rows_final;
     read_tag.reversed = (read_mode == READ_ROWS) && node_reversed;
     read_tag.copy = !node_split;
@@ -362,7 +377,8 @@ module kdb_partition (
   logic [3:0]  right_number;
   logic [2:0]  left_lane [8];
   logic [2:0]  right_lane [8];
-  logic [2:0]  position;
+  logic [2:0]  left_rank [8];
+  logic [2:0]  right_rank [8];
 
   logic [11:0] left_pointer;
   logic [4:0]  left_slot;
@@ -392,25 +408,27 @@ module kdb_partition (
   assign go_left = tag_compare.mask & (tag_compare.copy ? 8'hFF : (less | equal));
   assign go_right = tag_compare.mask & ~go_left;
 
-  // Rank the lanes going each way
+  // Rank the lanes going each way, each lane by a count of those below it
   always_comb begin
-    left_number = '0;
-    right_number = '0;
+    left_number = 4'($countones(go_left));
+    right_number = 4'($countones(go_right));
     for (int rank = 0; rank < 8; rank++) begin
       left_lane[rank] = '0;
       right_lane[rank] = '0;
     end
     for (int lane = 0; lane < 8; lane++) begin
-      position = left_number[2:0];
-      if (go_left[lane]) begin
-        left_lane[position] = 3'(lane);
+      left_rank[lane] = 3'($countones(go_left & ((8'd1 << lane) - 8'd1)));
+      right_rank[lane] = 3'($countones(go_right & ((8'd1 << lane) - 8'd1)));
+    end
+    for (int rank = 0; rank < 8; rank++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        if (go_left[lane] && left_rank[lane] == 3'(rank)) begin
+          left_lane[rank] = left_lane[rank] | 3'(lane);
+        end
+        if (go_right[lane] && right_rank[lane] == 3'(rank)) begin
+          right_lane[rank] = right_lane[rank] | 3'(lane);
+        end
       end
-      left_number = left_number + {3'b000, go_left[lane]};
-      position = right_number[2:0];
-      if (go_right[lane]) begin
-        right_lane[position] = 3'(lane);
-      end
-      right_number = right_number + {3'b000, go_right[lane]};
     end
   end
 

@@ -28,10 +28,13 @@ module kdb_pivot #(
   logic [4:0]       step;
   logic [15:0]      maximum;
   logic [EDGE-1:0]  below_minimum;
-  logic [4:0]       shift;
+  logic [16:0]      shift_select;
+  logic [EDGE-1:0]  lower_step;
+  logic [EDGE-1:0]  upper_step;
   logic [WIDTH-1:0] lane_sum [BINS];
   logic [WIDTH-1:0] bin_count [BINS];
   logic [WIDTH-1:0] pairs [BINS];
+  logic [WIDTH-1:0] quads_next [BINS];
   logic [WIDTH-1:0] quads [BINS];
   logic [WIDTH-1:0] in_group_next [BINS];
   logic [WIDTH-1:0] in_group [BINS];
@@ -86,44 +89,51 @@ module kdb_pivot #(
       bin_count <= lane_sum;
       maximum <= bin_max;
       below_minimum <= EDGE'(bin_min) - EDGE'(1);
-      shift <= bin_shift;
+      for (int amount = 0; amount < 17; amount++) begin
+        shift_select[amount] <= bin_shift == 5'(amount);
+      end
       zero_range <= bin_min == bin_max;
     end
   end
 
-  // Prefix sum in_group each group of eight bins, in three doubling steps
+  // Prefix sum within each group of four bins
   always_comb begin
     for (int bin = 0; bin < BINS; bin++) begin
       pairs[bin] = bin_count[bin];
       if (bin % 2 == 1) pairs[bin] = bin_count[bin] + bin_count[bin - 1];
     end
     for (int bin = 0; bin < BINS; bin++) begin
-      quads[bin] = pairs[bin];
-      if (bin % 4 >= 2) quads[bin] = pairs[bin] + pairs[(bin/4)*4 + 1];
-    end
-    for (int bin = 0; bin < BINS; bin++) begin
-      in_group_next[bin] = quads[bin];
-      if (bin % 8 >= 4) in_group_next[bin] = quads[bin] + quads[(bin/8)*8 + 3];
+      quads_next[bin] = pairs[bin];
+      if (bin % 4 >= 2) quads_next[bin] = pairs[bin] + pairs[(bin/4)*4 + 1];
     end
   end
 
   always_ff @(posedge clk) begin
     if (step[0]) begin
-      in_group <= in_group_next;
+      quads <= quads_next;
     end
   end
 
-  // Count the samples below each group and in all
+  // Extend the prefix to groups of eight, and count the samples below
+  // each group and in all from the sums of the groups of four
   always_comb begin
+    for (int bin = 0; bin < BINS; bin++) begin
+      in_group_next[bin] = quads[bin];
+      if (bin % 8 >= 4) in_group_next[bin] = quads[bin] + quads[(bin/8)*8 + 3];
+    end
     total_next = '0;
     for (int group = 0; group < GROUPS; group++) begin
       group_base_next[group] = total_next;
-      total_next = total_next + in_group[(group*8 + 7 < BINS) ? group*8 + 7 : BINS - 1];
+      total_next = total_next + quads[(group*8 + 3 < BINS) ? group*8 + 3 : BINS - 1];
+      if (group*8 + 4 < BINS) begin
+        total_next = total_next + quads[(group*8 + 7 < BINS) ? group*8 + 7 : BINS - 1];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (step[1]) begin
+      in_group <= in_group_next;
       group_base <= group_base_next;
       total <= total_next;
     end
@@ -162,12 +172,23 @@ module kdb_pivot #(
   end
 
   // Form the prefix counts and both edges of the median bin
+  always_comb begin
+    lower_step = '0;
+    upper_step = '0;
+    for (int amount = 0; amount < 17; amount++) begin
+      if (shift_select[amount]) begin
+        lower_step = lower_step | (EDGE'(median) << amount);
+        upper_step = upper_step | (EDGE'(median + 6'd1) << amount);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (step[3]) begin
       at_median <= {1'b0, median_base} + {1'b0, at_in_group};
       below_median <= {1'b0, median_base} + {1'b0, below_in_group};
-      upper <= below_minimum + (EDGE'(median + 6'd1) << shift);
-      lower <= below_minimum + (EDGE'(median) << shift);
+      upper <= below_minimum + upper_step;
+      lower <= below_minimum + lower_step;
       lower_possible <= median != 6'd0;
     end
   end

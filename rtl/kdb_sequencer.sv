@@ -188,7 +188,7 @@ module kdb_sequencer #(
   logic [4:0]   shift_next;
   logic         fetch_issue;
   logic         fetch_more;
-  logic [3:0]   fetch_load;
+  logic [2:0]   fetch_load;
   node_job_t    job_queue [NODE_DEPTH];
   logic [2:0]   job_count;
   node_job_t    job_new;
@@ -197,13 +197,16 @@ module kdb_sequencer #(
   logic         leaf_write_now;
 
   assign fetch_more = build_state == BUILD_LEVEL && fetch_slot != frontier_length;
-  always_comb begin
-    fetch_load = 4'(job_count);
-    for (int stage = 0; stage < FETCH_STAGES; stage++) begin
-      fetch_load = fetch_load + {3'b000, fetch_stage[stage]};
+  assign fetch_issue = fetch_more && fetch_load < 3'(NODE_DEPTH) && !leaf_write_now;
+
+  // Count the entries fetched or in flight until each is issued
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_load <= '0;
+    end else begin
+      fetch_load <= fetch_load + {2'b00, fetch_issue} - {2'b00, job_pop};
     end
   end
-  assign fetch_issue = fetch_more && fetch_load < 4'(NODE_DEPTH) && !leaf_write_now;
 
   always_ff @(posedge clk) begin
     if (rst) begin
