@@ -39,6 +39,7 @@ module kdb_drain (
   localparam int unsigned RING_SLOTS = 32;
   localparam int unsigned RING_BEATS = RING_SLOTS / 4;
   localparam int unsigned QUEUE_DEPTH = 4;
+  localparam int unsigned POINTER_COPIES = 9;
 
   logic         active;
   logic         gated_clk;
@@ -142,7 +143,7 @@ module kdb_drain (
   // Output buffer
   logic [1:0]   out_valid;
   logic         out_read;
-  logic         read_pointer;
+  logic [POINTER_COPIES-1:0] read_pointer;
   logic         write_pointer;
   logic [255:0] out_data [2];
   logic [31:0]  out_keep [2];
@@ -460,30 +461,36 @@ module kdb_drain (
     end
   end
 
-  assign out_read = out_valid[read_pointer] & m_axis_tready;
+  assign out_read = out_valid[read_pointer[0]] & m_axis_tready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid     <= 2'b00;
       write_pointer <= 1'b0;
-      read_pointer  <= 1'b0;
+      read_pointer  <= '0;
     end else begin
       if (move) begin
         out_valid[write_pointer] <= 1'b1;
         write_pointer            <= ~write_pointer;
       end
       if (out_read) begin
-        out_valid[read_pointer] <= 1'b0;
-        read_pointer            <= ~read_pointer;
+        out_valid[read_pointer[0]] <= 1'b0;
+        read_pointer               <= ~read_pointer;
       end
     end
   end
 
   // Drop valid at the edge the reset takes effect, not one edge later
-  assign m_axis_tvalid = out_valid[read_pointer] & ~rst;
-  assign m_axis_tdata  = out_data[read_pointer];
-  assign m_axis_tkeep  = out_keep[read_pointer];
-  assign m_axis_tuser  = out_user[read_pointer];
-  assign m_axis_tlast  = out_last[read_pointer];
+  assign m_axis_tvalid = out_valid[read_pointer[0]] & ~rst;
+  assign m_axis_tkeep  = out_keep[read_pointer[0]];
+  assign m_axis_tuser  = out_user[read_pointer[0]];
+  assign m_axis_tlast  = out_last[read_pointer[0]];
+
+  // Select the data with copies of the read pointer, each for 32 bits, because the result
+  // stream leaves only 300 ps inside the block for the pointer's fanout and the select
+  always_comb begin
+    for (int slice = 0; slice < POINTER_COPIES - 1; slice++)
+      m_axis_tdata[32*slice +: 32] = out_data[read_pointer[slice + 1]][32*slice +: 32];
+  end
 
 endmodule

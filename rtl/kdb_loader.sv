@@ -38,13 +38,14 @@ module kdb_loader (
   logic         beat_first;
   logic         beat_last;
   logic [255:0] beat_data;
-  logic [3:0]   beat_keep;
+  logic [3:0]   beat_kept;
 
   logic [11:0]  count;
+  logic [11:0]  count_next;
+  logic         count_full;
   logic         overlong;
   logic [11:0]  base_count;
   logic         full;
-  logic [3:0]   lane_kept;
   logic [3:0]   lane_valid;
   logic [2:0]   lane_total;
   logic         half;
@@ -103,39 +104,40 @@ module kdb_loader (
     end
   end
 
+  // Keep the lanes up to the first one whose tkeep bit is clear on the last beat
   always_ff @(posedge gated_clk) begin
     if (accept) begin
-      beat_data <= s_axis_tdata;
-      beat_keep <= {s_axis_tkeep[24], s_axis_tkeep[16], s_axis_tkeep[8], s_axis_tkeep[0]};
+      beat_data    <= s_axis_tdata;
+      beat_kept[0] <= ~s_axis_tlast | s_axis_tkeep[0];
+      beat_kept[1] <= ~s_axis_tlast | (s_axis_tkeep[0] & s_axis_tkeep[8]);
+      beat_kept[2] <= ~s_axis_tlast | (s_axis_tkeep[0] & s_axis_tkeep[8] & s_axis_tkeep[16]);
+      beat_kept[3] <= ~s_axis_tlast | (s_axis_tkeep[0] & s_axis_tkeep[8] & s_axis_tkeep[16] & s_axis_tkeep[24]);
     end
   end
 
   // Find the lanes that carry points
   assign base_count = beat_first ? 12'd0 : count;
-  assign full       = base_count == 12'(MAX_POINTS);
+  assign full       = ~beat_first & count_full;
   assign half       = base_count[2];
-
-  assign lane_kept[0] = ~beat_last | beat_keep[0];
-  assign lane_kept[1] = lane_kept[0] & (~beat_last | beat_keep[1]);
-  assign lane_kept[2] = lane_kept[1] & (~beat_last | beat_keep[2]);
-  assign lane_kept[3] = lane_kept[2] & (~beat_last | beat_keep[3]);
-
-  assign lane_valid = (beat_valid & ~full) ? lane_kept : 4'b0000;
+  assign lane_valid = (beat_valid & ~full) ? beat_kept : 4'b0000;
   assign lane_total = 3'(lane_valid[0]) + 3'(lane_valid[1]) + 3'(lane_valid[2]) + 3'(lane_valid[3]);
+  assign count_next = base_count + 12'(lane_total);
 
   // Write a row when its second half arrives or the tile ends
   assign row_write = beat_valid & (half ? (lane_total != 3'd0 | beat_last) : (beat_last & lane_total != 3'd0));
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      count    <= 12'd0;
-      overlong <= 1'b0;
-      a_ce     <= 1'b0;
-      a_row    <= 8'd0;
+      count      <= 12'd0;
+      count_full <= 1'b0;
+      overlong   <= 1'b0;
+      a_ce       <= 1'b0;
+      a_row      <= 8'd0;
     end else begin
       if (beat_valid) begin
-        count    <= base_count + 12'(lane_total);
-        overlong <= (overlong & ~beat_first) | (full & lane_kept[0]);
+        count      <= count_next;
+        count_full <= count_next == 12'(MAX_POINTS);
+        overlong   <= (overlong & ~beat_first) | (full & beat_kept[0]);
       end
       a_ce <= row_write;
       if (row_write)
