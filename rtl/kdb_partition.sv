@@ -280,10 +280,22 @@ module kdb_partition (
   // Register and axis select stage
 
   row_tag_t     tag_capture;
+  logic         pipeline_enable;
+  logic         pipeline_clk;
   logic [511:0] row_data;
   row_tag_t     tag_select;
   logic [63:0]  select_point [8];
   logic [15:0]  select_coordinate [8];
+
+  // Gate the row pipeline while no row is in it
+  assign pipeline_enable = tag_arrive.valid | tag_capture.valid | tag_select.valid | tag_compare.valid;
+
+  kdb_clock_gate u_pipeline_gate (
+    .clk        (clk),
+    .enable     (pipeline_enable),
+    .test_enable(scan_en),
+    .gated_clk  (pipeline_clk)
+  );
 
   // Capture the row as it arrives
   always_ff @(posedge clk) begin
@@ -294,10 +306,8 @@ module kdb_partition (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tag_arrive.valid) begin
-      row_data <= level_source ? b_rdata : a_rdata;
-    end
+  always_ff @(posedge pipeline_clk) begin
+    row_data <= level_source ? b_rdata : a_rdata;
   end
 
   // Put the row in arrival order and pick the split axis
@@ -314,12 +324,10 @@ module kdb_partition (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tag_capture.valid) begin
-      for (int lane = 0; lane < 8; lane++) begin
-        select_point[lane] <= row_data[64*(tag_capture.reversed ? 7 - lane : lane) +: 64];
-        select_coordinate[lane] <= row_data[64*(tag_capture.reversed ? 7 - lane : lane) + 16*tag_capture.axis +: 16];
-      end
+  always_ff @(posedge pipeline_clk) begin
+    for (int lane = 0; lane < 8; lane++) begin
+      select_point[lane] <= row_data[64*(tag_capture.reversed ? 7 - lane : lane) +: 64];
+      select_coordinate[lane] <= row_data[64*(tag_capture.reversed ? 7 - lane : lane) + 16*tag_capture.axis +: 16];
     end
   end
 
@@ -334,12 +342,10 @@ module kdb_partition (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tag_capture.valid && tag_capture.sample) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        sample_mask[lane] <= tag_capture.mask[2*lane];
-        sample_value[16*lane +: 16] <= row_data[128*lane + 16*tag_capture.axis +: 16];
-      end
+  always_ff @(posedge pipeline_clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      sample_mask[lane] <= tag_capture.mask[2*lane];
+      sample_value[16*lane +: 16] <= row_data[128*lane + 16*tag_capture.axis +: 16];
     end
   end
 
@@ -359,13 +365,11 @@ module kdb_partition (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tag_select.valid) begin
-      compare_point <= select_point;
-      for (int lane = 0; lane < 8; lane++) begin
-        less[lane] <= select_coordinate[lane] < pivot_value;
-        equal[lane] <= select_coordinate[lane] == pivot_value;
-      end
+  always_ff @(posedge pipeline_clk) begin
+    compare_point <= select_point;
+    for (int lane = 0; lane < 8; lane++) begin
+      less[lane] <= select_coordinate[lane] < pivot_value;
+      equal[lane] <= select_coordinate[lane] == pivot_value;
     end
   end
 
@@ -375,8 +379,10 @@ module kdb_partition (
   logic [7:0]  go_right;
   logic [3:0]  left_number;
   logic [3:0]  right_number;
-  logic [2:0]  left_lane [8];
-  logic [2:0]  right_lane [8];
+  logic [5:0]  left_target_sum [8];
+  logic [4:0]  left_target [8];
+  logic [5:0]  right_target_difference [8];
+  logic [4:0]  right_target [8];
   logic [2:0]  left_rank [8];
   logic [2:0]  right_rank [8];
 
@@ -412,23 +418,9 @@ module kdb_partition (
   always_comb begin
     left_number = 4'($countones(go_left));
     right_number = 4'($countones(go_right));
-    for (int rank = 0; rank < 8; rank++) begin
-      left_lane[rank] = '0;
-      right_lane[rank] = '0;
-    end
     for (int lane = 0; lane < 8; lane++) begin
       left_rank[lane] = 3'($countones(go_left & ((8'd1 << lane) - 8'd1)));
       right_rank[lane] = 3'($countones(go_right & ((8'd1 << lane) - 8'd1)));
-    end
-    for (int rank = 0; rank < 8; rank++) begin
-      for (int lane = 0; lane < 8; lane++) begin
-        if (go_left[lane] && left_rank[lane] == 3'(rank)) begin
-          left_lane[rank] = left_lane[rank] | 3'(lane);
-        end
-        if (go_right[lane] && right_rank[lane] == 3'(rank)) begin
-          right_lane[rank] = right_lane[rank] | 3'(lane);
-        end
-      end
     end
   end
 
@@ -456,19 +448,25 @@ module kdb_partition (
 
   // Point each staging slot at the lane that fills it
   always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      left_target_sum[lane] = 6'(left_slot_base) + 6'(left_rank[lane]);
+      left_target[lane] = (left_target_sum[lane] >= 6'(SLOTS)) ? 5'(left_target_sum[lane] - 6'(SLOTS)) : left_target_sum[lane][4:0];
+      right_target_difference[lane] = 6'(right_slot_base) - 6'(right_rank[lane]);
+      right_target[lane] = right_target_difference[lane][5] ? 5'(right_target_difference[lane] + 6'(SLOTS)) : right_target_difference[lane][4:0];
+    end
     for (int slot = 0; slot < SLOTS; slot++) begin
       left_take_next[slot] = 1'b0;
       left_from_next[slot] = '0;
       right_take_next[slot] = 1'b0;
       right_from_next[slot] = '0;
-      for (int rank = 0; rank < 8; rank++) begin
-        if (4'(rank) < left_number && left_slot_base == 5'((slot - rank + SLOTS) % SLOTS)) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        if (go_left[lane] && left_target[lane] == 5'(slot)) begin
           left_take_next[slot] = 1'b1;
-          left_from_next[slot] = left_lane[rank];
+          left_from_next[slot] = left_from_next[slot] | 3'(lane);
         end
-        if (4'(rank) < right_number && right_slot_base == 5'((slot + rank) % SLOTS)) begin
+        if (go_right[lane] && right_target[lane] == 5'(slot)) begin
           right_take_next[slot] = 1'b1;
-          right_from_next[slot] = right_lane[rank];
+          right_from_next[slot] = right_from_next[slot] | 3'(lane);
         end
       end
     end
@@ -524,27 +522,25 @@ module kdb_partition (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tag_compare.valid) begin
-      left_take <= left_take_next;
-      left_from <= left_from_next;
-      right_take <= right_take_next;
-      right_from <= right_from_next;
-      scatter_point <= compare_point;
-      seed_line <= tag_compare.start_slot[4:3];
-      seed_row <= tag_compare.start[10:3];
-      seed_lanes <= tag_compare.start[2:0];
-      left_cross_row <= left_base[10:3];
-      left_cross_line <= left_slot_base[4:3];
-      right_cross_row <= right_base[10:3];
-      right_cross_line <= right_slot_base[4:3];
-      right_cross_hold <= right_base[10:3] == node_end_row && node_end_open;
-      merge_row <= left_next[10:3];
-      merge_line <= left_slot_next[4:3];
-      merge_split <= left_next[2:0];
-      merge_hold <= left_next[10:3] == node_end_row && node_end_open;
-      level_end_open <= node_end_open;
-    end
+  always_ff @(posedge pipeline_clk) begin
+    left_take <= left_take_next;
+    left_from <= left_from_next;
+    right_take <= right_take_next;
+    right_from <= right_from_next;
+    scatter_point <= compare_point;
+    seed_line <= tag_compare.start_slot[4:3];
+    seed_row <= tag_compare.start[10:3];
+    seed_lanes <= tag_compare.start[2:0];
+    left_cross_row <= left_base[10:3];
+    left_cross_line <= left_slot_base[4:3];
+    right_cross_row <= right_base[10:3];
+    right_cross_line <= right_slot_base[4:3];
+    right_cross_hold <= right_base[10:3] == node_end_row && node_end_open;
+    merge_row <= left_next[10:3];
+    merge_line <= left_slot_next[4:3];
+    merge_split <= left_next[2:0];
+    merge_hold <= left_next[10:3] == node_end_row && node_end_open;
+    level_end_open <= node_end_open;
   end
 
   // Scatter and row write stage
@@ -733,19 +729,23 @@ module kdb_partition (
 
   logic        bounds_clk;
   logic        bounds_enable;
-  bounds_tag_t bounds_tag [3];
-  logic [95:0] left_pairs [4];
-  logic [95:0] right_pairs [4];
-  logic [95:0] left_quads [2];
-  logic [95:0] right_quads [2];
+  bounds_tag_t bounds_tag [2];
+  logic [7:0]  bounds_left_lanes;
+  logic [7:0]  bounds_right_lanes;
+  logic        lane_order [3][8][8];
+  logic [95:0] left_row_next;
+  logic [95:0] right_row_next;
+  logic        left_low;
+  logic        left_high;
+  logic        right_low;
+  logic        right_high;
   logic [95:0] left_row_bounds;
   logic [95:0] right_row_bounds;
   logic [95:0] left_bounds;
   logic [95:0] right_bounds;
   assign bounds_enable = (tag_compare.valid && !tag_compare.copy)
                       || (bounds_tag[0].valid && bounds_tag[0].split)
-                      || (bounds_tag[1].valid && bounds_tag[1].split)
-                      || (bounds_tag[2].valid && bounds_tag[2].split);
+                      || (bounds_tag[1].valid && bounds_tag[1].split);
 
   kdb_clock_gate u_bounds_gate (
     .clk        (clk),
@@ -758,44 +758,79 @@ module kdb_partition (
     if (rst) begin
       bounds_tag[0] <= '0;
       bounds_tag[1] <= '0;
-      bounds_tag[2] <= '0;
       result_valid <= 1'b0;
     end else begin
       bounds_tag[0] <= '{valid: tag_compare.valid, split: !tag_compare.copy, first: tag_compare.first,
                          last: tag_compare.last, left_end: left_next, start: tag_compare.start};
       bounds_tag[1] <= bounds_tag[0];
-      bounds_tag[2] <= bounds_tag[1];
-      result_valid <= bounds_tag[2].valid && bounds_tag[2].last;
+      result_valid <= bounds_tag[1].valid && bounds_tag[1].last;
     end
   end
 
-  // Reduce eight lanes to one in three registered steps
+  // Compare every pair of lanes on each axis, once for both children and
+  // for both the minimum and the maximum
   always_ff @(posedge bounds_clk) begin
-    for (int pair = 0; pair < 4; pair++) begin
-      left_pairs[pair] <= bounds_merge(bounds_of(compare_point[2*pair], go_left[2*pair]),
-                                       bounds_of(compare_point[2*pair + 1], go_left[2*pair + 1]));
-      right_pairs[pair] <= bounds_merge(bounds_of(compare_point[2*pair], go_right[2*pair]),
-                                        bounds_of(compare_point[2*pair + 1], go_right[2*pair + 1]));
+    bounds_left_lanes <= go_left;
+    bounds_right_lanes <= go_right;
+    for (int axis = 0; axis < 3; axis++) begin
+      for (int one = 0; one < 8; one++) begin
+        for (int other = one + 1; other < 8; other++) begin
+          lane_order[axis][one][other] <= compare_point[one][16*axis +: 16] <= compare_point[other][16*axis +: 16];
+        end
+      end
     end
-    for (int quad = 0; quad < 2; quad++) begin
-      left_quads[quad] <= bounds_merge(left_pairs[2*quad], left_pairs[2*quad + 1]);
-      right_quads[quad] <= bounds_merge(right_pairs[2*quad], right_pairs[2*quad + 1]);
+  end
+
+  // Pick the lane that beats every other lane of its child, the lowest one
+  // on a tie for the minimum and the highest one for the maximum
+  always_comb begin
+    for (int axis = 0; axis < 3; axis++) begin
+      left_row_next[16*axis +: 16] = 16'hFFFF;
+      left_row_next[48 + 16*axis +: 16] = 16'h0000;
+      right_row_next[16*axis +: 16] = 16'hFFFF;
+      right_row_next[48 + 16*axis +: 16] = 16'h0000;
+      for (int one = 0; one < 8; one++) begin
+        left_low = bounds_left_lanes[one];
+        left_high = bounds_left_lanes[one];
+        right_low = bounds_right_lanes[one];
+        right_high = bounds_right_lanes[one];
+        for (int other = 0; other < 8; other++) begin
+          if (other < one) begin
+            left_low = left_low && !(bounds_left_lanes[other] && lane_order[axis][other][one]);
+            left_high = left_high && !(bounds_left_lanes[other] && !lane_order[axis][other][one]);
+            right_low = right_low && !(bounds_right_lanes[other] && lane_order[axis][other][one]);
+            right_high = right_high && !(bounds_right_lanes[other] && !lane_order[axis][other][one]);
+          end else if (other > one) begin
+            left_low = left_low && !(bounds_left_lanes[other] && !lane_order[axis][one][other]);
+            left_high = left_high && !(bounds_left_lanes[other] && lane_order[axis][one][other]);
+            right_low = right_low && !(bounds_right_lanes[other] && !lane_order[axis][one][other]);
+            right_high = right_high && !(bounds_right_lanes[other] && lane_order[axis][one][other]);
+          end
+        end
+        if (left_low) left_row_next[16*axis +: 16] = scatter_point[one][16*axis +: 16];
+        if (left_high) left_row_next[48 + 16*axis +: 16] = scatter_point[one][16*axis +: 16];
+        if (right_low) right_row_next[16*axis +: 16] = scatter_point[one][16*axis +: 16];
+        if (right_high) right_row_next[48 + 16*axis +: 16] = scatter_point[one][16*axis +: 16];
+      end
     end
-    left_row_bounds <= bounds_merge(left_quads[0], left_quads[1]);
-    right_row_bounds <= bounds_merge(right_quads[0], right_quads[1]);
+  end
+
+  always_ff @(posedge bounds_clk) begin
+    left_row_bounds <= left_row_next;
+    right_row_bounds <= right_row_next;
   end
 
   // Accumulate over the node, holding the last split's bounds through copies
   always_ff @(posedge bounds_clk) begin
-    if (bounds_tag[2].valid && bounds_tag[2].split) begin
-      left_bounds <= bounds_tag[2].first ? left_row_bounds : bounds_merge(left_bounds, left_row_bounds);
-      right_bounds <= bounds_tag[2].first ? right_row_bounds : bounds_merge(right_bounds, right_row_bounds);
+    if (bounds_tag[1].valid && bounds_tag[1].split) begin
+      left_bounds <= bounds_tag[1].first ? left_row_bounds : bounds_merge(left_bounds, left_row_bounds);
+      right_bounds <= bounds_tag[1].first ? right_row_bounds : bounds_merge(right_bounds, right_row_bounds);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (bounds_tag[2].valid && bounds_tag[2].last) begin
-      result_left_count <= bounds_tag[2].left_end - {1'b0, bounds_tag[2].start};
+    if (bounds_tag[1].valid && bounds_tag[1].last) begin
+      result_left_count <= bounds_tag[1].left_end - {1'b0, bounds_tag[1].start};
     end
   end
 

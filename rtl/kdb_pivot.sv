@@ -84,9 +84,16 @@ module kdb_pivot #(
     end
   end
 
+  // Load the wide sums every cycle without an enable. Each is used only in
+  // the cycle after, and the histogram is static outside sampling.
+  always_ff @(posedge clk) begin
+    bin_count <= lane_sum;
+    quads <= quads_next;
+    in_group <= in_group_next;
+  end
+
   always_ff @(posedge clk) begin
     if (histogram_valid) begin
-      bin_count <= lane_sum;
       maximum <= bin_max;
       below_minimum <= EDGE'(bin_min) - EDGE'(1);
       for (int amount = 0; amount < 17; amount++) begin
@@ -105,12 +112,6 @@ module kdb_pivot #(
     for (int bin = 0; bin < BINS; bin++) begin
       quads_next[bin] = pairs[bin];
       if (bin % 4 >= 2) quads_next[bin] = pairs[bin] + pairs[(bin/4)*4 + 1];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (step[0]) begin
-      quads <= quads_next;
     end
   end
 
@@ -133,7 +134,6 @@ module kdb_pivot #(
 
   always_ff @(posedge clk) begin
     if (step[1]) begin
-      in_group <= in_group_next;
       group_base <= group_base_next;
       total <= total_next;
     end

@@ -72,7 +72,6 @@ module kdb_sequencer #(
   localparam int NODE_DEPTH = 4;
   localparam int OPEN_DEPTH = 6;
   localparam int NODE_WRITES = 8;
-  localparam int BOUNDS_WRITES = 4;
   localparam int LEAF_WRITES = 4;
 
   typedef enum logic [1:0] {
@@ -111,11 +110,6 @@ module kdb_sequencer #(
     logic [7:0]  address;
     logic [63:0] entry;
   } node_write_t;
-
-  typedef struct packed {
-    logic [7:0]  address;
-    logic [95:0] entry;
-  } bounds_write_t;
 
   typedef struct packed {
     logic [7:0]  address;
@@ -160,9 +154,9 @@ module kdb_sequencer #(
   logic         rows_done;
   logic         tables_idle;
   logic         level_idle;
+  logic         level_quiet;
   logic         root_pending;
   logic [11:0]  root_count;
-  logic [95:0]  root_bounds;
 
   // ------------------------------------------------------------------
   // Fetch of frontier entries
@@ -329,10 +323,8 @@ module kdb_sequencer #(
   logic [OPEN_DEPTH-1:0] pivot_wanted;
   logic [2:0] pivot_entry;
   logic [3:0] node_reserved;
-  logic [2:0] bounds_reserved;
   logic [2:0] leaf_reserved;
   logic [3:0] node_write_count;
-  logic [2:0] bounds_write_count;
   logic [2:0] leaf_write_count;
   logic       command_fire;
   logic [15:0] command_minimum;
@@ -353,7 +345,6 @@ module kdb_sequencer #(
     if (job_head.split) begin
       command_room = command_room
                   && 5'(node_write_count) + 5'(node_reserved) + 5'd3 <= 5'(NODE_WRITES)
-                  && 4'(bounds_write_count) + 4'(bounds_reserved) + 4'd2 <= 4'(BOUNDS_WRITES)
                   && 4'(leaf_write_count) + 4'(leaf_reserved) + 4'd2 <= 4'(LEAF_WRITES);
     end else begin
       command_room = command_room
@@ -475,8 +466,6 @@ module kdb_sequencer #(
   logic [10:0]   right_start;
   node_write_t   node_new [3];
   logic [1:0]    node_new_count;
-  bounds_write_t bounds_new [2];
-  logic [1:0]    bounds_new_count;
   leaf_write_t   leaf_new [2];
   logic [1:0]    leaf_new_count;
   logic          result_split;
@@ -496,19 +485,14 @@ module kdb_sequencer #(
     node_new[0] = '0;
     node_new[1] = '0;
     node_new[2] = '0;
-    bounds_new[0] = '0;
-    bounds_new[1] = '0;
     leaf_new[0] = '0;
     leaf_new[1] = '0;
     node_new_count = 2'd1;
-    bounds_new_count = 2'd0;
     leaf_new_count = 2'd1;
     if (root_pending) begin
       node_new[0] = '{address: 8'd0,
                       entry: node_entry(16'd0, 2'd0, 8'd0, 8'd0, 11'd0, root_count,
                                         root_count <= 12'(LEAF_SIZE), 1'b0, 3'd0)};
-      bounds_new[0] = '{address: 8'd0, entry: root_bounds};
-      bounds_new_count = 2'd1;
       leaf_new[0] = '{address: 8'd0, entry: leaf_entry(11'd0, root_count, 1'b0, 8'd0)};
     end else if (!result_node.split) begin
       // Leaf copied in arrival order
@@ -537,9 +521,6 @@ module kdb_sequencer #(
                       entry: node_entry(16'd0, 2'd0, right_leaf ? next_slot + 8'd1 : 8'd0, 8'd0, right_start,
                                         right_count, right_leaf, 1'b1, child_depth)};
       node_new_count = 2'd3;
-      bounds_new[0] = '{address: next_id[7:0], entry: result_left_bounds};
-      bounds_new[1] = '{address: next_id[7:0] + 8'd1, entry: result_right_bounds};
-      bounds_new_count = 2'd2;
       leaf_new[0] = '{address: list_base | next_slot,
                       entry: leaf_entry(result_node.start, left_count, 1'b0, next_id[7:0])};
       leaf_new[1] = '{address: list_base | (next_slot + 8'd1),
@@ -550,23 +531,25 @@ module kdb_sequencer #(
 
   // Queue the writes of each table
   node_write_t   node_writes [NODE_WRITES];
-  bounds_write_t bounds_writes [BOUNDS_WRITES];
   leaf_write_t   leaf_writes [LEAF_WRITES];
   node_write_t   node_pending [NODE_WRITES + 3];
-  bounds_write_t bounds_pending [BOUNDS_WRITES + 2];
   leaf_write_t   leaf_pending [LEAF_WRITES + 2];
   logic [3:0]    node_pending_count;
-  logic [2:0]    bounds_pending_count;
   logic [2:0]    leaf_pending_count;
   logic          table_push;
   logic          node_fetch_now;
   logic          node_write_now;
   logic          bounds_write_now;
+  logic [2:0]    bounds_pending;
+  logic [2:0]    bounds_age;
+  logic [7:0]    bounds_child;
+  logic [7:0]    bounds_address;
+  logic [95:0]   bounds_entry;
 
   assign table_push = result_pop || root_pending;
   assign node_fetch_now = fetch_stage[2];
   assign node_write_now = node_write_count != 4'd0 && !node_fetch_now;
-  assign bounds_write_now = bounds_write_count != 3'd0 && !node_fetch_now;
+  assign bounds_write_now = bounds_pending != 3'd0 && !node_fetch_now;
   assign leaf_write_now = leaf_write_count != 3'd0;
 
   always_comb begin
@@ -582,22 +565,6 @@ module kdb_sequencer #(
         if (2'(entry) < node_new_count) begin
           node_pending[node_pending_count] = node_new[entry];
           node_pending_count = node_pending_count + 4'd1;
-        end
-      end
-    end
-
-    for (int entry = 0; entry < BOUNDS_WRITES + 2; entry++) begin
-      bounds_pending[entry] = '0;
-    end
-    for (int entry = 0; entry < BOUNDS_WRITES; entry++) begin
-      bounds_pending[entry] = bounds_writes[entry];
-    end
-    bounds_pending_count = bounds_write_count;
-    if (table_push) begin
-      for (int entry = 0; entry < 2; entry++) begin
-        if (2'(entry) < bounds_new_count) begin
-          bounds_pending[bounds_pending_count] = bounds_new[entry];
-          bounds_pending_count = bounds_pending_count + 3'd1;
         end
       end
     end
@@ -622,11 +589,9 @@ module kdb_sequencer #(
   always_ff @(posedge clk) begin
     if (rst) begin
       node_write_count <= '0;
-      bounds_write_count <= '0;
       leaf_write_count <= '0;
     end else begin
       node_write_count <= node_pending_count - {3'b000, node_write_now};
-      bounds_write_count <= bounds_pending_count - {2'b00, bounds_write_now};
       leaf_write_count <= leaf_pending_count - {2'b00, leaf_write_now};
     end
   end
@@ -634,9 +599,6 @@ module kdb_sequencer #(
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < NODE_WRITES; entry++) begin
       node_writes[entry] <= node_write_now ? node_pending[entry + 1] : node_pending[entry];
-    end
-    for (int entry = 0; entry < BOUNDS_WRITES; entry++) begin
-      bounds_writes[entry] <= bounds_write_now ? bounds_pending[entry + 1] : bounds_pending[entry];
     end
     for (int entry = 0; entry < LEAF_WRITES; entry++) begin
       leaf_writes[entry] <= leaf_write_now ? leaf_pending[entry + 1] : leaf_pending[entry];
@@ -647,18 +609,47 @@ module kdb_sequencer #(
   always_ff @(posedge clk) begin
     if (rst) begin
       node_reserved <= '0;
-      bounds_reserved <= '0;
       leaf_reserved <= '0;
     end else begin
       node_reserved <= node_reserved
                      + (job_pop ? (job_head.split ? 4'd3 : 4'd1) : 4'd0)
                      - (result_pop ? (result_node.split ? 4'd3 : 4'd1) : 4'd0);
-      bounds_reserved <= bounds_reserved
-                       + (job_pop && job_head.split ? 3'd2 : 3'd0)
-                       - (result_pop && result_node.split ? 3'd2 : 3'd0);
       leaf_reserved <= leaf_reserved
                      + (job_pop ? (job_head.split ? 3'd2 : 3'd1) : 3'd0)
                      - (result_pop ? (result_node.split ? 3'd2 : 3'd1) : 3'd0);
+    end
+  end
+
+  // Write the child bounds straight from the partition, which holds them
+  // until the next split reaches its bounds stage, at least five cycles
+  // after these writes are done. The root bounds come from the top.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bounds_pending <= '0;
+      bounds_age <= '0;
+    end else begin
+      if (root_pending) begin
+        bounds_pending <= 3'b001;
+      end else if (result_pop && result_split) begin
+        bounds_pending <= 3'b110;
+        bounds_child <= next_id[7:0];
+      end else if (bounds_write_now) begin
+        bounds_pending <= bounds_pending & (bounds_pending - 3'd1);
+      end
+      bounds_age <= (bounds_pending == 3'd0) ? 3'd0 : bounds_age + 3'd1;
+    end
+  end
+
+  always_comb begin
+    if (bounds_pending[0]) begin
+      bounds_address = 8'd0;
+      bounds_entry = tile_bounds;
+    end else if (bounds_pending[1]) begin
+      bounds_address = bounds_child;
+      bounds_entry = result_left_bounds;
+    end else begin
+      bounds_address = bounds_child + 8'd1;
+      bounds_entry = result_right_bounds;
     end
   end
 
@@ -685,8 +676,8 @@ module kdb_sequencer #(
   always_ff @(posedge clk) begin
     node_addr <= node_fetch_now ? leaf_rdata[31:24] : node_writes[0].address;
     node_wdata <= node_writes[0].entry;
-    bounds_addr <= node_fetch_now ? leaf_rdata[31:24] : bounds_writes[0].address;
-    bounds_wdata <= {32'd0, bounds_writes[0].entry};
+    bounds_addr <= node_fetch_now ? leaf_rdata[31:24] : bounds_address;
+    bounds_wdata <= {32'd0, bounds_entry};
     leaf_addr <= leaf_write_now ? leaf_writes[0].address : {half, fetch_slot[6:0]};
     leaf_wdata <= leaf_writes[0].entry;
   end
@@ -695,9 +686,18 @@ module kdb_sequencer #(
   // Levels
   // ------------------------------------------------------------------
 
-  assign tables_idle = node_write_count == 4'd0 && bounds_write_count == 3'd0 && leaf_write_count == 3'd0;
-  assign level_idle = !fetch_more && fetch_stage == '0 && job_count == 3'd0 && !part_valid
-                   && open_count == 3'd0 && rows_done && tables_idle;
+  assign tables_idle = node_write_count == 4'd0 && bounds_pending == 3'd0 && leaf_write_count == 3'd0;
+  assign level_quiet = !fetch_more && fetch_stage == '0 && job_count == 3'd0 && !part_valid
+                    && open_count == 3'd0 && rows_done && tables_idle;
+
+  // Register the end of a level, and drop it in the cycle that acts on it
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      level_idle <= 1'b0;
+    end else begin
+      level_idle <= level_quiet && !(build_state == BUILD_LEVEL && level_idle);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -738,7 +738,6 @@ module kdb_sequencer #(
             build_state <= BUILD_ROOT;
             root_pending <= 1'b1;
             root_count <= tile_points;
-            root_bounds <= tile_bounds;
             level <= '0;
             half <= 1'b0;
             level_source <= 1'b0;
@@ -808,6 +807,10 @@ module kdb_sequencer #(
         else $error("node result before its pivot");
       assert (!(job_push && job_count == 3'(NODE_DEPTH) && !job_pop))
         else $error("frontier fetch overflow");
+      assert (bounds_age <= 3'd4)
+        else $error("child bounds still unwritten after four cycles");
+      assert (!(result_pop && result_split && bounds_pending != 3'd0))
+        else $error("split result before the last child bounds were written");
       assert (node_pending_count <= 4'(NODE_WRITES) + 4'(node_write_now))
         else $error("node write queue overflow");
       assert (!(result_pop && next_slot > 8'd126 && result_split))
