@@ -35,21 +35,33 @@ module kdb_drain (
 );
 
   // Positions count 64-bit slots of the result: four per node beat, then one per point.
-  // The ring holds the 32 positions after the next beat to be sent.
+  // The ring holds 32 positions from the next beat to be sent, and a read is issued only
+  // when the ring has room for every position it brings. Positions are kept modulo 32 and
+  // the bookkeeping in small counters, because wide adders do not fit in the cycle.
   localparam int unsigned RING_SLOTS = 32;
-  localparam int unsigned RING_BEATS = RING_SLOTS / 4;
   localparam int unsigned QUEUE_DEPTH = 4;
   localparam int unsigned POINTER_COPIES = 9;
 
   logic         active;
   logic         gated_clk;
-  logic [11:0]  point_base;
-  logic [11:0]  result_end;
+  logic [4:0]   point_base;
+  logic         no_points;
 
   // Beat sequencing
-  logic [9:0]   send_beat;
-  logic [11:0]  send_pos;
-  logic [11:0]  fill;
+  logic [5:0]   credit;
+  logic [5:0]   credit_taken;
+  logic [5:0]   credit_next;
+  logic [3:0]   walk_total;
+  logic         next_single_row;
+  logic         next_is_last;
+  logic [3:0]   first_row_total;
+  logic [3:0]   next_row_total;
+  logic         room_for_beat;
+  logic         room_for_row;
+  logic [5:0]   written;
+  logic [8:0]   nodes_left;
+  logic [11:0]  points_left;
+  logic         in_points;
   logic         beat_ready;
   logic         beat_is_last;
   logic [2:0]   beat_slot;
@@ -92,19 +104,27 @@ module kdb_drain (
   logic [2:0]   walk_start_lane;
   logic [2:0]   walk_end_lane;
   logic [7:0]   walk_row;
-  logic [7:0]   walk_last_row;
-  logic [11:0]  walk_pos;
+  logic [7:0]   walk_rows_left;
+  logic [4:0]   walk_pos;
   logic         walk_is_last;
   logic [2:0]   lane_low;
   logic [2:0]   lane_high;
   logic [7:0]   address_mask;
   logic [7:0]   lane_mask;
-  logic [3:0]   lane_total;
   logic         row_go;
   logic [10:0]  leaf_start;
   logic [10:0]  leaf_points;
   logic         leaf_reversed;
-  logic [10:0]  leaf_end;
+  logic         held_valid;
+  logic         held_take;
+  logic         held_reversed;
+  logic [10:0]  held_start;
+  logic [10:0]  held_points;
+  logic         next_valid;
+  logic         next_take;
+  logic         next_reversed;
+  logic [10:0]  next_start;
+  logic [10:0]  next_end;
 
   // Row metadata, aligned with the read
   logic [7:0]   row_mask_0;
@@ -125,19 +145,19 @@ module kdb_drain (
   // Capture stage
   logic         capture_valid;
   logic [63:0]  capture_lane [8];
-  logic [7:0]   capture_mask;
-  logic [4:0]   capture_pos;
-  logic         capture_rev;
   logic [3:0]   capture_total;
 
   // Ring write
-  logic [63:0]  ordered_lane [8];
-  logic [7:0]   ordered_mask;
-  logic [63:0]  rotated_lane [8];
-  logic [7:0]   rotated_mask;
-  logic [2:0]   rotate;
-  logic [1:0]   group_low;
-  logic [1:0]   group_high;
+  logic         place_valid;
+  logic [7:0]   place_mask;
+  logic [4:0]   place_pos;
+  logic         place_rev;
+  logic [2:0]   place_offset [8];
+  logic [2:0]   place_lane [8];
+  logic [1:0]   place_group [8];
+  logic [31:0]  place_enable;
+  logic [2:0]   slot_lane [8];
+  logic [31:0]  slot_enable;
   logic [63:0]  ring [RING_SLOTS];
 
   // Output buffer
@@ -151,7 +171,6 @@ module kdb_drain (
   logic         out_last [2];
   logic [255:0] beat_data;
   logic [31:0]  beat_keep;
-  logic [11:0]  beat_points;
 
   // Gate the data registers between tiles
   kdb_clock_gate u_clock_gate (
@@ -167,20 +186,37 @@ module kdb_drain (
   always_ff @(posedge clk) begin
     if (rst) begin
       active     <= 1'b0;
-      point_base <= 12'd0;
-      result_end <= 12'd0;
+      point_base <= 5'd0;
+      no_points  <= 1'b0;
     end else if (drain_start) begin
       active     <= 1'b1;
-      point_base <= {1'b0, node_count, 2'b00};
-      result_end <= {1'b0, node_count, 2'b00} + point_count;
+      point_base <= {node_count[2:0], 2'b00};
+      no_points  <= point_count == 12'd0;
     end else if (drain_done) begin
       active <= 1'b0;
     end
   end
 
+  // Reserve ring positions at issue and free them as beats leave
+  // Compare the credit before the register, so that issue starts from flip-flops
+  assign credit_taken = node_go ? 6'd4 : row_go ? 6'(walk_total) : 6'd0;
+  assign credit_next  = credit + (move ? 6'd4 : 6'd0) - credit_taken;
+
+  always_ff @(posedge clk) begin
+    if (rst | drain_start) begin
+      credit        <= 6'(RING_SLOTS);
+      room_for_beat <= 1'b1;
+      room_for_row  <= 1'b1;
+    end else begin
+      credit        <= credit_next;
+      room_for_beat <= credit_next >= 6'd4;
+      room_for_row  <= credit_next >= 6'd8;
+    end
+  end
+
   // Issue node reads while the ring has room for the beat
   assign nodes_issued = node_id == node_count;
-  assign node_go      = active & ~nodes_issued & ({1'b0, node_id} < send_beat + 10'(RING_BEATS));
+  assign node_go      = active & ~nodes_issued & room_for_beat;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -226,7 +262,7 @@ module kdb_drain (
   // Read leaf entries, for a leaf node or for the leaf list
   assign fetch_pending = 3'(fetch_valid_0) + 3'(fetch_valid_1) + 3'(fetch_valid_2);
   assign fetch_go      = active & nodes_issued & ~node_ce & ~node_valid_1 & ~node_valid_2
-                       & (point_count != 12'd0) & (fetch_slot != leaf_count)
+                       & ~no_points & (fetch_slot != leaf_count)
                        & (queue_count + fetch_pending < 3'(QUEUE_DEPTH));
 
   always_ff @(posedge clk) begin
@@ -279,12 +315,10 @@ module kdb_drain (
   assign leaf_start    = queue[queue_read][10:0];
   assign leaf_points   = queue[queue_read][21:11];
   assign leaf_reversed = queue[queue_read][22];
-  assign leaf_end      = leaf_start + leaf_points - 11'd1;
 
-  assign walk_is_last = walk_row == walk_last_row;
+  assign walk_is_last = walk_rows_left == 8'd0;
   assign lane_low     = (walk_reversed ? walk_is_last : walk_first) ? walk_start_lane : 3'd0;
   assign lane_high    = (walk_reversed ? walk_first : walk_is_last) ? walk_end_lane : 3'd7;
-  assign lane_total   = 4'(lane_high) - 4'(lane_low) + 4'd1;
 
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
@@ -293,32 +327,83 @@ module kdb_drain (
     end
   end
 
-  assign row_go    = walk_busy & ({1'b0, walk_pos + 12'd8} <= {1'b0, send_pos} + 13'(RING_SLOTS));
-  assign queue_pop = (queue_count != 3'd0) & (~walk_busy | (row_go & walk_is_last));
+  // Wait for room for a whole row, which keeps the lane count out of this path
+  assign row_go    = walk_busy & room_for_row;
+  assign next_take = next_valid & (~walk_busy | (row_go & walk_is_last));
+  assign held_take = held_valid & (~next_valid | next_take);
+  assign queue_pop = (queue_count != 3'd0) & (~held_valid | held_take);
+
+  // Take the queue head into a register, then find the leaf's last address, each a cycle
+  // ahead of the leaf's first row
+  always_ff @(posedge clk) begin
+    if (rst | drain_start) begin
+      held_valid <= 1'b0;
+      next_valid <= 1'b0;
+    end else begin
+      if (queue_pop)
+        held_valid <= 1'b1;
+      else if (held_take)
+        held_valid <= 1'b0;
+      if (held_take)
+        next_valid <= 1'b1;
+      else if (next_take)
+        next_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      held_reversed <= leaf_reversed;
+      held_start    <= leaf_start;
+      held_points   <= leaf_points;
+    end
+    if (held_take) begin
+      next_reversed <= held_reversed;
+      next_start    <= held_start;
+      next_end      <= held_start + held_points - 11'd1;
+    end
+  end
+
+  // Count the points of the row the walker steps onto, so the credit takes them from a register
+  assign next_single_row = next_start[10:3] == next_end[10:3];
+  assign first_row_total = next_single_row ? 4'(next_end[2:0]) - 4'(next_start[2:0]) + 4'd1
+                         : next_reversed ? 4'(next_end[2:0]) + 4'd1
+                         : 4'd8 - 4'(next_start[2:0]);
+  assign next_is_last    = walk_rows_left == 8'd1;
+  assign next_row_total  = ~next_is_last ? 4'd8
+                         : walk_reversed ? 4'd8 - 4'(walk_start_lane)
+                         : 4'(walk_end_lane) + 4'd1;
+
+  always_ff @(posedge clk) begin
+    if (next_take)
+      walk_total <= first_row_total;
+    else if (row_go)
+      walk_total <= next_row_total;
+  end
 
   always_ff @(posedge clk) begin
     if (rst | drain_start) begin
       walk_busy <= 1'b0;
-    end else if (queue_pop) begin
+    end else if (next_take) begin
       walk_busy       <= 1'b1;
-      walk_reversed   <= leaf_reversed;
+      walk_reversed   <= next_reversed;
       walk_first      <= 1'b1;
-      walk_start_lane <= leaf_start[2:0];
-      walk_end_lane   <= leaf_end[2:0];
-      if (leaf_reversed) begin
-        walk_row      <= leaf_end[10:3];
-        walk_last_row <= leaf_start[10:3];
-        walk_pos      <= point_base + 12'(leaf_start) + 12'(leaf_end[2:0]) - 12'd7;
+      walk_start_lane <= next_start[2:0];
+      walk_end_lane   <= next_end[2:0];
+      walk_rows_left  <= next_end[10:3] - next_start[10:3];
+      if (next_reversed) begin
+        walk_row <= next_end[10:3];
+        walk_pos <= point_base + next_start[4:0] + 5'(next_end[2:0]) - 5'd7;
       end else begin
-        walk_row      <= leaf_start[10:3];
-        walk_last_row <= leaf_end[10:3];
-        walk_pos      <= point_base + {1'b0, leaf_start[10:3], 3'b000};
+        walk_row <= next_start[10:3];
+        walk_pos <= point_base + {next_start[4:3], 3'b000};
       end
     end else if (row_go) begin
-      walk_busy  <= ~walk_is_last;
-      walk_first <= 1'b0;
+      walk_busy      <= ~walk_is_last;
+      walk_first     <= 1'b0;
+      walk_rows_left <= walk_rows_left - 8'd1;
       walk_row   <= walk_reversed ? walk_row - 8'd1 : walk_row + 8'd1;
-      walk_pos   <= walk_pos + 12'd8;
+      walk_pos   <= walk_pos + 5'd8;
     end
   end
 
@@ -339,9 +424,9 @@ module kdb_drain (
     if (row_go) begin
       row         <= walk_row;
       row_mask_0  <= lane_mask;
-      row_pos_0   <= walk_pos[4:0];
+      row_pos_0   <= walk_pos;
       row_rev_0   <= walk_reversed;
-      row_total_0 <= lane_total;
+      row_total_0 <= walk_total;
     end
     row_mask_1  <= row_mask_0;
     row_pos_1   <= row_pos_0;
@@ -374,80 +459,97 @@ module kdb_drain (
       capture_lane[1] <= bounds_rdata[63:0];
       capture_lane[2] <= {node_word_5[57] ? leaf_rdata : 32'd0, bounds_rdata[95:64]};
       capture_lane[3] <= 64'd0;
-      capture_mask    <= 8'h0F;
-      capture_pos     <= {node_written, 2'b00};
-      capture_rev     <= 1'b0;
       capture_total   <= 4'd4;
     end else if (row_valid_2) begin
       for (int lane = 0; lane < 8; lane++)
         capture_lane[lane] <= row_rdata[64*lane +: 64];
-      capture_mask  <= row_mask_2;
-      capture_pos   <= row_pos_2;
-      capture_rev   <= row_rev_2;
       capture_total <= row_total_2;
     end
   end
 
-  // Order the lanes by position and rotate them onto the ring slots
-  assign rotate     = capture_pos[2:0];
-  assign group_low  = capture_pos[4:3];
-  assign group_high = capture_pos[4:3] + 2'd1;
-  assign ordered_mask = capture_mask;
+  // Decide each ring slot's source lane and write enable alongside the capture, so that the
+  // ring write takes its selects from registers. Lane o of a read in position order lands in
+  // slot (position + o) mod 32, and a reversed row is read from lane 7 down.
+  assign place_valid = node_valid_5 | row_valid_2;
+  assign place_mask  = node_valid_5 ? 8'h0F : row_mask_2;
+  assign place_pos   = node_valid_5 ? {node_written, 2'b00} : row_pos_2;
+  assign place_rev   = ~node_valid_5 & row_rev_2;
 
   always_comb begin
-    for (int lane = 0; lane < 8; lane++)
-      ordered_lane[lane] = capture_rev ? capture_lane[7 - lane] : capture_lane[lane];
     for (int slot = 0; slot < 8; slot++) begin
-      rotated_lane[slot] = ordered_lane[3'(slot) - rotate];
-      rotated_mask[slot] = ordered_mask[3'(slot) - rotate];
+      place_offset[slot] = 3'(slot) - place_pos[2:0];
+      place_lane[slot]   = place_rev ? 3'd7 - place_offset[slot] : place_offset[slot];
+      place_group[slot]  = 3'(slot) >= place_pos[2:0] ? place_pos[4:3] : place_pos[4:3] + 2'd1;
     end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    if (capture_valid) begin
-      for (int group = 0; group < 4; group++) begin
-        for (int slot = 0; slot < 8; slot++) begin
-          if (rotated_mask[slot] && 2'(group) == (3'(slot) >= rotate ? group_low : group_high))
-            ring[8*group + slot] <= rotated_lane[slot];
-        end
-      end
-    end
+    for (int group = 0; group < 4; group++)
+      for (int slot = 0; slot < 8; slot++)
+        place_enable[8*group + slot] = place_valid & place_mask[place_offset[slot]] & (place_group[slot] == 2'(group));
   end
 
   always_ff @(posedge clk) begin
+    if (rst)
+      slot_enable <= 32'd0;
+    else
+      slot_enable <= place_enable;
+  end
+
+  always_ff @(posedge clk) begin
+    if (place_valid)
+      slot_lane <= place_lane;
+  end
+
+  // Write the captured lanes into the ring
+  always_ff @(posedge gated_clk) begin
+    for (int index = 0; index < RING_SLOTS; index++)
+      if (slot_enable[index])
+        ring[index] <= capture_lane[slot_lane[index % 8]];
+  end
+
+  // Count the positions written and not yet sent
+  always_ff @(posedge clk) begin
     if (rst | drain_start)
-      fill <= 12'd0;
-    else if (capture_valid)
-      fill <= fill + 12'(capture_total);
+      written <= 6'd0;
+    else
+      written <= written + (capture_valid ? 6'(capture_total) : 6'd0) - (move ? 6'd4 : 6'd0);
   end
 
   // Move a complete beat from the ring into the output buffer
-  assign send_pos     = {send_beat, 2'b00};
-  assign beat_is_last = send_pos + 12'd4 >= result_end;
-  assign beat_ready   = active & (send_pos < result_end) & (fill >= (beat_is_last ? result_end : send_pos + 12'd4));
-  assign beat_slot    = send_beat[2:0];
+  assign in_points    = nodes_left == 9'd0;
+  assign beat_is_last = in_points ? points_left <= 12'd4 : nodes_left == 9'd1 & no_points;
+  assign beat_ready   = active & ~last_moved
+                      & (written >= ((in_points & points_left <= 12'd4) ? 6'(points_left) : 6'd4));
   assign move         = beat_ready & ~out_valid[write_pointer];
-  assign beat_points  = result_end - send_pos;
 
   // Send zero in the lanes past the last point
   always_comb begin
     beat_keep = 32'hFFFF_FFFF;
-    if (beat_is_last & send_pos >= point_base) begin
-      beat_keep[31:24] = {8{beat_points > 12'd3}};
-      beat_keep[23:16] = {8{beat_points > 12'd2}};
-      beat_keep[15:8]  = {8{beat_points > 12'd1}};
+    if (in_points & beat_is_last) begin
+      beat_keep[31:24] = {8{points_left > 12'd3}};
+      beat_keep[23:16] = {8{points_left > 12'd2}};
+      beat_keep[15:8]  = {8{points_left > 12'd1}};
     end
     for (int lane = 0; lane < 4; lane++)
       beat_data[64*lane +: 64] = beat_keep[8*lane] ? ring[4*beat_slot + lane] : 64'd0;
   end
 
   always_ff @(posedge clk) begin
-    if (rst | drain_start) begin
-      send_beat  <= 10'd0;
-      last_moved <= 1'b0;
+    if (rst) begin
+      beat_slot   <= 3'd0;
+      last_moved  <= 1'b0;
+      nodes_left  <= 9'd0;
+      points_left <= 12'd0;
+    end else if (drain_start) begin
+      beat_slot   <= 3'd0;
+      last_moved  <= 1'b0;
+      nodes_left  <= node_count;
+      points_left <= point_count;
     end else if (move) begin
-      send_beat  <= send_beat + 10'd1;
+      beat_slot  <= beat_slot + 3'd1;
       last_moved <= beat_is_last;
+      if (in_points)
+        points_left <= points_left - 12'd4;
+      else
+        nodes_left <= nodes_left - 9'd1;
     end
   end
 
@@ -456,7 +558,7 @@ module kdb_drain (
     if (move) begin
       out_data[write_pointer] <= beat_data;
       out_keep[write_pointer] <= beat_keep;
-      out_user[write_pointer] <= {1'b0, send_pos >= point_base};
+      out_user[write_pointer] <= {1'b0, in_points};
       out_last[write_pointer] <= beat_is_last;
     end
   end

@@ -39,6 +39,7 @@ module kdb_loader (
   logic         beat_last;
   logic [255:0] beat_data;
   logic [3:0]   beat_kept;
+  logic [3:0]   kept;
 
   logic [11:0]  count;
   logic [11:0]  count_next;
@@ -51,12 +52,18 @@ module kdb_loader (
   logic         half;
   logic         row_write;
 
-  logic [15:0]  lane_min [4][3];
-  logic [15:0]  lane_max [4][3];
+  logic [15:0]  lane_value [4][3];
   logic [15:0]  pair_min [2][3];
   logic [15:0]  pair_max [2][3];
 
+  logic         pair_valid;
+  logic         pair_used;
+  logic         pair_first;
+  logic         pair_last;
+  logic [15:0]  pair_min_held [2][3];
+  logic [15:0]  pair_max_held [2][3];
   logic         merge_valid;
+  logic         merge_used;
   logic         merge_first;
   logic         merge_last;
   logic [15:0]  beat_min [3];
@@ -86,7 +93,7 @@ module kdb_loader (
   // Gate the data registers outside a tile
   kdb_clock_gate u_clock_gate (
     .clk        (clk),
-    .enable     (accept | beat_valid | merge_valid),
+    .enable     (accept | beat_valid | pair_valid | merge_valid),
     .test_enable(scan_en),
     .gated_clk  (gated_clk)
   );
@@ -105,13 +112,15 @@ module kdb_loader (
   end
 
   // Keep the lanes up to the first one whose tkeep bit is clear on the last beat
+  assign kept[0] = ~s_axis_tlast | s_axis_tkeep[0];
+  assign kept[1] = kept[0] & (~s_axis_tlast | s_axis_tkeep[8]);
+  assign kept[2] = kept[1] & (~s_axis_tlast | s_axis_tkeep[16]);
+  assign kept[3] = kept[2] & (~s_axis_tlast | s_axis_tkeep[24]);
+
   always_ff @(posedge gated_clk) begin
     if (accept) begin
-      beat_data    <= s_axis_tdata;
-      beat_kept[0] <= ~s_axis_tlast | s_axis_tkeep[0];
-      beat_kept[1] <= ~s_axis_tlast | (s_axis_tkeep[0] & s_axis_tkeep[8]);
-      beat_kept[2] <= ~s_axis_tlast | (s_axis_tkeep[0] & s_axis_tkeep[8] & s_axis_tkeep[16]);
-      beat_kept[3] <= ~s_axis_tlast | (s_axis_tkeep[0] & s_axis_tkeep[8] & s_axis_tkeep[16] & s_axis_tkeep[24]);
+      beat_kept <= kept;
+      beat_data <= s_axis_tdata;
     end
   end
 
@@ -157,39 +166,51 @@ module kdb_loader (
     end
   end
 
-  // Reduce the beat to its bounds
+  // Reduce the beat to its bounds, one compare level a cycle. A lane that is not kept takes
+  // lane 0's value, which leaves the bounds as they are, so the reduction needs no mask.
   always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      for (int axis = 0; axis < 3; axis++) begin
-        lane_min[lane][axis] = lane_valid[lane] ? beat_data[64*lane + 16*axis +: 16] : 16'hFFFF;
-        lane_max[lane][axis] = lane_valid[lane] ? beat_data[64*lane + 16*axis +: 16] : 16'h0000;
-      end
-    end
+    for (int lane = 0; lane < 4; lane++)
+      for (int axis = 0; axis < 3; axis++)
+        lane_value[lane][axis] = beat_kept[lane] ? beat_data[64*lane + 16*axis +: 16] : beat_data[16*axis +: 16];
     for (int pair = 0; pair < 2; pair++) begin
       for (int axis = 0; axis < 3; axis++) begin
-        pair_min[pair][axis] = lane_min[2*pair][axis] < lane_min[2*pair+1][axis] ? lane_min[2*pair][axis] : lane_min[2*pair+1][axis];
-        pair_max[pair][axis] = lane_max[2*pair][axis] > lane_max[2*pair+1][axis] ? lane_max[2*pair][axis] : lane_max[2*pair+1][axis];
+        pair_min[pair][axis] = lane_value[2*pair][axis] < lane_value[2*pair+1][axis] ? lane_value[2*pair][axis] : lane_value[2*pair+1][axis];
+        pair_max[pair][axis] = lane_value[2*pair][axis] > lane_value[2*pair+1][axis] ? lane_value[2*pair][axis] : lane_value[2*pair+1][axis];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      pair_valid  <= 1'b0;
+      pair_used   <= 1'b0;
+      pair_first  <= 1'b0;
+      pair_last   <= 1'b0;
       merge_valid <= 1'b0;
+      merge_used  <= 1'b0;
       merge_first <= 1'b0;
       merge_last  <= 1'b0;
     end else begin
-      merge_valid <= beat_valid;
-      merge_first <= beat_first;
-      merge_last  <= beat_last;
+      pair_valid  <= beat_valid;
+      pair_used   <= lane_valid[0];
+      pair_first  <= beat_first;
+      pair_last   <= beat_last;
+      merge_valid <= pair_valid;
+      merge_used  <= pair_used;
+      merge_first <= pair_first;
+      merge_last  <= pair_last;
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (beat_valid) begin
+      pair_min_held <= pair_min;
+      pair_max_held <= pair_max;
+    end
+    if (pair_valid) begin
       for (int axis = 0; axis < 3; axis++) begin
-        beat_min[axis] <= pair_min[0][axis] < pair_min[1][axis] ? pair_min[0][axis] : pair_min[1][axis];
-        beat_max[axis] <= pair_max[0][axis] > pair_max[1][axis] ? pair_max[0][axis] : pair_max[1][axis];
+        beat_min[axis] <= pair_min_held[0][axis] < pair_min_held[1][axis] ? pair_min_held[0][axis] : pair_min_held[1][axis];
+        beat_max[axis] <= pair_max_held[0][axis] > pair_max_held[1][axis] ? pair_max_held[0][axis] : pair_max_held[1][axis];
       end
     end
   end
@@ -201,10 +222,10 @@ module kdb_loader (
         if (merge_last & count == 12'd0) begin
           tile_min[axis] <= 16'h0000;
           tile_max[axis] <= 16'h0000;
-        end else if (merge_first) begin
+        end else if (merge_used & merge_first) begin
           tile_min[axis] <= beat_min[axis];
           tile_max[axis] <= beat_max[axis];
-        end else begin
+        end else if (merge_used) begin
           tile_min[axis] <= beat_min[axis] < tile_min[axis] ? beat_min[axis] : tile_min[axis];
           tile_max[axis] <= beat_max[axis] > tile_max[axis] ? beat_max[axis] : tile_max[axis];
         end
