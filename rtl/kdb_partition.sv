@@ -115,15 +115,6 @@ module kdb_partition (
     return merged;
   endfunction
 
-  function automatic logic [95:0] bounds_of(input logic [63:0] point, input logic valid);
-    logic [95:0] bounds;
-    for (int axis = 0; axis < 3; axis++) begin
-      bounds[16*axis +: 16] = valid ? point[16*axis +: 16] : 16'hFFFF;
-      bounds[48 + 16*axis +: 16] = valid ? point[16*axis +: 16] : 16'h0000;
-    end
-    return bounds;
-  endfunction
-
   // Read stage
 
   read_mode_t  read_mode;
@@ -154,6 +145,9 @@ module kdb_partition (
   row_tag_t    tag_request;
   row_tag_t    tag_access;
   row_tag_t    tag_arrive;
+  row_tag_t    tag_capture;
+  row_tag_t    tag_select;
+  row_tag_t    tag_compare;
 
   assign rows_final = rows_left == 9'd1;
   assign samples_final = rows_left <= 9'd2;
@@ -279,11 +273,9 @@ module kdb_partition (
 
   // Register and axis select stage
 
-  row_tag_t     tag_capture;
   logic         pipeline_enable;
   logic         pipeline_clk;
   logic [511:0] row_data;
-  row_tag_t     tag_select;
   logic [63:0]  select_point [8];
   logic [15:0]  select_coordinate [8];
 
@@ -351,7 +343,6 @@ module kdb_partition (
 
   // Compare stage
 
-  row_tag_t    tag_compare;
   logic [63:0] compare_point [8];
   logic [7:0]  less;
   logic [7:0]  equal;

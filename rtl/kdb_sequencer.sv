@@ -139,9 +139,7 @@ module kdb_sequencer #(
     return {id, reversed, count, start};
   endfunction
 
-  // ------------------------------------------------------------------
   // Build state
-  // ------------------------------------------------------------------
 
   build_state_t build_state;
   logic [2:0]   level;
@@ -158,9 +156,7 @@ module kdb_sequencer #(
   logic         root_pending;
   logic [11:0]  root_count;
 
-  // ------------------------------------------------------------------
   // Fetch of frontier entries
-  // ------------------------------------------------------------------
 
   logic [7:0]   fetch_slot;
   logic [FETCH_STAGES-1:0] fetch_stage;
@@ -312,9 +308,7 @@ module kdb_sequencer #(
     end
   end
 
-  // ------------------------------------------------------------------
   // Node commands
-  // ------------------------------------------------------------------
 
   open_node_t open_queue [OPEN_DEPTH];
   logic [2:0] open_head;
@@ -453,9 +447,7 @@ module kdb_sequencer #(
     end
   end
 
-  // ------------------------------------------------------------------
   // Table writes for each result
-  // ------------------------------------------------------------------
 
   logic [11:0]   left_count;
   logic [11:0]   right_count;
@@ -682,9 +674,7 @@ module kdb_sequencer #(
     leaf_wdata <= leaf_writes[0].entry;
   end
 
-  // ------------------------------------------------------------------
   // Levels
-  // ------------------------------------------------------------------
 
   assign tables_idle = node_write_count == 4'd0 && bounds_pending == 3'd0 && leaf_write_count == 3'd0;
   assign level_quiet = !fetch_more && fetch_stage == '0 && job_count == 3'd0 && !part_valid
