@@ -197,8 +197,8 @@ module kdb_drain (
     end
   end
 
-  // Reserve ring positions at issue and free them as beats leave
-  // Compare the credit before the register, so that issue starts from flip-flops
+  // Reserve ring positions at issue and free them as beats leave. The credit is compared
+  // before its register, so that issue starts from flip-flops.
   assign credit_taken = node_go ? 6'd4 : row_go ? 6'(walk_total) : 6'd0;
   assign credit_next  = credit + (move ? 6'd4 : 6'd0) - credit_taken;
 
