@@ -99,6 +99,11 @@ module kdb_partition (
     logic [10:0] start;
   } bounds_tag_t;
 
+  // Number the 28 pairs of lanes, lower lane first
+  function automatic int lane_pair(input int lower, input int upper);
+    return lower * (15 - lower) / 2 + upper - lower - 1;
+  endfunction
+
   // Reduce a row number modulo 3 through the sum of its base-4 digits
   function automatic logic [1:0] row_phase(input logic [7:0] row);
     logic [3:0] digits;
@@ -723,7 +728,7 @@ module kdb_partition (
   bounds_tag_t bounds_tag [2];
   logic [7:0]  bounds_left_lanes;
   logic [7:0]  bounds_right_lanes;
-  logic        lane_order [3][8][8];
+  logic [27:0] lane_order [3];
   logic [95:0] left_row_next;
   logic [95:0] right_row_next;
   logic        left_low;
@@ -766,7 +771,7 @@ module kdb_partition (
     for (int axis = 0; axis < 3; axis++) begin
       for (int one = 0; one < 8; one++) begin
         for (int other = one + 1; other < 8; other++) begin
-          lane_order[axis][one][other] <= compare_point[one][16*axis +: 16] <= compare_point[other][16*axis +: 16];
+          lane_order[axis][lane_pair(one, other)] <= compare_point[one][16*axis +: 16] <= compare_point[other][16*axis +: 16];
         end
       end
     end
@@ -787,15 +792,15 @@ module kdb_partition (
         right_high = bounds_right_lanes[one];
         for (int other = 0; other < 8; other++) begin
           if (other < one) begin
-            left_low = left_low && !(bounds_left_lanes[other] && lane_order[axis][other][one]);
-            left_high = left_high && !(bounds_left_lanes[other] && !lane_order[axis][other][one]);
-            right_low = right_low && !(bounds_right_lanes[other] && lane_order[axis][other][one]);
-            right_high = right_high && !(bounds_right_lanes[other] && !lane_order[axis][other][one]);
+            left_low = left_low && !(bounds_left_lanes[other] && lane_order[axis][lane_pair(other, one)]);
+            left_high = left_high && !(bounds_left_lanes[other] && !lane_order[axis][lane_pair(other, one)]);
+            right_low = right_low && !(bounds_right_lanes[other] && lane_order[axis][lane_pair(other, one)]);
+            right_high = right_high && !(bounds_right_lanes[other] && !lane_order[axis][lane_pair(other, one)]);
           end else if (other > one) begin
-            left_low = left_low && !(bounds_left_lanes[other] && !lane_order[axis][one][other]);
-            left_high = left_high && !(bounds_left_lanes[other] && lane_order[axis][one][other]);
-            right_low = right_low && !(bounds_right_lanes[other] && !lane_order[axis][one][other]);
-            right_high = right_high && !(bounds_right_lanes[other] && lane_order[axis][one][other]);
+            left_low = left_low && !(bounds_left_lanes[other] && !lane_order[axis][lane_pair(one, other)]);
+            left_high = left_high && !(bounds_left_lanes[other] && lane_order[axis][lane_pair(one, other)]);
+            right_low = right_low && !(bounds_right_lanes[other] && !lane_order[axis][lane_pair(one, other)]);
+            right_high = right_high && !(bounds_right_lanes[other] && lane_order[axis][lane_pair(one, other)]);
           end
         end
         if (left_low) left_row_next[16*axis +: 16] = scatter_point[one][16*axis +: 16];

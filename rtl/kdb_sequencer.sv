@@ -521,13 +521,13 @@ module kdb_sequencer #(
     end
   end
 
-  // Queue the writes of each table
+  // Queue the writes of each table in a ring, new entries at the tail
   node_write_t   node_writes [NODE_WRITES];
   leaf_write_t   leaf_writes [LEAF_WRITES];
-  node_write_t   node_pending [NODE_WRITES + 3];
-  leaf_write_t   leaf_pending [LEAF_WRITES + 2];
-  logic [3:0]    node_pending_count;
-  logic [2:0]    leaf_pending_count;
+  logic [2:0]    node_head;
+  logic [2:0]    node_tail;
+  logic [1:0]    leaf_head;
+  logic [1:0]    leaf_tail;
   logic          table_push;
   logic          node_fetch_now;
   logic          node_write_now;
@@ -544,56 +544,36 @@ module kdb_sequencer #(
   assign bounds_write_now = bounds_pending != 3'd0 && !node_fetch_now;
   assign leaf_write_now = leaf_write_count != 3'd0;
 
-  always_comb begin
-    for (int entry = 0; entry < NODE_WRITES + 3; entry++) begin
-      node_pending[entry] = '0;
-    end
-    for (int entry = 0; entry < NODE_WRITES; entry++) begin
-      node_pending[entry] = node_writes[entry];
-    end
-    node_pending_count = node_write_count;
-    if (table_push) begin
-      for (int entry = 0; entry < 3; entry++) begin
-        if (2'(entry) < node_new_count) begin
-          node_pending[node_pending_count] = node_new[entry];
-          node_pending_count = node_pending_count + 4'd1;
-        end
-      end
-    end
-
-    for (int entry = 0; entry < LEAF_WRITES + 2; entry++) begin
-      leaf_pending[entry] = '0;
-    end
-    for (int entry = 0; entry < LEAF_WRITES; entry++) begin
-      leaf_pending[entry] = leaf_writes[entry];
-    end
-    leaf_pending_count = leaf_write_count;
-    if (table_push) begin
-      for (int entry = 0; entry < 2; entry++) begin
-        if (2'(entry) < leaf_new_count) begin
-          leaf_pending[leaf_pending_count] = leaf_new[entry];
-          leaf_pending_count = leaf_pending_count + 3'd1;
-        end
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (rst) begin
+      node_head <= '0;
+      node_tail <= '0;
       node_write_count <= '0;
+      leaf_head <= '0;
+      leaf_tail <= '0;
       leaf_write_count <= '0;
     end else begin
-      node_write_count <= node_pending_count - {3'b000, node_write_now};
-      leaf_write_count <= leaf_pending_count - {2'b00, leaf_write_now};
+      node_head <= node_head + {2'b00, node_write_now};
+      node_tail <= node_tail + (table_push ? {1'b0, node_new_count} : 3'd0);
+      node_write_count <= node_write_count + (table_push ? {2'b00, node_new_count} : 4'd0)
+                        - {3'b000, node_write_now};
+      leaf_head <= leaf_head + {1'b0, leaf_write_now};
+      leaf_tail <= leaf_tail + (table_push ? leaf_new_count : 2'd0);
+      leaf_write_count <= leaf_write_count + (table_push ? {1'b0, leaf_new_count} : 3'd0)
+                        - {2'b00, leaf_write_now};
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int entry = 0; entry < NODE_WRITES; entry++) begin
-      node_writes[entry] <= node_write_now ? node_pending[entry + 1] : node_pending[entry];
+    for (int offset = 0; offset < 3; offset++) begin
+      if (table_push && 2'(offset) < node_new_count) begin
+        node_writes[node_tail + 3'(offset)] <= node_new[offset];
+      end
     end
-    for (int entry = 0; entry < LEAF_WRITES; entry++) begin
-      leaf_writes[entry] <= leaf_write_now ? leaf_pending[entry + 1] : leaf_pending[entry];
+    for (int offset = 0; offset < 2; offset++) begin
+      if (table_push && 2'(offset) < leaf_new_count) begin
+        leaf_writes[leaf_tail + 2'(offset)] <= leaf_new[offset];
+      end
     end
   end
 
@@ -666,12 +646,12 @@ module kdb_sequencer #(
   end
 
   always_ff @(posedge clk) begin
-    node_addr <= node_fetch_now ? leaf_rdata[31:24] : node_writes[0].address;
-    node_wdata <= node_writes[0].entry;
+    node_addr <= node_fetch_now ? leaf_rdata[31:24] : node_writes[node_head].address;
+    node_wdata <= node_writes[node_head].entry;
     bounds_addr <= node_fetch_now ? leaf_rdata[31:24] : bounds_address;
     bounds_wdata <= {32'd0, bounds_entry};
-    leaf_addr <= leaf_write_now ? leaf_writes[0].address : {half, fetch_slot[6:0]};
-    leaf_wdata <= leaf_writes[0].entry;
+    leaf_addr <= leaf_write_now ? leaf_writes[leaf_head].address : {half, fetch_slot[6:0]};
+    leaf_wdata <= leaf_writes[leaf_head].entry;
   end
 
   // Levels
@@ -801,8 +781,10 @@ module kdb_sequencer #(
         else $error("child bounds still unwritten after four cycles");
       assert (!(result_pop && result_split && bounds_pending != 3'd0))
         else $error("split result before the last child bounds were written");
-      assert (node_pending_count <= 4'(NODE_WRITES) + 4'(node_write_now))
+      assert (node_write_count <= 4'(NODE_WRITES))
         else $error("node write queue overflow");
+      assert (leaf_write_count <= 3'(LEAF_WRITES))
+        else $error("leaf write queue overflow");
       assert (!(result_pop && next_slot > 8'd126 && result_split))
         else $error("frontier longer than 128 nodes");
       if (build_state == BUILD_LEVEL && level_idle && any_inner) begin
