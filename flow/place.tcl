@@ -23,6 +23,13 @@ puts "place: global placement done after [elapsed]"
 scan_stitch
 puts "place: scan stitched after [elapsed]"
 
+# Buffer the ports
+# Each switching port meets a buffer before any logic. The clocks get their trees later, and scan_en,
+# held by case analysis, gets its buffer tree from the repair below.
+estimate_parasitics -placement
+buffer_ports
+puts "place: ports buffered after [elapsed]"
+
 # Repair slew, capacitance and fanout
 # scan_en is held low by case analysis in the functional constraints, so its net needs -case_ports
 # to get a buffer tree.
