@@ -1,0 +1,138 @@
+# Routing
+
+set input_stage cts
+set timing_corners {SS FF}
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/scan.tcl
+
+set block [ord::get_db_block]
+set result_dir $build_dir/route
+file mkdir $result_dir
+set start [clock seconds]
+
+proc elapsed {} {
+  return [format "%d s" [expr {[clock seconds] - $::start}]]
+}
+
+# Route settings
+# Detailed routing starts only from a global route without overflow whose setup misses by at most
+# 2% of the period. The time limit stops a detailed route that does not converge.
+set hold_margin 5
+set setup_limit -19.0
+set hold_limit -2.0
+set route_time_limit 7200
+
+set_propagated_clock [all_clocks]
+
+proc write_stage {name} {
+  write_db $::result_dir/$name.odb
+  write_def $::result_dir/$name.def
+  puts "route: wrote $::result_dir/$name.odb and $name.def after [elapsed]"
+}
+
+proc worst {scene side} {
+  return [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $scene] $side]}]
+}
+
+# Set the global routing capacity
+# A quarter of each layer's tracks is kept for pin access and the detailed router's detours.
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# Route globally
+# Overflow ends the stage here, with the crowded places in the congestion report.
+if {[catch {global_route -guide_file $result_dir/kdb.guide \
+    -congestion_report_file $result_dir/kdb_congestion.rpt} message]} {
+  puts "ERROR: global route failed: $message"
+  puts "ERROR: crowded places are in $result_dir/kdb_congestion.rpt"
+  exit 1
+}
+estimate_parasitics -global_routing
+report_corners "route: global route"
+puts "route: global route done after [elapsed]"
+
+# Repair on the global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -end_incremental
+puts "route: repaired on the global routes after [elapsed]"
+
+# Judge the global route
+estimate_parasitics -global_routing
+set report_file $result_dir/kdb_global_report.txt
+file delete $report_file
+report_corners "route: repaired global route" $report_file
+tee -file $report_file -append [list report_clock_skew -digits 1]
+tee -file $report_file -append [list report_checks -path_delay max -scenes SS -group_path_count 5 -format end -digits 1]
+tee -file $report_file -append [list report_checks -path_delay min -scenes FF -group_path_count 5 -format end -digits 1]
+tee -file $report_file -append [list report_check_types -max_slew -max_capacitance -max_fanout -violators]
+write_stage kdb_global
+set setup_slack [worst SS max]
+set hold_slack [worst FF min]
+if {$setup_slack < $setup_limit || $hold_slack < $hold_limit} {
+  puts [format "ERROR: global route misses by %.1f ps setup and %.1f ps hold, beyond %.1f and %.1f ps" \
+    $setup_slack $hold_slack $setup_limit $hold_limit]
+  exit 1
+}
+
+# Route in detail on M2 to M7
+# M8 and M9 carry only the power mesh.
+detailed_route -output_drc $result_dir/kdb_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+  -droute_time_limit $route_time_limit -verbose 1
+puts "route: detailed route done after [elapsed]"
+
+# Count the markers left by the router
+proc count_markers {file} {
+  if {![file exists $file]} {
+    puts "ERROR: no marker report $file"
+    exit 1
+  }
+  set handle [open $file]
+  set count [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+  return $count
+}
+
+set markers [count_markers $result_dir/kdb_drc.rpt]
+if {$markers > 0} {
+  puts "route: $markers markers left, mending them"
+  set markers [finish_route]
+}
+puts "route: $markers router markers left"
+
+# Check antennas
+# The kit has no antenna rules, so this finds nothing unless the technology LEF changes.
+set antennas [check_antennas -report_file $result_dir/kdb_antenna.rpt]
+puts "route: $antennas antenna violations"
+
+# Write the routed design before extraction, which drops the router's patches
+write_stage kdb
+write_verilog $result_dir/kdb.v
+
+# Report timing on extracted parasitics
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set report_file $result_dir/kdb_route_report.txt
+file delete $report_file
+report_corners "route: extracted" $report_file
+tee -file $report_file -append [list report_clock_skew -digits 1]
+tee -file $report_file -append [list report_port_registers {s_axis_* m_axis_*} 30.0]
+tee -file $report_file -append [list report_inserted_cells]
+tee -file $report_file -append [list report_checks -path_delay max -scenes SS -group_path_count 5 -format end -digits 1]
+tee -file $report_file -append [list report_checks -path_delay min -scenes FF -group_path_count 5 -format end -digits 1]
+tee -file $report_file -append [list report_checks -path_delay max -scenes SS -fields {fanout cap slew} -digits 1]
+tee -file $report_file -append [list report_check_types -max_slew -max_capacitance -max_fanout -violators]
+set figures [open $result_dir/kdb_route.txt w]
+puts $figures "router_markers $markers"
+puts $figures "antenna_violations $antennas"
+puts $figures [format "setup_slack_ss_ps %.1f" [worst SS max]]
+puts $figures [format "hold_slack_ff_ps %.1f" [worst FF min]]
+close $figures
+puts "route: reports written to $report_file after [elapsed]"
+if {$markers > 0} {
+  puts "ERROR: $markers router markers remain"
+  exit 1
+}
