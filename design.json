@@ -30,7 +30,11 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload", "+test=sizes", "+test=directed",
+                 "+test=random +seed=1", "+test=random +seed=2", "+test=apb",
+                 "+test=core_reset", "+test=apb_reset", "+test=both_resets +seed=3",
+                 "+test=config", "+test=random +seed=3", "+test=both_resets +seed=4"]
   },
   "spec": "doc/specification.rst",
   "model": "model/kdb_model.py",
