@@ -386,10 +386,6 @@ module kdb_partition (
   logic [4:0]  left_slot;
   logic [11:0] right_pointer;
   logic [4:0]  right_slot;
-  logic [11:0] left_base;
-  logic [4:0]  left_slot_base;
-  logic [11:0] right_base;
-  logic [4:0]  right_slot_base;
   logic [11:0] left_next;
   logic [5:0]  left_slot_sum;
   logic [4:0]  left_slot_next;
@@ -421,20 +417,22 @@ module kdb_partition (
   end
 
   // Advance the write pointers
-  assign left_base = tag_compare.first ? {1'b0, tag_compare.start} : left_pointer;
-  assign left_slot_base = tag_compare.first ? tag_compare.start_slot : left_slot;
-  assign right_base = tag_compare.first ? {1'b0, tag_compare.last_address} : right_pointer;
-  assign right_slot_base = tag_compare.first ? tag_compare.last_slot : right_slot;
-
-  assign left_next = left_base + 12'(left_number);
-  assign left_slot_sum = 6'(left_slot_base) + 6'(left_number);
+  assign left_next = left_pointer + 12'(left_number);
+  assign left_slot_sum = 6'(left_slot) + 6'(left_number);
   assign left_slot_next = (left_slot_sum >= 6'(SLOTS)) ? 5'(left_slot_sum - 6'(SLOTS)) : left_slot_sum[4:0];
-  assign right_next = right_base - 12'(right_number);
-  assign right_slot_difference = 6'(right_slot_base) - 6'(right_number);
+  assign right_next = right_pointer - 12'(right_number);
+  assign right_slot_difference = 6'(right_slot) - 6'(right_number);
   assign right_slot_next = right_slot_difference[5] ? 5'(right_slot_difference + 6'(SLOTS)) : right_slot_difference[4:0];
 
+  // Start the pointers of a node while its first row is still in the
+  // compare stage, since the node before no longer needs its own
   always_ff @(posedge clk) begin
-    if (tag_compare.valid) begin
+    if (tag_select.valid && !tag_select.sample && tag_select.first) begin
+      left_pointer <= {1'b0, tag_select.start};
+      left_slot <= tag_select.start_slot;
+      right_pointer <= {1'b0, tag_select.last_address};
+      right_slot <= tag_select.last_slot;
+    end else if (tag_compare.valid) begin
       left_pointer <= left_next;
       left_slot <= left_slot_next;
       right_pointer <= right_next;
@@ -445,9 +443,9 @@ module kdb_partition (
   // Point each staging slot at the lane that fills it
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
-      left_target_sum[lane] = 6'(left_slot_base) + 6'(left_rank[lane]);
+      left_target_sum[lane] = 6'(left_slot) + 6'(left_rank[lane]);
       left_target[lane] = (left_target_sum[lane] >= 6'(SLOTS)) ? 5'(left_target_sum[lane] - 6'(SLOTS)) : left_target_sum[lane][4:0];
-      right_target_difference[lane] = 6'(right_slot_base) - 6'(right_rank[lane]);
+      right_target_difference[lane] = 6'(right_slot) - 6'(right_rank[lane]);
       right_target[lane] = right_target_difference[lane][5] ? 5'(right_target_difference[lane] + 6'(SLOTS)) : right_target_difference[lane][4:0];
     end
     for (int slot = 0; slot < SLOTS; slot++) begin
@@ -471,8 +469,8 @@ module kdb_partition (
   // Find the rows that this row completes
   assign node_end_row = tag_compare.last_address[10:3];
   assign node_end_open = tag_compare.last_address[2:0] != 3'd7;
-  assign left_cross_next = left_base[11:3] != left_next[11:3];
-  assign right_cross_next = right_base[11:3] != right_next[11:3];
+  assign left_cross_next = left_pointer[11:3] != left_next[11:3];
+  assign right_cross_next = right_pointer[11:3] != right_next[11:3];
   assign merge_next = tag_compare.last && left_next[2:0] != 3'd0;
 
   logic             scatter_valid;
@@ -527,11 +525,11 @@ module kdb_partition (
     seed_line <= tag_compare.start_slot[4:3];
     seed_row <= tag_compare.start[10:3];
     seed_lanes <= tag_compare.start[2:0];
-    left_cross_row <= left_base[10:3];
-    left_cross_line <= left_slot_base[4:3];
-    right_cross_row <= right_base[10:3];
-    right_cross_line <= right_slot_base[4:3];
-    right_cross_hold <= right_base[10:3] == node_end_row && node_end_open;
+    left_cross_row <= left_pointer[10:3];
+    left_cross_line <= left_slot[4:3];
+    right_cross_row <= right_pointer[10:3];
+    right_cross_line <= right_slot[4:3];
+    right_cross_hold <= right_pointer[10:3] == node_end_row && node_end_open;
     merge_row <= left_next[10:3];
     merge_line <= left_slot_next[4:3];
     merge_split <= left_next[2:0];
@@ -865,12 +863,12 @@ module kdb_partition (
             else $error("left and right counts do not add up at node end");
         end
         if (left_cross_next) begin
-          assert (left_base[10:3] >= tag_compare.start[10:3] && left_base[10:3] <= node_end_row)
-            else $error("left write to row %0d outside the node", left_base[10:3]);
+          assert (left_pointer[10:3] >= tag_compare.start[10:3] && left_pointer[10:3] <= node_end_row)
+            else $error("left write to row %0d outside the node", left_pointer[10:3]);
         end
         if (right_cross_next) begin
-          assert (right_base[10:3] >= tag_compare.start[10:3] && right_base[10:3] <= node_end_row)
-            else $error("right write to row %0d outside the node", right_base[10:3]);
+          assert (right_pointer[10:3] >= tag_compare.start[10:3] && right_pointer[10:3] <= node_end_row)
+            else $error("right write to row %0d outside the node", right_pointer[10:3]);
         end
       end
 

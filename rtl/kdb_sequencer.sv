@@ -69,10 +69,10 @@ module kdb_sequencer #(
   localparam int LEAF_SIZE = 16;
   localparam int MAX_DEPTH = 7;
   localparam int FETCH_STAGES = 9;
-  localparam int NODE_DEPTH = 4;
-  localparam int OPEN_DEPTH = 6;
-  localparam int NODE_WRITES = 8;
-  localparam int LEAF_WRITES = 4;
+  localparam int NODE_DEPTH = 6;
+  localparam int OPEN_DEPTH = 8;
+  localparam int NODE_WRITES = 12;
+  localparam int LEAF_WRITES = 8;
 
   typedef enum logic [1:0] {
     BUILD_IDLE,
@@ -187,7 +187,9 @@ module kdb_sequencer #(
   logic         leaf_write_now;
 
   assign fetch_more = build_state == BUILD_LEVEL && fetch_slot != frontier_length;
-  assign fetch_issue = fetch_more && fetch_load < 3'(NODE_DEPTH) && !leaf_write_now;
+  // Hold the fetch while node writes wait, since each fetch takes the node
+  // port three cycles later and the writes must drain for nodes to issue
+  assign fetch_issue = fetch_more && fetch_load < 3'(NODE_DEPTH) && !leaf_write_now && node_write_count < 5'd2;
 
   // Count the entries fetched or in flight until each is issued
   always_ff @(posedge clk) begin
@@ -313,13 +315,13 @@ module kdb_sequencer #(
   open_node_t open_queue [OPEN_DEPTH];
   logic [2:0] open_head;
   logic [2:0] open_tail;
-  logic [2:0] open_count;
+  logic [3:0] open_count;
   logic [OPEN_DEPTH-1:0] pivot_wanted;
   logic [2:0] pivot_entry;
-  logic [3:0] node_reserved;
-  logic [2:0] leaf_reserved;
-  logic [3:0] node_write_count;
-  logic [2:0] leaf_write_count;
+  logic [4:0] node_reserved;
+  logic [3:0] leaf_reserved;
+  logic [4:0] node_write_count;
+  logic [3:0] leaf_write_count;
   logic       command_fire;
   logic [15:0] command_minimum;
   logic [15:0] command_maximum;
@@ -335,15 +337,15 @@ module kdb_sequencer #(
 
   // Issue a node only when its table writes are sure to find room
   always_comb begin
-    command_room = job_count != 3'd0 && open_count != 3'(OPEN_DEPTH);
+    command_room = job_count != 3'd0 && open_count != 4'(OPEN_DEPTH);
     if (job_head.split) begin
       command_room = command_room
-                  && 5'(node_write_count) + 5'(node_reserved) + 5'd3 <= 5'(NODE_WRITES)
-                  && 4'(leaf_write_count) + 4'(leaf_reserved) + 4'd2 <= 4'(LEAF_WRITES);
+                  && 6'(node_write_count) + 6'(node_reserved) + 6'd3 <= 6'(NODE_WRITES)
+                  && 5'(leaf_write_count) + 5'(leaf_reserved) + 5'd2 <= 5'(LEAF_WRITES);
     end else begin
       command_room = command_room
-                  && 5'(node_write_count) + 5'(node_reserved) + 5'd1 <= 5'(NODE_WRITES)
-                  && 4'(leaf_write_count) + 4'(leaf_reserved) + 4'd1 <= 4'(LEAF_WRITES);
+                  && 6'(node_write_count) + 6'(node_reserved) + 6'd1 <= 6'(NODE_WRITES)
+                  && 5'(leaf_write_count) + 5'(leaf_reserved) + 5'd1 <= 5'(LEAF_WRITES);
     end
   end
 
@@ -415,7 +417,7 @@ module kdb_sequencer #(
       if (result_pop) begin
         open_head <= (open_head == 3'(OPEN_DEPTH - 1)) ? 3'd0 : open_head + 3'd1;
       end
-      open_count <= open_count + {2'b00, job_pop} - {2'b00, result_pop};
+      open_count <= open_count + {3'b000, job_pop} - {3'b000, result_pop};
       if (pivot_valid) begin
         pivot_wanted[pivot_entry] <= 1'b0;
       end
@@ -524,10 +526,12 @@ module kdb_sequencer #(
   // Queue the writes of each table in a ring, new entries at the tail
   node_write_t   node_writes [NODE_WRITES];
   leaf_write_t   leaf_writes [LEAF_WRITES];
-  logic [2:0]    node_head;
-  logic [2:0]    node_tail;
-  logic [1:0]    leaf_head;
-  logic [1:0]    leaf_tail;
+  logic [3:0]    node_head;
+  logic [3:0]    node_tail;
+  logic [4:0]    node_tail_sum;
+  logic [3:0]    node_slot [3];
+  logic [2:0]    leaf_head;
+  logic [2:0]    leaf_tail;
   logic          table_push;
   logic          node_fetch_now;
   logic          node_write_now;
@@ -540,9 +544,17 @@ module kdb_sequencer #(
 
   assign table_push = result_pop || root_pending;
   assign node_fetch_now = fetch_stage[2];
-  assign node_write_now = node_write_count != 4'd0 && !node_fetch_now;
+  assign node_write_now = node_write_count != 5'd0 && !node_fetch_now;
+  assign node_tail_sum = 5'(node_tail) + (table_push ? {3'b000, node_new_count} : 5'd0);
+
+  always_comb begin
+    for (int offset = 0; offset < 3; offset++) begin
+      node_slot[offset] = (32'(node_tail) + offset >= NODE_WRITES) ? 4'(32'(node_tail) + offset - NODE_WRITES)
+                                                                 : 4'(32'(node_tail) + offset);
+    end
+  end
   assign bounds_write_now = bounds_pending != 3'd0 && !node_fetch_now;
-  assign leaf_write_now = leaf_write_count != 3'd0;
+  assign leaf_write_now = leaf_write_count != 4'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -553,26 +565,28 @@ module kdb_sequencer #(
       leaf_tail <= '0;
       leaf_write_count <= '0;
     end else begin
-      node_head <= node_head + {2'b00, node_write_now};
-      node_tail <= node_tail + (table_push ? {1'b0, node_new_count} : 3'd0);
-      node_write_count <= node_write_count + (table_push ? {2'b00, node_new_count} : 4'd0)
-                        - {3'b000, node_write_now};
-      leaf_head <= leaf_head + {1'b0, leaf_write_now};
-      leaf_tail <= leaf_tail + (table_push ? leaf_new_count : 2'd0);
-      leaf_write_count <= leaf_write_count + (table_push ? {1'b0, leaf_new_count} : 3'd0)
-                        - {2'b00, leaf_write_now};
+      if (node_write_now) begin
+        node_head <= (node_head == 4'(NODE_WRITES - 1)) ? 4'd0 : node_head + 4'd1;
+      end
+      node_tail <= (node_tail_sum >= 5'(NODE_WRITES)) ? 4'(node_tail_sum - 5'(NODE_WRITES)) : node_tail_sum[3:0];
+      node_write_count <= node_write_count + (table_push ? {3'b000, node_new_count} : 5'd0)
+                        - {4'b0000, node_write_now};
+      leaf_head <= leaf_head + {2'b00, leaf_write_now};
+      leaf_tail <= leaf_tail + (table_push ? {1'b0, leaf_new_count} : 3'd0);
+      leaf_write_count <= leaf_write_count + (table_push ? {2'b00, leaf_new_count} : 4'd0)
+                        - {3'b000, leaf_write_now};
     end
   end
 
   always_ff @(posedge clk) begin
     for (int offset = 0; offset < 3; offset++) begin
       if (table_push && 2'(offset) < node_new_count) begin
-        node_writes[node_tail + 3'(offset)] <= node_new[offset];
+        node_writes[node_slot[offset]] <= node_new[offset];
       end
     end
     for (int offset = 0; offset < 2; offset++) begin
       if (table_push && 2'(offset) < leaf_new_count) begin
-        leaf_writes[leaf_tail + 2'(offset)] <= leaf_new[offset];
+        leaf_writes[leaf_tail + 3'(offset)] <= leaf_new[offset];
       end
     end
   end
@@ -584,11 +598,11 @@ module kdb_sequencer #(
       leaf_reserved <= '0;
     end else begin
       node_reserved <= node_reserved
-                     + (job_pop ? (job_head.split ? 4'd3 : 4'd1) : 4'd0)
-                     - (result_pop ? (result_node.split ? 4'd3 : 4'd1) : 4'd0);
+                     + (job_pop ? (job_head.split ? 5'd3 : 5'd1) : 5'd0)
+                     - (result_pop ? (result_node.split ? 5'd3 : 5'd1) : 5'd0);
       leaf_reserved <= leaf_reserved
-                     + (job_pop ? (job_head.split ? 3'd2 : 3'd1) : 3'd0)
-                     - (result_pop ? (result_node.split ? 3'd2 : 3'd1) : 3'd0);
+                     + (job_pop ? (job_head.split ? 4'd2 : 4'd1) : 4'd0)
+                     - (result_pop ? (result_node.split ? 4'd2 : 4'd1) : 4'd0);
     end
   end
 
@@ -656,9 +670,9 @@ module kdb_sequencer #(
 
   // Levels
 
-  assign tables_idle = node_write_count == 4'd0 && bounds_pending == 3'd0 && leaf_write_count == 3'd0;
+  assign tables_idle = node_write_count == 5'd0 && bounds_pending == 3'd0 && leaf_write_count == 4'd0;
   assign level_quiet = !fetch_more && fetch_stage == '0 && job_count == 3'd0 && !part_valid
-                    && open_count == 3'd0 && rows_done && tables_idle;
+                    && open_count == 4'd0 && rows_done && tables_idle;
 
   // Register the end of a level, and drop it in the cycle that acts on it
   always_ff @(posedge clk) begin
@@ -769,7 +783,7 @@ module kdb_sequencer #(
   // Check the handshakes and the tree limits
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(result_pop && open_count == 3'd0))
+      assert (!(result_pop && open_count == 4'd0))
         else $error("node result with no node in flight");
       assert (!(pivot_valid && pivot_wanted == '0))
         else $error("pivot with no split waiting for it");
@@ -781,9 +795,9 @@ module kdb_sequencer #(
         else $error("child bounds still unwritten after four cycles");
       assert (!(result_pop && result_split && bounds_pending != 3'd0))
         else $error("split result before the last child bounds were written");
-      assert (node_write_count <= 4'(NODE_WRITES))
+      assert (node_write_count <= 5'(NODE_WRITES))
         else $error("node write queue overflow");
-      assert (leaf_write_count <= 3'(LEAF_WRITES))
+      assert (leaf_write_count <= 4'(LEAF_WRITES))
         else $error("leaf write queue overflow");
       assert (!(result_pop && next_slot > 8'd126 && result_split))
         else $error("frontier longer than 128 nodes");
