@@ -23,8 +23,9 @@ module kdb_tb;
   localparam int ErrorLimit = 20;
   localparam int DetailLimit = 4;
 
-  // Inputs change this long after a rising edge and outputs are sampled at the falling edge.
-  // The simulator lets a flop see a testbench assignment made at its own edge, so nothing is driven there.
+  // Sequences act this long after a rising edge, the ports change twice as long after it, and outputs are
+  // sampled at the falling edge. The simulator lets a flop see a testbench assignment made at its own edge,
+  // so nothing is driven there.
   localparam int SkewPs = 100;
 
   typedef enum int {
@@ -141,21 +142,8 @@ module kdb_tb;
   int error_count = 0;
   bit finished = 1'b0;
 
-  function automatic void report_error(string message);
-    error_count++;
-    $display("ERROR at %0.3f ns: %s", $realtime, message);
-  endfunction
-
-  // Choose between two strings without padding the shorter one
-  function automatic string choose(bit condition, string when_true, string when_false);
-    return condition ? when_true : when_false;
-  endfunction
-
-  function automatic void note(string message);
-    $display("%11.3f ns  %s", $realtime, message);
-  endfunction
-
-  task automatic finish_run();
+  // Print the verdict and stop
+  function automatic void finish_run();
     if (finished)
       return;
     finished = 1'b1;
@@ -167,13 +155,31 @@ module kdb_tb;
       $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
       $fatal(1, "testbench errors");
     end
-  endtask
+  endfunction
 
-  initial begin : error_stop
-    wait (error_count >= ErrorLimit);
-    note($sformatf("stopping after %0d errors", error_count));
-    finish_run();
-  end
+  // Count an error, printing it unless quiet, and stop at the limit
+  function automatic void count_error(string message, bit quiet);
+    error_count++;
+    if (!quiet)
+      $display("ERROR at %0.3f ns: %s", $realtime, message);
+    if (error_count == ErrorLimit) begin
+      $display("stopping after %0d errors", error_count);
+      finish_run();
+    end
+  endfunction
+
+  function automatic void report_error(string message);
+    count_error(message, 1'b0);
+  endfunction
+
+  // Choose between two strings without padding the shorter one
+  function automatic string choose(bit condition, string when_true, string when_false);
+    return condition ? when_true : when_false;
+  endfunction
+
+  function automatic void note(string message);
+    $display("%11.3f ns  %s", $realtime, message);
+  endfunction
 
   // Random numbers
   // The bench keeps its own generator so that a run repeats exactly from its seed.
@@ -405,6 +411,7 @@ module kdb_tb;
   endfunction
 
   // Input driver state
+  bit quiet_flights = 1'b0;
   int drive_serial = 0;
   int drive_beat = 0;
   int next_serial = 1;
@@ -445,15 +452,12 @@ module kdb_tb;
     if (same)
       return;
     flight.mismatches++;
-    if (flight.mismatches > DetailLimit) begin
-      error_count++;
-      return;
-    end
-    report_error($sformatf("tile %s, result beat %0d of %0d (%s):\n  expected tuser %0d tlast %0d tkeep %h tdata %h\n  actual   tuser %0d tlast %0d tkeep %h tdata %h",
+    count_error($sformatf("tile %s, result beat %0d of %0d (%s):\n  expected tuser %0d tlast %0d tkeep %h tdata %h\n  actual   tuser %0d tlast %0d tkeep %h tdata %h",
                            flight.tile.name, index, flight.tile.output_beats.size(),
                            index < flight.tile.nodes ? $sformatf("node %0d", index) : $sformatf("point beat %0d", index - flight.tile.nodes),
                            expected[289:288], expected[290], expected[287:256], expected[255:0] & mask,
-                           m_axis_tuser, m_axis_tlast, m_axis_tkeep, m_axis_tdata & mask));
+                           m_axis_tuser, m_axis_tlast, m_axis_tkeep, m_axis_tdata & mask),
+                flight.mismatches > DetailLimit);
   endfunction
 
   // Stream monitor
@@ -496,7 +500,8 @@ module kdb_tb;
         active_flight.tile = tiles_by_serial[drive_serial];
         active_flight.serial = drive_serial;
         active_flight.start_cycle = core_cycle;
-        note($sformatf("tile %s: first input beat accepted", active_flight.tile.name));
+        if (!quiet_flights)
+          note($sformatf("tile %s: first input beat accepted", active_flight.tile.name));
       end
       else if (!flight_open() || active_flight.serial != drive_serial || active_flight.beats_in != drive_beat) begin
         report_error($sformatf("input beat %0d accepted out of its tile", drive_beat));
@@ -527,8 +532,9 @@ module kdb_tb;
       if (active_flight.beats_out == active_flight.tile.output_beats.size()) begin
         active_flight.end_cycle = core_cycle;
         active_flight.cycles = int'(core_cycle - active_flight.start_cycle + 1);
-        note($sformatf("tile %s done: %0d result beats, %0d cycles", active_flight.tile.name,
-                       active_flight.beats_out, active_flight.cycles));
+        if (!quiet_flights)
+          note($sformatf("tile %s done: %0d result beats, %0d cycles", active_flight.tile.name,
+                         active_flight.beats_out, active_flight.cycles));
         done_flights.push_back(active_flight);
         active_flight = null;
       end
@@ -1071,6 +1077,28 @@ module kdb_tb;
       write_register(RegIrqStatus, 32'h1);
       expect_irq(1'b0, "after clearing DONE");
       expect_register(RegStatus, {16'd0, 8'(tile_count), 6'd0, 2'b10}, "STATUS after the overlong tile");
+
+      // Wrap STATUS.TILES with empty tiles sent back to back
+      note("260 empty tiles back to back");
+      quiet_flights = 1'b1;
+      done_flights.delete();
+      fork
+        begin
+          bit aborted;
+          core_step();
+          repeat (260)
+            drive_tile(tiles[0], aborted);
+        end
+      join_none
+      for (int i = 0; i < 260; i++) begin
+        wait_flight(flight, TileTimeout);
+        if (flight == null)
+          return;
+      end
+      quiet_flights = 1'b0;
+      note("260 empty tiles done");
+      tile_count = (tile_count + 259) % 256;
+      check_tile_status(flight, 1'b1, 1'b1);
     endtask
 
     // Directed: pivot, partition and boundary cases
@@ -1317,6 +1345,23 @@ module kdb_tb;
         check_tile_status(flight, 1'b1, 1'b0);
       end
       write_register(RegIrqEnable, 32'h0);
+
+      // Saturate TILE_CYCLES by holding the result stream
+      note("tile size_1 with the result stream held for 66,000 cycles");
+      done_flights.delete();
+      sink_ready_percent = 0;
+      fork
+        begin
+          bit aborted;
+          send_tile(tiles[3], aborted);
+        end
+      join_none
+      wait_tile_point(AtBuild, 0);
+      repeat (66000) core_step();
+      sink_ready_percent = 100;
+      wait_flight(flight, TileTimeout);
+      if (flight != null)
+        check_tile_status(flight, 1'b1, 1'b1);
     endtask
 
     // Send a tile and pulse the core reset at a point of it
