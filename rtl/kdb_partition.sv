@@ -546,6 +546,9 @@ module kdb_partition (
   logic [7:0]       boundary_row;
   logic [63:0]      left_buffer_next [SLOTS];
   logic [63:0]      right_buffer_next [SLOTS];
+  logic [63:0]      boundary_next [8];
+  logic [7:0]       boundary_from_left [3];
+  logic [7:0]       boundary_from_right [3];
 
   kdb_clock_gate u_staging_gate (
     .clk        (clk),
@@ -576,19 +579,26 @@ module kdb_partition (
     right_buffer <= right_buffer_next;
   end
 
-  // Carry the shared end row over to the next node
+  // Carry the shared end row over to the next node, each lane picked from
+  // the buffers by a one-hot select so that the data passes one AND-OR
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      boundary_next[lane] = '0;
+      for (int line = 0; line < 3; line++) begin
+        boundary_from_left[line][lane] = merge && merge_hold && merge_line == 2'(line) && 3'(lane) < merge_split;
+        boundary_from_right[line][lane] = (right_cross && right_cross_hold && right_cross_line == 2'(line))
+                                        || (merge && merge_hold && merge_line == 2'(line) && 3'(lane) >= merge_split);
+        boundary_next[lane] = boundary_next[lane]
+                            | ({64{boundary_from_left[line][lane]}} & left_buffer_next[8*line + lane])
+                            | ({64{boundary_from_right[line][lane]}} & right_buffer_next[8*line + lane]);
+      end
+    end
+  end
+
   always_ff @(posedge staging_clk) begin
-    if (right_cross && right_cross_hold) begin
-      for (int lane = 0; lane < 8; lane++) begin
-        boundary[lane] <= right_buffer_next[8*right_cross_line + lane];
-      end
-      boundary_row <= right_cross_row;
-    end else if (merge && merge_hold) begin
-      for (int lane = 0; lane < 8; lane++) begin
-        boundary[lane] <= (3'(lane) < merge_split) ? left_buffer_next[8*merge_line + lane]
-                                                   : right_buffer_next[8*merge_line + lane];
-      end
-      boundary_row <= merge_row;
+    if ((right_cross && right_cross_hold) || (merge && merge_hold)) begin
+      boundary <= boundary_next;
+      boundary_row <= right_cross && right_cross_hold ? right_cross_row : merge_row;
     end
   end
 
@@ -602,8 +612,8 @@ module kdb_partition (
   row_write_t              head;
   logic                    head_valid;
   logic                    head_queued;
-  logic [63:0]             head_left [8];
-  logic [63:0]             head_right [8];
+  logic [7:0]              head_from_left;
+  logic [7:0]              head_from_right;
   logic [511:0]            write_data;
 
   always_comb begin
@@ -676,18 +686,21 @@ module kdb_partition (
     end
   end
 
-  // Assemble the row to write, from the buffers as they stand or as this
-  // cycle leaves them when the row completes in this cycle
+  // Assemble the row to write, from the buffers as they stand or, for a
+  // row completed in this cycle, as this cycle leaves them. Each lane takes
+  // one AND-OR over all sources with a one-hot select.
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
-      head_left[lane] = head_queued ? left_buffer[8*head.line + lane] : left_buffer_next[8*head.line + lane];
-      head_right[lane] = head_queued ? right_buffer[8*head.line + lane] : right_buffer_next[8*head.line + lane];
-      case (head.kind)
-        KIND_LEFT: write_data[64*lane +: 64] = head_left[lane];
-        KIND_RIGHT: write_data[64*lane +: 64] = head_right[lane];
-        KIND_MERGE: write_data[64*lane +: 64] = (3'(lane) < head.split) ? head_left[lane] : head_right[lane];
-        default: write_data[64*lane +: 64] = boundary[lane];
-      endcase
+      head_from_left[lane] = head.kind == KIND_LEFT || (head.kind == KIND_MERGE && 3'(lane) < head.split);
+      head_from_right[lane] = head.kind == KIND_RIGHT || (head.kind == KIND_MERGE && 3'(lane) >= head.split);
+      write_data[64*lane +: 64] = {64{head.kind == KIND_BOUNDARY}} & boundary[lane];
+      for (int line = 0; line < 3; line++) begin
+        write_data[64*lane +: 64] = write_data[64*lane +: 64]
+          | ({64{head_queued && head_from_left[lane] && head.line == 2'(line)}} & left_buffer[8*line + lane])
+          | ({64{!head_queued && head_from_left[lane] && head.line == 2'(line)}} & left_buffer_next[8*line + lane])
+          | ({64{head_queued && head_from_right[lane] && head.line == 2'(line)}} & right_buffer[8*line + lane])
+          | ({64{!head_queued && head_from_right[lane] && head.line == 2'(line)}} & right_buffer_next[8*line + lane]);
+      end
     end
   end
 

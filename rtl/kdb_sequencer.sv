@@ -329,6 +329,15 @@ module kdb_sequencer #(
   logic       command_room;
   node_job_t  job_head;
   open_node_t result_node;
+  logic [11:0] right_count;
+  logic [2:0] child_depth;
+  logic       one_way;
+  logic       left_leaf;
+  logic       right_leaf;
+  logic [10:0] right_start;
+  open_node_t arriving_node;
+  logic [2:0] result_head;
+  logic [11:0] arriving_right;
   logic       result_pop;
   logic [11:0] result_left;
 
@@ -386,7 +395,6 @@ module kdb_sequencer #(
   end
 
   // Track the nodes between issue and result, in order
-  assign result_node = open_queue[open_head];
 
   // Take each result a cycle later, since the partition holds the bounds
   // of its last split through the copies that follow
@@ -398,9 +406,23 @@ module kdb_sequencer #(
     end
   end
 
+  // Read the node of each result, and what its children will be, as the
+  // result arrives. The head moves on in the same cycle when the result
+  // before is being taken.
+  assign result_head = !result_pop ? open_head : (open_head == 3'(OPEN_DEPTH - 1)) ? 3'd0 : open_head + 3'd1;
+  assign arriving_node = open_queue[result_head];
+  assign arriving_right = arriving_node.count - result_left_count;
+
   always_ff @(posedge clk) begin
     if (result_valid) begin
+      result_node <= arriving_node;
       result_left <= result_left_count;
+      right_count <= arriving_right;
+      right_start <= arriving_node.start + result_left_count[10:0];
+      child_depth <= arriving_node.depth + 3'd1;
+      one_way <= result_left_count == 12'd0 || arriving_right == 12'd0;
+      left_leaf <= result_left_count <= 12'(LEAF_SIZE) || arriving_node.depth == 3'(MAX_DEPTH - 1);
+      right_leaf <= arriving_right <= 12'(LEAF_SIZE) || arriving_node.depth == 3'(MAX_DEPTH - 1);
     end
   end
 
@@ -452,12 +474,6 @@ module kdb_sequencer #(
   // Table writes for each result
 
   logic [11:0]   left_count;
-  logic [11:0]   right_count;
-  logic [2:0]    child_depth;
-  logic          one_way;
-  logic          left_leaf;
-  logic          right_leaf;
-  logic [10:0]   right_start;
   node_write_t   node_new [3];
   logic [1:0]    node_new_count;
   leaf_write_t   leaf_new [2];
@@ -466,12 +482,6 @@ module kdb_sequencer #(
   logic [7:0]    list_base;
 
   assign left_count = result_left;
-  assign right_count = result_node.count - result_left;
-  assign right_start = result_node.start + result_left[10:0];
-  assign child_depth = result_node.depth + 3'd1;
-  assign one_way = left_count == 12'd0 || right_count == 12'd0;
-  assign left_leaf = left_count <= 12'(LEAF_SIZE) || child_depth == 3'(MAX_DEPTH);
-  assign right_leaf = right_count <= 12'(LEAF_SIZE) || child_depth == 3'(MAX_DEPTH);
   assign result_split = result_node.split && !one_way;
   assign list_base = {!half, 7'd0};
 
@@ -787,7 +797,7 @@ module kdb_sequencer #(
         else $error("node result with no node in flight");
       assert (!(pivot_valid && pivot_wanted == '0))
         else $error("pivot with no split waiting for it");
-      assert (!(result_pop && pivot_wanted[open_head]))
+      assert (!(result_valid && pivot_wanted[result_head]))
         else $error("node result before its pivot");
       assert (!(job_push && job_count == 3'(NODE_DEPTH) && !job_pop))
         else $error("frontier fetch overflow");
