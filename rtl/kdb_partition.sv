@@ -546,9 +546,14 @@ module kdb_partition (
   logic [7:0]       boundary_row;
   logic [63:0]      left_buffer_next [SLOTS];
   logic [63:0]      right_buffer_next [SLOTS];
-  logic [63:0]      boundary_next [8];
-  logic [7:0]       boundary_from_left [3];
-  logic [7:0]       boundary_from_right [3];
+  logic             boundary_clk;
+  logic             boundary_pending;
+  logic [1:0]       boundary_line;
+  logic [2:0]       boundary_split;
+  logic [7:0]       boundary_pending_row;
+  logic [63:0]      boundary_taken [8];
+  logic [63:0]      boundary_now [8];
+  logic [7:0]       boundary_row_now;
 
   kdb_clock_gate u_staging_gate (
     .clk        (clk),
@@ -562,7 +567,7 @@ module kdb_partition (
     for (int slot = 0; slot < SLOTS; slot++) begin
       left_buffer_next[slot] = left_buffer[slot];
       if (seed && 2'(slot / 8) == seed_line && 3'(slot % 8) < seed_lanes) begin
-        left_buffer_next[slot] = boundary[slot % 8];
+        left_buffer_next[slot] = boundary_now[slot % 8];
       end
       if (left_take[slot]) begin
         left_buffer_next[slot] = scatter_point[left_from[slot]];
@@ -579,27 +584,53 @@ module kdb_partition (
     right_buffer <= right_buffer_next;
   end
 
-  // Carry the shared end row over to the next node, each lane picked from
-  // the buffers by a one-hot select so that the data passes one AND-OR
-  always_comb begin
-    for (int lane = 0; lane < 8; lane++) begin
-      boundary_next[lane] = '0;
-      for (int line = 0; line < 3; line++) begin
-        boundary_from_left[line][lane] = merge && merge_hold && merge_line == 2'(line) && 3'(lane) < merge_split;
-        boundary_from_right[line][lane] = (right_cross && right_cross_hold && right_cross_line == 2'(line))
-                                        || (merge && merge_hold && merge_line == 2'(line) && 3'(lane) >= merge_split);
-        boundary_next[lane] = boundary_next[lane]
-                            | ({64{boundary_from_left[line][lane]}} & left_buffer_next[8*line + lane])
-                            | ({64{boundary_from_right[line][lane]}} & right_buffer_next[8*line + lane]);
-      end
+  // Carry the shared end row over to the next node. The row is taken from
+  // the buffers one cycle after it is known, when they hold it, and a seed
+  // or flush in that cycle takes it straight from the buffers. No scatter
+  // can reach the row's line before then.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      boundary_pending <= 1'b0;
+    end else begin
+      boundary_pending <= (right_cross && right_cross_hold) || (merge && merge_hold);
     end
   end
 
-  always_ff @(posedge staging_clk) begin
-    if ((right_cross && right_cross_hold) || (merge && merge_hold)) begin
-      boundary <= boundary_next;
-      boundary_row <= right_cross && right_cross_hold ? right_cross_row : merge_row;
+  always_ff @(posedge clk) begin
+    if (right_cross && right_cross_hold) begin
+      boundary_line <= right_cross_line;
+      boundary_split <= 3'd0;
+      boundary_pending_row <= right_cross_row;
+    end else if (merge && merge_hold) begin
+      boundary_line <= merge_line;
+      boundary_split <= merge_split;
+      boundary_pending_row <= merge_row;
     end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      boundary_taken[lane] = '0;
+      for (int line = 0; line < 3; line++) begin
+        boundary_taken[lane] = boundary_taken[lane]
+          | ({64{boundary_line == 2'(line) && 3'(lane) < boundary_split}} & left_buffer[8*line + lane])
+          | ({64{boundary_line == 2'(line) && 3'(lane) >= boundary_split}} & right_buffer[8*line + lane]);
+      end
+      boundary_now[lane] = boundary_pending ? boundary_taken[lane] : boundary[lane];
+    end
+    boundary_row_now = boundary_pending ? boundary_pending_row : boundary_row;
+  end
+
+  kdb_clock_gate u_boundary_gate (
+    .clk        (clk),
+    .enable     (boundary_pending),
+    .test_enable(scan_en),
+    .gated_clk  (boundary_clk)
+  );
+
+  always_ff @(posedge boundary_clk) begin
+    boundary <= boundary_taken;
+    boundary_row <= boundary_pending_row;
   end
 
   // Queue the completed rows, oldest first
@@ -625,7 +656,7 @@ module kdb_partition (
     end
     pending_count = 4'(queue_count);
     if (flush) begin
-      pending[pending_count] = '{row: boundary_row, line: 2'd0, kind: KIND_BOUNDARY, split: 3'd0};
+      pending[pending_count] = '{row: boundary_row_now, line: 2'd0, kind: KIND_BOUNDARY, split: 3'd0};
       pending_count = pending_count + 4'd1;
     end
     if (left_cross) begin
@@ -647,7 +678,7 @@ module kdb_partition (
     if (queue_count != 3'd0) begin
       head = queue[0];
     end else if (flush) begin
-      head = '{row: boundary_row, line: 2'd0, kind: KIND_BOUNDARY, split: 3'd0};
+      head = '{row: boundary_row_now, line: 2'd0, kind: KIND_BOUNDARY, split: 3'd0};
     end else if (left_cross) begin
       head = '{row: left_cross_row, line: left_cross_line, kind: KIND_LEFT, split: 3'd0};
     end else if (merge && !merge_hold) begin
@@ -693,7 +724,7 @@ module kdb_partition (
     for (int lane = 0; lane < 8; lane++) begin
       head_from_left[lane] = head.kind == KIND_LEFT || (head.kind == KIND_MERGE && 3'(lane) < head.split);
       head_from_right[lane] = head.kind == KIND_RIGHT || (head.kind == KIND_MERGE && 3'(lane) >= head.split);
-      write_data[64*lane +: 64] = {64{head.kind == KIND_BOUNDARY}} & boundary[lane];
+      write_data[64*lane +: 64] = {64{head.kind == KIND_BOUNDARY}} & boundary_now[lane];
       for (int line = 0; line < 3; line++) begin
         write_data[64*lane +: 64] = write_data[64*lane +: 64]
           | ({64{head_queued && head_from_left[lane] && head.line == 2'(line)}} & left_buffer[8*line + lane])
@@ -905,8 +936,8 @@ module kdb_partition (
       assert (pending_count <= 4'(QUEUE_DEPTH + 1))
         else $error("row write queue overflow");
       if (seed) begin
-        assert (boundary_row == seed_row)
-          else $error("boundary row %0d does not seed row %0d", boundary_row, seed_row);
+        assert (boundary_row_now == seed_row)
+          else $error("boundary row %0d does not seed row %0d", boundary_row_now, seed_row);
       end
     end
   end
