@@ -50,6 +50,8 @@ module kdb_pivot #(
   logic [WIDTH-1:0] below_in_group_next;
   logic [WIDTH-1:0] median_base_next;
   logic [5:0]       median;
+  logic [5:0]       above_median;
+  logic [5:0]       above_median_next;
   logic [WIDTH-1:0] at_in_group;
   logic [WIDTH-1:0] below_in_group;
   logic [WIDTH-1:0] median_base;
@@ -149,12 +151,14 @@ module kdb_pivot #(
     end
     first = reached & ~(reached << 1);
     median_next = '0;
+    above_median_next = '0;
     at_in_group_next = '0;
     below_in_group_next = '0;
     median_base_next = '0;
     for (int bin = 0; bin < BINS; bin++) begin
       if (first[bin]) begin
         median_next = median_next | 6'(bin);
+        above_median_next = above_median_next | 6'(bin + 1);
         at_in_group_next = at_in_group_next | in_group[bin];
         if (bin % 8 != 0) below_in_group_next = below_in_group_next | in_group[bin - 1];
         median_base_next = median_base_next | group_base[bin/8];
@@ -165,6 +169,7 @@ module kdb_pivot #(
   always_ff @(posedge clk) begin
     if (step[2]) begin
       median <= median_next;
+      above_median <= above_median_next;
       at_in_group <= at_in_group_next;
       below_in_group <= below_in_group_next;
       median_base <= median_base_next;
@@ -178,7 +183,7 @@ module kdb_pivot #(
     for (int amount = 0; amount < 17; amount++) begin
       if (shift_select[amount]) begin
         lower_step = lower_step | (EDGE'(median) << amount);
-        upper_step = upper_step | (EDGE'(median + 6'd1) << amount);
+        upper_step = upper_step | (EDGE'(above_median) << amount);
       end
     end
   end

@@ -332,8 +332,6 @@ module kdb_sequencer #(
   logic [11:0] right_count;
   logic [2:0] child_depth;
   logic       one_way;
-  logic       left_leaf;
-  logic       right_leaf;
   logic [10:0] right_start;
   open_node_t arriving_node;
   logic [2:0] result_head;
@@ -421,8 +419,6 @@ module kdb_sequencer #(
       right_start <= arriving_node.start + result_left_count[10:0];
       child_depth <= arriving_node.depth + 3'd1;
       one_way <= result_left_count == 12'd0 || arriving_right == 12'd0;
-      left_leaf <= result_left_count <= 12'(LEAF_SIZE) || arriving_node.depth == 3'(MAX_DEPTH - 1);
-      right_leaf <= arriving_right <= 12'(LEAF_SIZE) || arriving_node.depth == 3'(MAX_DEPTH - 1);
     end
   end
 
@@ -473,6 +469,8 @@ module kdb_sequencer #(
 
   // Table writes for each result
 
+  logic          left_leaf;
+  logic          right_leaf;
   logic [11:0]   left_count;
   node_write_t   node_new [3];
   logic [1:0]    node_new_count;
@@ -482,6 +480,8 @@ module kdb_sequencer #(
   logic [7:0]    list_base;
 
   assign left_count = result_left;
+  assign left_leaf = result_left <= 12'(LEAF_SIZE) || child_depth == 3'(MAX_DEPTH);
+  assign right_leaf = right_count <= 12'(LEAF_SIZE) || child_depth == 3'(MAX_DEPTH);
   assign result_split = result_node.split && !one_way;
   assign list_base = {!half, 7'd0};
 
