@@ -384,6 +384,8 @@ module kdb_partition (
 
   logic [11:0] left_pointer;
   logic [4:0]  left_slot;
+  logic [4:0]  left_lane_slot [8];
+  logic [4:0]  right_lane_slot [8];
   logic [11:0] right_pointer;
   logic [4:0]  right_slot;
   logic [11:0] left_next;
@@ -425,27 +427,36 @@ module kdb_partition (
   assign right_slot_next = right_slot_difference[5] ? 5'(right_slot_difference + 6'(SLOTS)) : right_slot_difference[4:0];
 
   // Start the pointers of a node while its first row is still in the
-  // compare stage, since the node before no longer needs its own
+  // compare stage, since the node before no longer needs its own. Each
+  // lane keeps its own copy of the slot pointers to spread their load.
   always_ff @(posedge clk) begin
     if (tag_select.valid && !tag_select.sample && tag_select.first) begin
       left_pointer <= {1'b0, tag_select.start};
       left_slot <= tag_select.start_slot;
       right_pointer <= {1'b0, tag_select.last_address};
       right_slot <= tag_select.last_slot;
+      for (int lane = 0; lane < 8; lane++) begin
+        left_lane_slot[lane] <= tag_select.start_slot;
+        right_lane_slot[lane] <= tag_select.last_slot;
+      end
     end else if (tag_compare.valid) begin
       left_pointer <= left_next;
       left_slot <= left_slot_next;
       right_pointer <= right_next;
       right_slot <= right_slot_next;
+      for (int lane = 0; lane < 8; lane++) begin
+        left_lane_slot[lane] <= left_slot_next;
+        right_lane_slot[lane] <= right_slot_next;
+      end
     end
   end
 
   // Point each staging slot at the lane that fills it
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
-      left_target_sum[lane] = 6'(left_slot) + 6'(left_rank[lane]);
+      left_target_sum[lane] = 6'(left_lane_slot[lane]) + 6'(left_rank[lane]);
       left_target[lane] = (left_target_sum[lane] >= 6'(SLOTS)) ? 5'(left_target_sum[lane] - 6'(SLOTS)) : left_target_sum[lane][4:0];
-      right_target_difference[lane] = 6'(right_slot) - 6'(right_rank[lane]);
+      right_target_difference[lane] = 6'(right_lane_slot[lane]) - 6'(right_rank[lane]);
       right_target[lane] = right_target_difference[lane][5] ? 5'(right_target_difference[lane] + 6'(SLOTS)) : right_target_difference[lane][4:0];
     end
     for (int slot = 0; slot < SLOTS; slot++) begin

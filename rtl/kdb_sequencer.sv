@@ -314,6 +314,7 @@ module kdb_sequencer #(
 
   open_node_t open_queue [OPEN_DEPTH];
   logic [2:0] open_head;
+  logic [2:0] open_head_next;
   logic [2:0] open_tail;
   logic [3:0] open_count;
   logic [OPEN_DEPTH-1:0] pivot_wanted;
@@ -332,7 +333,6 @@ module kdb_sequencer #(
   logic [11:0] right_count;
   logic [2:0] child_depth;
   logic       one_way;
-  logic [10:0] right_start;
   open_node_t arriving_node;
   logic [2:0] result_head;
   logic [11:0] arriving_right;
@@ -407,7 +407,7 @@ module kdb_sequencer #(
   // Read the node of each result, and what its children will be, as the
   // result arrives. The head moves on in the same cycle when the result
   // before is being taken.
-  assign result_head = !result_pop ? open_head : (open_head == 3'(OPEN_DEPTH - 1)) ? 3'd0 : open_head + 3'd1;
+  assign result_head = result_pop ? open_head_next : open_head;
   assign arriving_node = open_queue[result_head];
   assign arriving_right = arriving_node.count - result_left_count;
 
@@ -416,7 +416,6 @@ module kdb_sequencer #(
       result_node <= arriving_node;
       result_left <= result_left_count;
       right_count <= arriving_right;
-      right_start <= arriving_node.start + result_left_count[10:0];
       child_depth <= arriving_node.depth + 3'd1;
       one_way <= result_left_count == 12'd0 || arriving_right == 12'd0;
     end
@@ -425,6 +424,7 @@ module kdb_sequencer #(
   always_ff @(posedge clk) begin
     if (rst) begin
       open_head <= '0;
+      open_head_next <= 3'd1;
       open_tail <= '0;
       open_count <= '0;
       pivot_wanted <= '0;
@@ -433,7 +433,8 @@ module kdb_sequencer #(
         open_tail <= (open_tail == 3'(OPEN_DEPTH - 1)) ? 3'd0 : open_tail + 3'd1;
       end
       if (result_pop) begin
-        open_head <= (open_head == 3'(OPEN_DEPTH - 1)) ? 3'd0 : open_head + 3'd1;
+        open_head <= open_head_next;
+        open_head_next <= (open_head_next == 3'(OPEN_DEPTH - 1)) ? 3'd0 : open_head_next + 3'd1;
       end
       open_count <= open_count + {3'b000, job_pop} - {3'b000, result_pop};
       if (pivot_valid) begin
@@ -471,6 +472,7 @@ module kdb_sequencer #(
 
   logic          left_leaf;
   logic          right_leaf;
+  logic [10:0]   right_start;
   logic [11:0]   left_count;
   node_write_t   node_new [3];
   logic [1:0]    node_new_count;
@@ -480,6 +482,7 @@ module kdb_sequencer #(
   logic [7:0]    list_base;
 
   assign left_count = result_left;
+  assign right_start = result_node.start + result_left[10:0];
   assign left_leaf = result_left <= 12'(LEAF_SIZE) || child_depth == 3'(MAX_DEPTH);
   assign right_leaf = right_count <= 12'(LEAF_SIZE) || child_depth == 3'(MAX_DEPTH);
   assign result_split = result_node.split && !one_way;
