@@ -426,6 +426,7 @@ module kdb_tb;
   int core_low_edges = 0;
   int core_high_edges = 0;
   bit core_was_reset = 1'b0;
+  bit core_started = 1'b0;
   int apb_low_edges = 0;
   int apb_high_edges = 0;
   bit apb_was_reset = 1'b0;
@@ -468,11 +469,13 @@ module kdb_tb;
   always @(negedge clk) begin : stream_monitor
     bit guard;
     logic [290:0] payload;
-    guard = (!rst_n && core_low_edges >= 2) || (rst_n && core_was_reset && core_high_edges < 2);
+
+    // Judge nothing before the first reset has acted, since the design starts in an unknown state
+    guard = (!rst_n && core_low_edges >= 2) || (rst_n && core_was_reset && core_high_edges < 2) || !core_started;
     payload = {m_axis_tlast, m_axis_tuser, m_axis_tkeep, m_axis_tdata};
 
     // Check the ports closed in reset
-    if (guard) begin
+    if (guard && core_started) begin
       if (s_axis_tready)
         report_error($sformatf("s_axis_tready high while the core is in reset (%0d edges after the pin %s)",
                                rst_n ? core_high_edges + 1 : core_low_edges + 1, rst_n ? "rose" : "fell"));
@@ -546,8 +549,10 @@ module kdb_tb;
     if (!rst_n) begin
       core_low_edges++;
       core_high_edges = 0;
-      if (core_low_edges >= 2)
+      if (core_low_edges >= 2) begin
         core_was_reset = 1'b1;
+        core_started = 1'b1;
+      end
     end
     else begin
       core_low_edges = 0;
@@ -1273,6 +1278,7 @@ module kdb_tb;
         end
       join_none
       wait_tile_point(AtStart, 0);
+      write_register(RegCtrl, 32'h0);
       drained = 1'b0;
       accesses = 0;
       while (!drained) begin
@@ -1316,6 +1322,12 @@ module kdb_tb;
       wait_flight(flight, TileTimeout);
       if (flight != null)
         check_tile_status(flight, 1'b1, 1'b1);
+
+      // Clearing ENABLE while idle closes the input
+      write_register(RegCtrl, 32'h0);
+      repeat (100) core_step();
+      expect_input_closed(100, "with ENABLE cleared while idle");
+      enable_block();
 
       // W1C in each pclk cycle around a finish push, from the start of the drain on
       write_register(RegIrqEnable, 32'h1);
@@ -1446,12 +1458,14 @@ module kdb_tb;
         sink_ready_percent = phase == 2 ? 60 : 100;
         note($sformatf("core reset in %s of %s", choose(phase == 0, "load", choose(phase == 1, "build", "drain")),
                        tiles[phase].name));
+        write_register(RegIrqStatus, 32'h3);
         core_reset_during(tiles[phase], point, phase == 0 ? 200 : (phase == 1 ? 1500 : 100));
         sink_ready_percent = 100;
         repeat (2) core_step();
         wait_input_ready(ReadyTimeout, waited);
         note($sformatf("s_axis_tready rose %0d cycles after the core reset ended", waited));
         settle_after_core_reset(null);
+        expect_register(RegIrqStatus, 32'h0, "IRQ_STATUS after the idle push of a core reset");
         run_tile(tiles[3], 1'b1, flight);
       end
 
@@ -1539,6 +1553,16 @@ module kdb_tb;
           wait_tile_point(edge_point == 0 ? AtStart : AtFinish, 0);
           repeat (offset) apb_step();
           finished_before = done_flights.size() > 0;
+
+          // Start a read that the reset cuts
+          fork
+            begin
+              logic [31:0] unused;
+              bit slave_error;
+              bit completed;
+              apb_transfer(1'b0, RegStatus, '0, 1'b0, unused, slave_error, completed);
+            end
+          join_none
           pulse_apb_reset(4);
           repeat (2) apb_step();
           apb_transfer(1'b0, RegCtrl, '0, 1'b1, value, slave_error, completed);
