@@ -892,8 +892,8 @@ module kdb_partition (
   logic [SLOTS-1:0] right_written;
 
   always_comb begin
-    left_written = left_take;
-    right_written = right_take;
+    left_written = scatter_valid ? left_take : '0;
+    right_written = scatter_valid ? right_take : '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (seed && 2'(slot / 8) == seed_line && 3'(slot % 8) < seed_lanes) begin
         left_written[slot] = 1'b1;
