@@ -19,6 +19,7 @@ proc elapsed {} {
 # Detailed routing starts only from a global route without overflow whose setup misses by at most
 # 2% of the period. The time limit stops a detailed route that does not converge.
 set hold_margin 5
+set slew_margin 10
 set setup_limit -19.0
 set hold_limit -2.0
 set route_time_limit 7200
@@ -52,8 +53,13 @@ report_corners "route: global route"
 puts "route: global route done after [elapsed]"
 
 # Repair on the global routes
+# The functional constraints hold scan_en by case analysis, which hides the slew of its buffer tree
+# from the timer. Sign-off judges that slew all the same, so the case is lifted for the design
+# repair, which keeps a margin for the detailed routes.
 global_route -start_incremental
-repair_design
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -114,7 +120,7 @@ write_stage kdb
 write_verilog $result_dir/kdb.v
 
 # Report timing on extracted parasitics
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 set report_file $result_dir/kdb_route_report.txt
 file delete $report_file
 report_corners "route: extracted" $report_file
@@ -125,6 +131,13 @@ tee -file $report_file -append [list report_checks -path_delay max -scenes SS -g
 tee -file $report_file -append [list report_checks -path_delay min -scenes FF -group_path_count 5 -format end -digits 1]
 tee -file $report_file -append [list report_checks -path_delay max -scenes SS -fields {fanout cap slew} -digits 1]
 tee -file $report_file -append [list report_check_types -max_slew -max_capacitance -max_fanout -violators]
+
+# Report slew on the scan enable tree
+unset_case_analysis [get_ports scan_en]
+tee -file $report_file -append [list report_check_types -max_slew -violators]
+set_case_analysis 0 [get_ports scan_en]
+
+# Write the figures
 set figures [open $result_dir/kdb_route.txt w]
 puts $figures "router_markers $markers"
 puts $figures "antenna_violations $antennas"
