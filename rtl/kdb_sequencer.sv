@@ -153,6 +153,8 @@ module kdb_sequencer #(
   logic         tables_idle;
   logic         level_idle;
   logic         level_quiet;
+  logic         tables_were_idle;
+  logic         root_settle;
   logic         root_pending;
   logic [11:0]  root_count;
 
@@ -319,6 +321,9 @@ module kdb_sequencer #(
   logic [3:0] open_count;
   logic [OPEN_DEPTH-1:0] pivot_wanted;
   logic [2:0] pivot_entry;
+  logic [2:0] pivot_slot;
+  logic       pivot_taken;
+  logic [15:0] pivot_held;
   logic [4:0] node_reserved;
   logic [3:0] leaf_reserved;
   logic [4:0] node_write_count;
@@ -437,8 +442,8 @@ module kdb_sequencer #(
         open_head_next <= (open_head_next == 3'(OPEN_DEPTH - 1)) ? 3'd0 : open_head_next + 3'd1;
       end
       open_count <= open_count + {3'b000, job_pop} - {3'b000, result_pop};
-      if (pivot_valid) begin
-        pivot_wanted[pivot_entry] <= 1'b0;
+      if (pivot_taken) begin
+        pivot_wanted[pivot_slot] <= 1'b0;
       end
       if (job_pop) begin
         pivot_wanted[open_tail] <= job_head.split;
@@ -452,8 +457,24 @@ module kdb_sequencer #(
                                  id: job_head.id, depth: job_head.depth, split: job_head.split,
                                  axis: job_head.axis, pivot: 16'd0};
     end
+    if (pivot_taken) begin
+      open_queue[pivot_slot].pivot <= pivot_held;
+    end
+  end
+
+  // Hold each pivot a cycle, together with the entry that it goes to
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pivot_taken <= 1'b0;
+    end else begin
+      pivot_taken <= pivot_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pivot_slot <= pivot_entry;
     if (pivot_valid) begin
-      open_queue[pivot_entry].pivot <= pivot_value;
+      pivot_held <= pivot_value;
     end
   end
 
@@ -687,11 +708,16 @@ module kdb_sequencer #(
   assign level_quiet = !fetch_more && fetch_stage == '0 && job_count == 3'd0 && !part_valid
                     && open_count == 4'd0 && rows_done && tables_idle;
 
-  // Register the end of a level, and drop it in the cycle that acts on it
+  // Register the end of a level, and drop it in the cycle that acts on it.
+  // The root waits one cycle more, so that its own writes count.
   always_ff @(posedge clk) begin
     if (rst) begin
       level_idle <= 1'b0;
+      tables_were_idle <= 1'b0;
+      root_settle <= 1'b0;
     end else begin
+      tables_were_idle <= tables_idle;
+      root_settle <= root_pending;
       level_idle <= level_quiet && !(build_state == BUILD_LEVEL && level_idle);
     end
   end
@@ -750,7 +776,7 @@ module kdb_sequencer #(
 
         // Write the root entries, then stop at once for a leaf root
         BUILD_ROOT: begin
-          if (!root_pending && tables_idle) begin
+          if (!root_pending && !root_settle && tables_were_idle) begin
             if (root_count <= 12'(LEAF_SIZE)) begin
               build_state <= BUILD_FINISH;
               next_slot <= 8'd1;
