@@ -10,16 +10,24 @@ LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CELL_LIBS := $(foreach vt,L SL R,$(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib.gz)) $(wildcard $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_*.lib))
 MACRO_LIBS := $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(LIB_DIR)/$(macro).lib)
 
+# RTL as synthesis read it
+SYNTH_RTL = $(addprefix $(SYNTH_DIR)/source/,$(RTL))
+
 # Check that a tool is on the path
 define need_tool
 	@command -v $(1) >/dev/null || { echo "$(1) not found on PATH" >&2; exit 1; }
 endef
 
 # Synthesis
+# Synthesis reads a copy of the RTL that the equivalence reference also reads, so that both see the
+# same text even while the working tree changes.
 define run_synth
 	$(call need_tool,gatesyn)
 	@echo "synth: $(TOP) with BINS=$(or $(BINS),default) on $(THREADS) threads"
-	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_SDC=$(FUNC_SDC) SYNTH_SOURCES="$(RTL)" \
+	rm -rf $(SYNTH_DIR)/source
+	mkdir -p $(SYNTH_DIR)/source
+	cp --parents $(RTL) $(SYNTH_DIR)/source/
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_SDC=$(FUNC_SDC) SYNTH_SOURCES="$(SYNTH_RTL)" \
 	SYNTH_BINS=$(BINS) SYNTH_THREADS=$(THREADS) \
 	gatesyn --run-record $(SYNTH_DIR)/run_record.json tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
 endef
@@ -51,7 +59,7 @@ define run_eqcheck
 	mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top $(TOP) $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) $(if $(BINS),-G BINS=$(BINS)) \
 		--threads $(THREADS) --remove-port scan_out --findings $(EQ_DIR)/in/ref.findings \
-		-o $(EQ_DIR)/in/ref.v $(RTL)
+		-o $(EQ_DIR)/in/ref.v $(SYNTH_RTL)
 	python3 tools/drop_ports.py --top $(TOP) --port scan_out $(NETLIST) $(EQ_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	golden_x=free; \
