@@ -37,7 +37,8 @@ all: place
 
 # Content stamps
 # A stage reruns only when the hash of its inputs and settings changes. The stamp is rewritten only
-# then, so its date moves only with its content and make's date checks follow the content.
+# then, so its date moves only with its content and make's date checks follow the content. Products
+# depend on stamps alone, so a rebuilt input with the same content reruns nothing.
 define stamp
 	@mkdir -p $(@D)
 	@for file in $(1); do [ -f "$$file" ] || { echo "missing input $$file" >&2; exit 1; }; done
@@ -64,10 +65,10 @@ synth: $(SYNTH_DIR)/kdb.v
 # Floorplan, with scan swap, taps and power grid
 FLOW_COMMON := flow/setup.tcl flow/scan.tcl $(FUNC_SDC)
 
-$(FLOORPLAN_DIR)/inputs.sha: FORCE
+$(FLOORPLAN_DIR)/inputs.sha: FORCE $(SYNTH_DIR)/kdb.v
 	$(call stamp,$(SYNTH_DIR)/kdb.v $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl,$(LAYOUT_VERSION))
 
-$(FLOORPLAN_DIR)/kdb.odb $(FLOORPLAN_DIR)/kdb.def &: $(FLOORPLAN_DIR)/inputs.sha $(SYNTH_DIR)/kdb.v
+$(FLOORPLAN_DIR)/kdb.odb $(FLOORPLAN_DIR)/kdb.def &: $(FLOORPLAN_DIR)/inputs.sha
 	$(call run_layout,floorplan)
 
 floorplan: $(FLOORPLAN_DIR)/kdb.odb
@@ -76,7 +77,7 @@ floorplan: $(FLOORPLAN_DIR)/kdb.odb
 $(PLACE_DIR)/inputs.sha: FORCE $(FLOORPLAN_DIR)/kdb.odb
 	$(call stamp,$(FLOORPLAN_DIR)/kdb.odb $(FLOW_COMMON) flow/place.tcl,$(LAYOUT_VERSION))
 
-$(PLACE_DIR)/kdb.odb $(PLACE_DIR)/kdb.def $(PLACE_DIR)/kdb.v &: $(PLACE_DIR)/inputs.sha $(FLOORPLAN_DIR)/kdb.odb
+$(PLACE_DIR)/kdb.odb $(PLACE_DIR)/kdb.def $(PLACE_DIR)/kdb.v &: $(PLACE_DIR)/inputs.sha
 	$(call run_layout,place)
 
 place: $(PLACE_DIR)/kdb.odb
@@ -85,7 +86,7 @@ place: $(PLACE_DIR)/kdb.odb
 $(CTS_DIR)/inputs.sha: FORCE $(PLACE_DIR)/kdb.odb
 	$(call stamp,$(PLACE_DIR)/kdb.odb $(FLOW_COMMON) flow/cts.tcl,$(LAYOUT_VERSION))
 
-$(CTS_DIR)/kdb.odb &: $(CTS_DIR)/inputs.sha $(PLACE_DIR)/kdb.odb
+$(CTS_DIR)/kdb.odb &: $(CTS_DIR)/inputs.sha
 	$(call run_layout,cts)
 
 cts: $(CTS_DIR)/kdb.odb
@@ -94,7 +95,7 @@ cts: $(CTS_DIR)/kdb.odb
 $(ROUTE_DIR)/inputs.sha: FORCE $(CTS_DIR)/kdb.odb
 	$(call stamp,$(CTS_DIR)/kdb.odb $(FLOW_COMMON) flow/route.tcl,$(LAYOUT_VERSION))
 
-$(ROUTE_DIR)/kdb.odb &: $(ROUTE_DIR)/inputs.sha $(CTS_DIR)/kdb.odb
+$(ROUTE_DIR)/kdb.odb &: $(ROUTE_DIR)/inputs.sha
 	$(call run_layout,route)
 
 route: $(ROUTE_DIR)/kdb.odb
@@ -103,14 +104,14 @@ route: $(ROUTE_DIR)/kdb.odb
 $(FINAL_DIR)/inputs.sha: FORCE $(ROUTE_DIR)/kdb.odb
 	$(call stamp,$(ROUTE_DIR)/kdb.odb $(FLOW_COMMON) flow/finish.tcl,$(LAYOUT_VERSION))
 
-$(FINAL_DIR)/kdb.def $(FINAL_DIR)/kdb.gds &: $(FINAL_DIR)/inputs.sha $(ROUTE_DIR)/kdb.odb
+$(FINAL_DIR)/kdb.def $(FINAL_DIR)/kdb.gds &: $(FINAL_DIR)/inputs.sha
 	$(call run_layout,finish)
 
 finish: $(FINAL_DIR)/kdb.def
 
 # Equivalence of a netlist (by default the placed one) to the RTL
 $(EQ_DIR)/inputs.sha: FORCE $(NETLIST) $(SYNTH_DIR)/kdb.v
-	$(call stamp,$(NETLIST) $(SYNTH_DIR)/kdb.v $(RTL) tools/drop_ports.py tools/tools.mk,NETLIST=$(NETLIST) BINS=$(BINS) $(SYNTH_VERSION) $(EQUIV_VERSION))
+	$(call stamp,$(NETLIST) $(SYNTH_DIR)/kdb.v $(SYNTH_RTL) tools/drop_ports.py tools/tools.mk,NETLIST=$(NETLIST) BINS=$(BINS) $(SYNTH_VERSION) $(EQUIV_VERSION))
 
 $(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha
 	rm -f $@
@@ -127,7 +128,7 @@ $(EARLY_DIR)/inputs.sha: FORCE $(PLACE_DIR)/kdb.def
 $(EARLY_DIR)/pass: $(EARLY_DIR)/inputs.sha
 	rm -f $@
 	@echo "early: constraints and taps of $(PLACE_DIR)/kdb.def"
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/kdb.def --out $(EARLY_DIR) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/kdb.def --out $(EARLY_DIR)/signoff -j $(THREADS)
 	touch $@
 
 early: $(EARLY_DIR)/pass
