@@ -41,6 +41,10 @@ module kdb_pivot #(
   logic [WIDTH-1:0] group_base_next [GROUPS];
   logic [WIDTH-1:0] group_base [GROUPS];
   logic [WIDTH-1:0] total_next;
+  logic [WIDTH-1:0] group_total [8];
+  logic [WIDTH-1:0] group_pairs [8];
+  logic [WIDTH-1:0] group_quads [8];
+  logic [WIDTH-1:0] group_prefix [8];
   logic [WIDTH-1:0] total;
   logic signed [WIDTH+2:0] threshold [GROUPS];
   logic [BINS-1:0]  reached;
@@ -118,20 +122,37 @@ module kdb_pivot #(
   end
 
   // Extend the prefix to groups of eight, and count the samples below
-  // each group and in all from the sums of the groups of four
+  // each group and in all by a prefix over the group totals
   always_comb begin
     for (int bin = 0; bin < BINS; bin++) begin
       in_group_next[bin] = quads[bin];
       if (bin % 8 >= 4) in_group_next[bin] = quads[bin] + quads[(bin/8)*8 + 3];
     end
-    total_next = '0;
-    for (int group = 0; group < GROUPS; group++) begin
-      group_base_next[group] = total_next;
-      total_next = total_next + quads[(group*8 + 3 < BINS) ? group*8 + 3 : BINS - 1];
-      if (group*8 + 4 < BINS) begin
-        total_next = total_next + quads[(group*8 + 7 < BINS) ? group*8 + 7 : BINS - 1];
+    for (int group = 0; group < 8; group++) begin
+      group_total[group] = '0;
+      if (group < GROUPS) begin
+        group_total[group] = quads[(group*8 + 3 < BINS) ? group*8 + 3 : BINS - 1];
+        if (group*8 + 4 < BINS) begin
+          group_total[group] = group_total[group] + quads[(group*8 + 7 < BINS) ? group*8 + 7 : BINS - 1];
+        end
       end
     end
+    for (int group = 0; group < 8; group++) begin
+      group_pairs[group] = group_total[group];
+      if (group % 2 == 1) group_pairs[group] = group_total[group] + group_total[group - 1];
+    end
+    for (int group = 0; group < 8; group++) begin
+      group_quads[group] = group_pairs[group];
+      if (group % 4 >= 2) group_quads[group] = group_pairs[group] + group_pairs[(group/4)*4 + 1];
+    end
+    for (int group = 0; group < 8; group++) begin
+      group_prefix[group] = group_quads[group];
+      if (group >= 4) group_prefix[group] = group_quads[group] + group_quads[3];
+    end
+    for (int group = 0; group < GROUPS; group++) begin
+      group_base_next[group] = (group == 0) ? '0 : group_prefix[(group > 0) ? group - 1 : 0];
+    end
+    total_next = group_prefix[GROUPS - 1];
   end
 
   always_ff @(posedge clk) begin

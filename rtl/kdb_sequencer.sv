@@ -70,6 +70,7 @@ module kdb_sequencer #(
   localparam int MAX_DEPTH = 7;
   localparam int FETCH_STAGES = 9;
   localparam int NODE_DEPTH = 6;
+  localparam int JOB_SLOTS = 8;
   localparam int OPEN_DEPTH = 8;
   localparam int NODE_WRITES = 12;
   localparam int LEAF_WRITES = 8;
@@ -181,12 +182,15 @@ module kdb_sequencer #(
   logic         fetch_issue;
   logic         fetch_more;
   logic [2:0]   fetch_load;
-  node_job_t    job_queue [NODE_DEPTH];
+  node_job_t    job_queue [JOB_SLOTS];
   logic [2:0]   job_count;
+  logic [2:0]   job_first;
+  logic [2:0]   job_tail;
   node_job_t    job_new;
   logic         job_push;
   logic         job_pop;
   logic         leaf_write_now;
+  logic [4:0]   node_write_count;
 
   assign fetch_more = build_state == BUILD_LEVEL && fetch_slot != frontier_length;
   // Hold the fetch while node writes wait, since each fetch takes the node
@@ -297,17 +301,23 @@ module kdb_sequencer #(
     end
   end
 
+  // Keep the fetched jobs in a ring, so that a pop moves only the head
   always_ff @(posedge clk) begin
-    for (int entry = 0; entry < NODE_DEPTH; entry++) begin
+    if (job_push) begin
+      job_queue[job_tail] <= job_new;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      job_first <= '0;
+      job_tail <= '0;
+    end else begin
       if (job_pop) begin
-        if (entry + 1 < NODE_DEPTH) begin
-          job_queue[entry] <= job_queue[entry + 1];
-        end
-        if (job_push && 3'(entry) == job_count - 3'd1) begin
-          job_queue[entry] <= job_new;
-        end
-      end else if (job_push && 3'(entry) == job_count) begin
-        job_queue[entry] <= job_new;
+        job_first <= job_first + 3'd1;
+      end
+      if (job_push) begin
+        job_tail <= job_tail + 3'd1;
       end
     end
   end
@@ -326,7 +336,6 @@ module kdb_sequencer #(
   logic [15:0] pivot_held;
   logic [4:0] node_reserved;
   logic [3:0] leaf_reserved;
-  logic [4:0] node_write_count;
   logic [3:0] leaf_write_count;
   logic       command_fire;
   logic [15:0] command_minimum;
@@ -344,7 +353,7 @@ module kdb_sequencer #(
   logic       result_pop;
   logic [11:0] result_left;
 
-  assign job_head = job_queue[0];
+  assign job_head = job_queue[job_first];
   assign command_fire = part_valid && part_ready;
 
   // Issue a node only when its table writes are sure to find room
@@ -557,13 +566,14 @@ module kdb_sequencer #(
     end
   end
 
-  // Queue the writes of each table in a ring, new entries at the tail
+  // Queue the writes of each table in a ring, new entries at the tail. The
+  // node ring's tail is one-hot, so that each of its bits selects only the
+  // three entries that can follow it.
   node_write_t   node_writes [NODE_WRITES];
   leaf_write_t   leaf_writes [LEAF_WRITES];
   logic [3:0]    node_head;
-  logic [3:0]    node_tail;
-  logic [4:0]    node_tail_sum;
-  logic [3:0]    node_slot [3];
+  logic [NODE_WRITES-1:0] node_tail;
+  logic [3:0]    node_read;
   logic [2:0]    leaf_head;
   logic [2:0]    leaf_tail;
   logic          table_push;
@@ -579,21 +589,15 @@ module kdb_sequencer #(
   assign table_push = result_pop || root_pending;
   assign node_fetch_now = fetch_stage[2];
   assign node_write_now = node_write_count != 5'd0 && !node_fetch_now;
-  assign node_tail_sum = 5'(node_tail) + (table_push ? {3'b000, node_new_count} : 5'd0);
+  assign node_read = (node_head < 4'(NODE_WRITES)) ? node_head : 4'd0;
 
-  always_comb begin
-    for (int offset = 0; offset < 3; offset++) begin
-      node_slot[offset] = (32'(node_tail) + offset >= NODE_WRITES) ? 4'(32'(node_tail) + offset - NODE_WRITES)
-                                                                 : 4'(32'(node_tail) + offset);
-    end
-  end
   assign bounds_write_now = bounds_pending != 3'd0 && !node_fetch_now;
   assign leaf_write_now = leaf_write_count != 4'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       node_head <= '0;
-      node_tail <= '0;
+      node_tail <= NODE_WRITES'(1);
       node_write_count <= '0;
       leaf_head <= '0;
       leaf_tail <= '0;
@@ -602,7 +606,11 @@ module kdb_sequencer #(
       if (node_write_now) begin
         node_head <= (node_head == 4'(NODE_WRITES - 1)) ? 4'd0 : node_head + 4'd1;
       end
-      node_tail <= (node_tail_sum >= 5'(NODE_WRITES)) ? 4'(node_tail_sum - 5'(NODE_WRITES)) : node_tail_sum[3:0];
+      if (table_push) begin
+        for (int entry = 0; entry < NODE_WRITES; entry++) begin
+          node_tail[(entry + 32'(node_new_count)) % NODE_WRITES] <= node_tail[entry];
+        end
+      end
       node_write_count <= node_write_count + (table_push ? {3'b000, node_new_count} : 5'd0)
                         - {4'b0000, node_write_now};
       leaf_head <= leaf_head + {2'b00, leaf_write_now};
@@ -613,9 +621,11 @@ module kdb_sequencer #(
   end
 
   always_ff @(posedge clk) begin
-    for (int offset = 0; offset < 3; offset++) begin
-      if (table_push && 2'(offset) < node_new_count) begin
-        node_writes[node_slot[offset]] <= node_new[offset];
+    for (int entry = 0; entry < NODE_WRITES; entry++) begin
+      for (int offset = 0; offset < 3; offset++) begin
+        if (table_push && 2'(offset) < node_new_count && node_tail[(entry + NODE_WRITES - offset) % NODE_WRITES]) begin
+          node_writes[entry] <= node_new[offset];
+        end
       end
     end
     for (int offset = 0; offset < 2; offset++) begin
@@ -694,8 +704,8 @@ module kdb_sequencer #(
   end
 
   always_ff @(posedge clk) begin
-    node_addr <= node_fetch_now ? leaf_rdata[31:24] : node_writes[node_head].address;
-    node_wdata <= node_writes[node_head].entry;
+    node_addr <= node_fetch_now ? leaf_rdata[31:24] : node_writes[node_read].address;
+    node_wdata <= node_writes[node_read].entry;
     bounds_addr <= node_fetch_now ? leaf_rdata[31:24] : bounds_address;
     bounds_wdata <= {32'd0, bounds_entry};
     leaf_addr <= leaf_write_now ? leaf_writes[leaf_head].address : {half, fetch_slot[6:0]};
