@@ -392,7 +392,6 @@ module kdb_tb;
     Tile tile;
     int serial;
     longint start_cycle;
-    longint end_cycle;
     int cycles;
     int beats_in;
     int beats_out;
@@ -431,7 +430,6 @@ module kdb_tb;
   int apb_high_edges = 0;
   bit apb_was_reset = 1'b0;
   bit irq_seen_high = 1'b0;
-  longint pclk_cycle = 0;
 
   // Result beat check
   function automatic void check_result_beat(Flight flight);
@@ -533,7 +531,6 @@ module kdb_tb;
       check_result_beat(active_flight);
       active_flight.beats_out++;
       if (active_flight.beats_out == active_flight.tile.output_beats.size()) begin
-        active_flight.end_cycle = core_cycle;
         active_flight.cycles = int'(core_cycle - active_flight.start_cycle + 1);
         if (!quiet_flights)
           note($sformatf("tile %s done: %0d result beats, %0d cycles", active_flight.tile.name,
@@ -594,7 +591,6 @@ module kdb_tb;
           apb_was_reset = 1'b0;
       end
     end
-    pclk_cycle++;
   end
 
   // Result sink
