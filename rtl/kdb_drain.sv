@@ -558,8 +558,6 @@ module kdb_drain (
     if (move) begin
       out_data[write_pointer] <= beat_data;
       out_keep[write_pointer] <= beat_keep;
-      out_user[write_pointer] <= {1'b0, in_points};
-      out_last[write_pointer] <= beat_is_last;
     end
   end
 
@@ -568,11 +566,15 @@ module kdb_drain (
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid     <= 2'b00;
+      out_user      <= '{2'd0, 2'd0};
+      out_last      <= '{1'b0, 1'b0};
       write_pointer <= 1'b0;
       read_pointer  <= '0;
     end else begin
       if (move) begin
         out_valid[write_pointer] <= 1'b1;
+        out_user[write_pointer]  <= {1'b0, in_points};
+        out_last[write_pointer]  <= beat_is_last;
         write_pointer            <= ~write_pointer;
       end
       if (out_read) begin
