@@ -1490,7 +1490,7 @@ module kdb_tb;
       logic [31:0] status;
       bit slave_error;
       bit completed;
-      load_cases('{"work_0", "size_100", "size_17"}, tiles);
+      load_cases('{"work_0", "size_100"}, tiles);
       power_up();
       write_register(RegIrqEnable, 32'h1);
       enable_block();
@@ -1533,20 +1533,20 @@ module kdb_tb;
       if (flight != null)
         check_tile_status(flight, 1'b1, 1'b1);
 
-      // Sweep over the tile start and the finish push
+      // Sweep over the tile start, and over the drain and the finish push
       for (int edge_point = 0; edge_point < 2; edge_point++) begin
-        note($sformatf("APB reset swept over the %s", choose(edge_point == 0, "tile start", "finish push")));
-        for (int offset = 0; offset < 12; offset++) begin
+        note($sformatf("APB reset swept over the %s", choose(edge_point == 0, "tile start", "drain and the finish push")));
+        for (int offset = 0; offset < (edge_point == 0 ? 12 : 16); offset++) begin
           bit finished_before;
           enable_block();
           done_flights.delete();
           fork
             begin
               bit aborted;
-              send_tile(tiles[edge_point == 0 ? 1 : 2], aborted);
+              send_tile(tiles[1], aborted);
             end
           join_none
-          wait_tile_point(edge_point == 0 ? AtStart : AtFinish, 0);
+          wait_tile_point(edge_point == 0 ? AtStart : AtDrain, 1);
           repeat (offset) apb_step();
           finished_before = done_flights.size() > 0;
 
