@@ -321,10 +321,13 @@ module kdb_drain (
   assign lane_high    = (walk_reversed ? walk_first : walk_is_last) ? walk_end_lane : 3'd7;
 
   always_comb begin
-    for (int lane = 0; lane < 8; lane++) begin
+    for (int lane = 0; lane < 8; lane++)
       address_mask[lane] = 3'(lane) >= lane_low && 3'(lane) <= lane_high;
-      lane_mask[lane]    = walk_reversed ? address_mask[7 - lane] : address_mask[lane];
-    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++)
+      lane_mask[lane] = walk_reversed ? address_mask[7 - lane] : address_mask[lane];
   end
 
   // Wait for room for a whole row, which keeps the lane count out of this path
