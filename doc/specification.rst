@@ -302,7 +302,8 @@ Units
 
 The sizing parameter ``BINS`` (16 to 48) sets the histogram bins per lane. It
 moves the cell count and leaves the throughput within its limit across the
-whole range.
+whole range. It is set to 16, the value whose trial synthesis came nearest
+the cell estimate, as the runs table records.
 
 SRAM access
 ~~~~~~~~~~~

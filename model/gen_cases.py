@@ -416,7 +416,7 @@ def generate(name, bins, out):
 
 def main():
     parser = argparse.ArgumentParser(description="Lemur-KDB test case generator")
-    parser.add_argument("--bins", type=int, default=32)
+    parser.add_argument("--bins", type=int, default=16)
     parser.add_argument("--out", type=Path, default=DEFAULT_OUT)
     parser.add_argument("--case", action="append", help="generate only this case")
     args = parser.parse_args()

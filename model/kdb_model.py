@@ -173,7 +173,7 @@ def kept_lanes(tkeep):
 # Tile model
 
 class KdbModel:
-    def __init__(self, bins=32):
+    def __init__(self, bins=16):
         if not 16 <= bins <= 48:
             raise ModelError(f"BINS {bins} is outside 16 to 48")
         self.bins = bins
@@ -637,7 +637,7 @@ def print_stats(bins):
 
 def main():
     parser = argparse.ArgumentParser(description="Lemur-KDB reference model")
-    parser.add_argument("--bins", type=int, default=32)
+    parser.add_argument("--bins", type=int, default=16)
     parser.add_argument("--in", dest="input", help="case input file NAME.in.hex")
     parser.add_argument("--stats", action="store_true",
                         help="leaf sizes and cycles of 20 uniform random tiles")

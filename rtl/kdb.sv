@@ -1,7 +1,7 @@
 // K-d tree builder
 
 module kdb #(
-  parameter int BINS = 32
+  parameter int BINS = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,7 +1,7 @@
 // Pivot selection
 
 module kdb_pivot #(
-  parameter int BINS = 32
+  parameter int BINS = 16
 ) (
   input  logic                clk,
   input  logic                rst,

@@ -1,7 +1,7 @@
 // Sample histogram
 
 module kdb_sampler #(
-  parameter int BINS = 32
+  parameter int BINS = 16
 ) (
   input  logic                clk,
   input  logic                rst,

@@ -1,7 +1,7 @@
 // Level sequencer
 
 module kdb_sequencer #(
-  parameter int BINS = 32
+  parameter int BINS = 16
 ) (
   input  logic          clk,
   input  logic          rst,

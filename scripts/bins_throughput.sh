@@ -29,9 +29,9 @@ for bins in 16 32 48; do
 
     # Copy the RTL with the top's default BINS changed
     cp -r rtl "$folder/rtl"
-    matches=$(grep -c -E 'parameter +(int +)?BINS *= *32\b' "$folder/rtl/kdb.sv" || true)
-    [ "$matches" -eq 1 ] || fail "expected one 'parameter ... BINS = 32' in rtl/kdb.sv, found $matches"
-    sed -i -E "s/(parameter +(int +)?BINS *= *)32\b/\1$bins/" "$folder/rtl/kdb.sv"
+    matches=$(grep -c -E 'parameter +(int +)?BINS *= *[0-9]+\b' "$folder/rtl/kdb.sv" || true)
+    [ "$matches" -eq 1 ] || fail "expected one 'parameter ... BINS = N' in rtl/kdb.sv, found $matches"
+    sed -i -E "s/(parameter +(int +)?BINS *= *)[0-9]+\b/\1$bins/" "$folder/rtl/kdb.sv"
 
     # Build and run the workload on the copy
     echo "bins: BINS $bins, building and running the workload"
