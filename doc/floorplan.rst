@@ -1,0 +1,88 @@
+Floorplan notes
+===============
+
+These notes derive the outline, the macro row and the channels of ``kdb``
+from the data flow and the synthesized area. The figures come from run r01
+of the runs table, at ``BINS`` = 16. The scripts that apply them are
+``flow/floorplan.tcl`` and ``flow/pdn.tcl``, and ``scripts/check_floorplan.tcl``
+holds each placed design to them.
+
+Outline
+-------
+
+The core is sized for a starting utilization of 46%, counting the
+standard cells after synthesis and the macros, over the core area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - macro area, 9 x (16.72 x 84) + 16.72 x 42 + 8.36 x 42
+     - 13,694 um2
+   * - standard-cell area after synthesis (r01)
+     - 12,787 um2
+   * - core area at 46%
+     - 57,567 um2
+   * - core, 2:1, a whole number of 0.27 um rows
+     - 339.12 x 169.56 um (628 rows)
+   * - die, with a margin of 2.16 um for the pins
+     - 343.44 x 173.88 um
+
+The margin is a multiple of 2.16 um, the common step of the rows and of the
+M4 tracks, so that the macros, flush with the core's south edge, lie on both.
+The outline follows the synthesized area until RTL freeze, and is then
+written into the floorplan as fixed numbers.
+
+Macro row
+---------
+
+The 84 um banks take half the core height, so the macros stand in one row
+along the south edge, flush with it, and the logic takes the 85 um band
+above them. Bank Ak and bank Bk hold the same lanes of the two sides, so a
+pair of them shares one channel, and the source select and row write of a
+lane pair stay in it. The west macro of each pair is mirrored, so that both
+pin edges, which are on the macro's west side unmirrored, face the channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - pairs, west to east
+     - A0 B0, A1 B1, bounds table and node table over leaf table, A2 B2, A3 B3
+   * - channel between the two macros of a pair
+     - 13.5 um
+   * - gap between the backs of two pairs, hard placement blockage
+     - 3.24 um
+   * - row length
+     - 5 x (2 x 16.72 + 13.5) + 4 x 3.24 = 247.7 um
+   * - macro halo
+     - 1.08 um
+
+A channel holds the input registers of its two macros, which the flow keeps
+next to their pins, and the hold buffers that the SRAM inputs need at the
+fast corner, about five on each of the pair's 2 x 138 inputs, some 200 um2.
+That is under half of the channel's rows, which leaves room for the pins'
+wires to the logic band. The pocket beside the leaf table, under the node
+table, is blocked.
+
+The row is centered, so each end of the core keeps a 46 um strip below the
+band. The loader sits at the west end next to the input stream pins, and the
+drain at the east end next to the result stream pins.
+
+Pins
+----
+
+The input stream enters on the west edge and the result stream leaves on the
+east edge, both within the band above the macros. APB, scan, the clocks and
+the resets are on the north edge, the clocks at its middle. The flow writes
+the pin order to ``build/floorplan/kdb_pins.tcl``.
+
+Power grid
+----------
+
+The standard-cell rails on M1 and M2 join M5 straps every 5.4 um, which join a
+mesh of M8 and M9 straps through via stacks. The macros' M4 supply pins are
+strapped on M5 and tied up to the mesh. The M9 straps are the block's supply
+pins. Signals use M2 to M7.

@@ -1,0 +1,53 @@
+Runs
+====
+
+Each row is one run of the flow. WNS and TNS are setup at SS (0.63 V,
+100 C) with 5% OCV and the setup uncertainty, hold is the worst hold slack at
+FF, in ps. Placement rows are timed with ideal clocks and estimated wires.
+Cells are standard cells without taps. Runs that decided something have a
+record of their own, linked in the first column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 9 12 8 8 8 9 6 9 12
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - area
+   * - :doc:`s01 <s01-bins>`
+     - 4593aeb
+     - synthesis, BINS 16, 32, 48
+     - see record
+     -
+     -
+     -
+     -
+     - 85,737 / 90,525 / 95,462
+     - 12,787 um2 cells at 16
+   * - :doc:`p01 <p01-first-placement>`
+     - 1020fb5
+     - placement, BINS 32
+     - -39.8
+     - -696
+     - not timed
+     -
+     -
+     - 96,698 synthesized
+     - core 346.1 x 173.1 um
+   * - :doc:`p02 <p02-placement-bins16>`
+     - 4cda491
+     - placement, BINS 16
+     - -18.8
+     - -113
+     - not timed
+     -
+     -
+     - 98,935 placed
+     - core 339.12 x 169.56 um, 50% after placement
