@@ -16,7 +16,8 @@ proc elapsed {} {
 
 # Tree settings
 # The trees run on M5, whose 19 ohm/um is well under the kit's 51 ohm/um estimate for clock wires.
-# The skew bound leaves the port registers within 30 ps of the mean arrival, as sign-off asks.
+# The skew bound leaves the port registers within 30 ps of the mean arrival, as sign-off asks, and
+# the sink slew bound stays under its 60 ps at the typical corner.
 set clock_buffer BUFx12f_ASAP7_75t_L
 set max_skew 30
 set max_sink_slew 55

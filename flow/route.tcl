@@ -48,6 +48,7 @@ if {[catch {global_route -guide_file $result_dir/kdb.guide \
   puts "ERROR: crowded places are in $result_dir/kdb_congestion.rpt"
   exit 1
 }
+puts "route: global route without overflow"
 estimate_parasitics -global_routing
 report_corners "route: global route"
 puts "route: global route done after [elapsed]"
