@@ -163,6 +163,7 @@ check_endpoints
 # Report the trees and the timing at both corners
 estimate_parasitics -placement
 set report_file $result_dir/kdb_cts_report.txt
+file delete $report_file
 report_corners "cts: after repair" $report_file
 tee -file $report_file -append [list report_clock_skew -digits 1]
 foreach corner {SS FF} {

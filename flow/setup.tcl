@@ -165,9 +165,10 @@ proc report_inserted_cells {} {
   }
 }
 
-# Report the clock arrival of the port registers against the mean of all registers
+# Report the clock arrival of the registers, and of the port registers against their mean
 # Sign-off holds the registers on port paths within 30 ps of the mean at every corner on ASAP7.
-# The arrivals come from the sign-off helper that the constraints source.
+# The arrivals come from the sign-off helper that the constraints source, and leave out the SRAMs
+# and clock gates.
 proc report_port_registers {patterns limit} {
   set registers {}
   foreach port [get_ports $patterns] {
@@ -193,7 +194,11 @@ proc report_port_registers {patterns limit} {
     dict for {pin time} $pins {
       dict set named [get_full_name $pin] $time
     }
-    set mean [expr {[tcl::mathop::+ {*}[dict values $named]] / [dict size $named]}]
+    set times [dict values $named]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts [format "register arrivals: %s %.1f to %.1f ps, skew %.1f ps over %d registers" $corner \
+      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+      [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] [llength $times]]
     set worst 0.0
     set worst_pin ""
     set over 0
