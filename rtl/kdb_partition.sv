@@ -50,7 +50,7 @@ module kdb_partition (
 
   // The first partition read follows the last sample read by this many
   // cycles, so that the pivot reaches the compare stage with the first row.
-  localparam int PIVOT_GAP = 8;
+  localparam int PIVOT_GAP = 9;
   localparam int QUEUE_DEPTH = 6;
   localparam int SLOTS = 24;
 

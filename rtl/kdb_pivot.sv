@@ -22,50 +22,77 @@ module kdb_pivot #(
 
   localparam int LANES = 4;
   localparam int WIDTH = 10;
+  localparam int LOW = WIDTH / 2;
   localparam int GROUPS = (BINS + 7) / 8;
   localparam int EDGE = 20;
 
-  logic [4:0]       step;
+  typedef struct packed {
+    logic [WIDTH-1:0] sum;
+    logic [WIDTH-1:0] carry;
+  } carry_save_t;
+
+  // Add one more word into a carry-save pair
+  function automatic carry_save_t compress(input carry_save_t pair, input logic [WIDTH-1:0] addend);
+    carry_save_t result;
+    result.sum = pair.sum ^ pair.carry ^ addend;
+    result.carry = ((pair.sum & pair.carry) | (pair.sum & addend) | (pair.carry & addend)) << 1;
+    return result;
+  endfunction
+
+  // Add a carry-save pair, with the upper half formed for both carries in
+  // and picked by the carry out of the lower half. Ripple adders of full
+  // width take about 60 ps a bit at the slow corner.
+  function automatic logic [WIDTH-1:0] resolve(input carry_save_t pair);
+    logic [LOW:0]         low_half;
+    logic [WIDTH-LOW-1:0] high_half;
+    logic [WIDTH-LOW-1:0] high_carried;
+    low_half = {1'b0, pair.sum[LOW-1:0]} + {1'b0, pair.carry[LOW-1:0]};
+    high_half = pair.sum[WIDTH-1:LOW] + pair.carry[WIDTH-1:LOW];
+    high_carried = pair.sum[WIDTH-1:LOW] + pair.carry[WIDTH-1:LOW] + 1'b1;
+    return {low_half[LOW] ? high_carried : high_half, low_half[LOW-1:0]};
+  endfunction
+
+  logic [5:0]       step;
   logic [15:0]      maximum;
   logic [EDGE-1:0]  below_minimum;
   logic [16:0]      shift_select;
+  logic             zero_range;
   logic [EDGE-1:0]  lower_step;
   logic [EDGE-1:0]  upper_step;
+  logic [WIDTH-1:0] lane_count [LANES];
+  carry_save_t      lane_partial;
+  carry_save_t      half_partial;
   logic [WIDTH-1:0] lane_sum [BINS];
   logic [WIDTH-1:0] bin_count [BINS];
+  logic [WIDTH-1:0] pairs_next [BINS];
   logic [WIDTH-1:0] pairs [BINS];
   logic [WIDTH-1:0] quads_next [BINS];
   logic [WIDTH-1:0] quads [BINS];
+  logic [WIDTH-1:0] quarter [4];
+  logic [WIDTH-1:0] half_total_next [2*GROUPS];
+  logic [WIDTH-1:0] half_total [2*GROUPS];
+  logic [WIDTH-1:0] group_total_next [GROUPS];
+  logic [WIDTH-1:0] group_total [GROUPS];
   logic [WIDTH-1:0] in_group_next [BINS];
   logic [WIDTH-1:0] in_group [BINS];
-  logic [WIDTH-1:0] group_base_next [GROUPS];
-  logic [WIDTH-1:0] group_base [GROUPS];
-  logic [WIDTH-1:0] total_next;
-  logic [WIDTH-1:0] group_total [8];
-  logic [WIDTH-1:0] group_pairs [8];
-  logic [WIDTH-1:0] group_quads [8];
-  logic [WIDTH-1:0] group_prefix [8];
-  logic [WIDTH-1:0] total;
+  logic signed [WIDTH+2:0] threshold_next [GROUPS];
   logic signed [WIDTH+2:0] threshold [GROUPS];
   logic [BINS-1:0]  reached;
   logic [BINS-1:0]  first;
   logic [5:0]       median_next;
+  logic [5:0]       above_median_next;
   logic [WIDTH-1:0] at_in_group_next;
   logic [WIDTH-1:0] below_in_group_next;
-  logic [WIDTH-1:0] median_base_next;
+  logic signed [WIDTH+2:0] limit_next;
   logic [5:0]       median;
   logic [5:0]       above_median;
-  logic [5:0]       above_median_next;
   logic [WIDTH-1:0] at_in_group;
   logic [WIDTH-1:0] below_in_group;
-  logic [WIDTH-1:0] median_base;
-  logic [WIDTH:0]   at_median;
-  logic [WIDTH:0]   below_median;
+  logic signed [WIDTH+2:0] limit;
+  logic             prefer_upper;
   logic [EDGE-1:0]  upper;
   logic [EDGE-1:0]  lower;
   logic             lower_possible;
-  logic             zero_range;
-  logic             prefer_upper;
   logic             upper_legal;
   logic             lower_legal;
 
@@ -75,27 +102,9 @@ module kdb_pivot #(
       step <= '0;
       pivot_valid <= 1'b0;
     end else begin
-      step <= {step[3:0], histogram_valid};
-      pivot_valid <= step[4];
+      step <= {step[4:0], histogram_valid};
+      pivot_valid <= step[5];
     end
-  end
-
-  // Sum the four lanes of each bin
-  always_comb begin
-    for (int bin = 0; bin < BINS; bin++) begin
-      lane_sum[bin] = '0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        lane_sum[bin] = lane_sum[bin] + WIDTH'(histogram[(lane*BINS + bin)*8 +: 8]);
-      end
-    end
-  end
-
-  // Load the wide sums every cycle without an enable. Each is used only in
-  // the cycle after, and the histogram is static outside sampling.
-  always_ff @(posedge clk) begin
-    bin_count <= lane_sum;
-    quads <= quads_next;
-    in_group <= in_group_next;
   end
 
   always_ff @(posedge clk) begin
@@ -109,64 +118,83 @@ module kdb_pivot #(
     end
   end
 
-  // Prefix sum within each group of four bins
+  // Sum the four lanes of each bin
   always_comb begin
     for (int bin = 0; bin < BINS; bin++) begin
-      pairs[bin] = bin_count[bin];
-      if (bin % 2 == 1) pairs[bin] = bin_count[bin] + bin_count[bin - 1];
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_count[lane] = WIDTH'(histogram[(lane*BINS + bin)*8 +: 8]);
+      end
+      lane_partial = '{sum: lane_count[0], carry: lane_count[1]};
+      for (int lane = 2; lane < LANES; lane++) begin
+        lane_partial = compress(lane_partial, lane_count[lane]);
+      end
+      lane_sum[bin] = resolve(lane_partial);
     end
+  end
+
+  // Prefix sum within each pair of bins, and total each half group of four
+  // bins on a path of its own
+  always_comb begin
+    for (int bin = 0; bin < BINS; bin++) begin
+      pairs_next[bin] = bin_count[bin];
+      if (bin % 2 == 1) pairs_next[bin] = bin_count[bin] + bin_count[bin - 1];
+    end
+    for (int half = 0; half < 2*GROUPS; half++) begin
+      for (int bin = 0; bin < 4; bin++) begin
+        quarter[bin] = '0;
+        if (half*4 + bin < BINS) quarter[bin] = bin_count[(half*4 + bin < BINS) ? half*4 + bin : 0];
+      end
+      half_partial = '{sum: quarter[0], carry: quarter[1]};
+      half_partial = compress(half_partial, quarter[2]);
+      half_partial = compress(half_partial, quarter[3]);
+      half_total_next[half] = resolve(half_partial);
+    end
+  end
+
+  // Extend the prefix to groups of four bins, and total each group of eight
+  always_comb begin
     for (int bin = 0; bin < BINS; bin++) begin
       quads_next[bin] = pairs[bin];
       if (bin % 4 >= 2) quads_next[bin] = pairs[bin] + pairs[(bin/4)*4 + 1];
     end
+    for (int group = 0; group < GROUPS; group++) begin
+      group_total_next[group] = half_total[2*group] + half_total[2*group + 1];
+    end
   end
 
-  // Extend the prefix to groups of eight, and count the samples below
-  // each group and in all by a prefix over the group totals
+  // Extend the prefix to groups of eight, and set each group's threshold,
+  // the samples at and above it less those below it
   always_comb begin
     for (int bin = 0; bin < BINS; bin++) begin
       in_group_next[bin] = quads[bin];
       if (bin % 8 >= 4) in_group_next[bin] = quads[bin] + quads[(bin/8)*8 + 3];
     end
-    for (int group = 0; group < 8; group++) begin
-      group_total[group] = '0;
-      if (group < GROUPS) begin
-        group_total[group] = quads[(group*8 + 3 < BINS) ? group*8 + 3 : BINS - 1];
-        if (group*8 + 4 < BINS) begin
-          group_total[group] = group_total[group] + quads[(group*8 + 7 < BINS) ? group*8 + 7 : BINS - 1];
+    for (int group = 0; group < GROUPS; group++) begin
+      threshold_next[group] = '0;
+      for (int other = 0; other < GROUPS; other++) begin
+        if (other >= group) begin
+          threshold_next[group] = threshold_next[group] + $signed({3'b000, group_total[other]});
+        end else begin
+          threshold_next[group] = threshold_next[group] - $signed({3'b000, group_total[other]});
         end
       end
     end
-    for (int group = 0; group < 8; group++) begin
-      group_pairs[group] = group_total[group];
-      if (group % 2 == 1) group_pairs[group] = group_total[group] + group_total[group - 1];
-    end
-    for (int group = 0; group < 8; group++) begin
-      group_quads[group] = group_pairs[group];
-      if (group % 4 >= 2) group_quads[group] = group_pairs[group] + group_pairs[(group/4)*4 + 1];
-    end
-    for (int group = 0; group < 8; group++) begin
-      group_prefix[group] = group_quads[group];
-      if (group >= 4) group_prefix[group] = group_quads[group] + group_quads[3];
-    end
-    for (int group = 0; group < GROUPS; group++) begin
-      group_base_next[group] = (group == 0) ? '0 : group_prefix[(group > 0) ? group - 1 : 0];
-    end
-    total_next = group_prefix[GROUPS - 1];
   end
 
+  // Load the wide sums every cycle without an enable. Each is used only in
+  // the cycle after, and the histogram is static outside sampling.
   always_ff @(posedge clk) begin
-    if (step[1]) begin
-      group_base <= group_base_next;
-      total <= total_next;
-    end
+    bin_count <= lane_sum;
+    pairs <= pairs_next;
+    half_total <= half_total_next;
+    quads <= quads_next;
+    group_total <= group_total_next;
+    in_group <= in_group_next;
+    threshold <= threshold_next;
   end
 
   // Find the first bin whose prefix count reaches half the samples
   always_comb begin
-    for (int group = 0; group < GROUPS; group++) begin
-      threshold[group] = $signed({3'b000, total}) - $signed({2'b00, group_base[group], 1'b0});
-    end
     for (int bin = 0; bin < BINS; bin++) begin
       reached[bin] = $signed({2'b00, in_group[bin], 1'b0}) >= threshold[bin/8];
     end
@@ -175,29 +203,33 @@ module kdb_pivot #(
     above_median_next = '0;
     at_in_group_next = '0;
     below_in_group_next = '0;
-    median_base_next = '0;
+    limit_next = '0;
     for (int bin = 0; bin < BINS; bin++) begin
       if (first[bin]) begin
         median_next = median_next | 6'(bin);
         above_median_next = above_median_next | 6'(bin + 1);
         at_in_group_next = at_in_group_next | in_group[bin];
         if (bin % 8 != 0) below_in_group_next = below_in_group_next | in_group[bin - 1];
-        median_base_next = median_base_next | group_base[bin/8];
       end
+    end
+    // Take the threshold of the first group whose last bin is reached,
+    // which holds the median
+    for (int group = GROUPS - 1; group >= 0; group--) begin
+      if (reached[(group*8 + 7 < BINS) ? group*8 + 7 : BINS - 1]) limit_next = threshold[group];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (step[2]) begin
+    if (step[3]) begin
       median <= median_next;
       above_median <= above_median_next;
       at_in_group <= at_in_group_next;
       below_in_group <= below_in_group_next;
-      median_base <= median_base_next;
+      limit <= limit_next;
     end
   end
 
-  // Form the prefix counts and both edges of the median bin
+  // Form both edges of the median bin
   always_comb begin
     lower_step = '0;
     upper_step = '0;
@@ -209,23 +241,24 @@ module kdb_pivot #(
     end
   end
 
+  // Prefer the upper edge when its prefix count is no farther from half
+  // than the lower edge's. Both counts are measured from the median's
+  // group, against that group's threshold.
   always_ff @(posedge clk) begin
-    if (step[3]) begin
-      at_median <= {1'b0, median_base} + {1'b0, at_in_group};
-      below_median <= {1'b0, median_base} + {1'b0, below_in_group};
+    if (step[4]) begin
+      prefer_upper <= $signed({3'b000, at_in_group}) + $signed({3'b000, below_in_group}) <= limit;
       upper <= below_minimum + upper_step;
       lower <= below_minimum + lower_step;
       lower_possible <= median != 6'd0;
     end
   end
 
-  // Take the edge whose prefix count is nearer half, when it is legal
-  assign prefer_upper = {1'b0, at_median} + {1'b0, below_median} <= {2'b00, total};
+  // Take the preferred edge when it is legal
   assign upper_legal = upper < EDGE'(maximum);
   assign lower_legal = lower_possible && lower < EDGE'(maximum);
 
   always_ff @(posedge clk) begin
-    if (step[4]) begin
+    if (step[5]) begin
       // A node of zero range takes its one value, held here as the maximum
       if (zero_range) begin
         pivot_value <= maximum;
@@ -239,7 +272,7 @@ module kdb_pivot #(
 
   // Check that a split exists
   always_ff @(posedge clk) begin
-    if (!rst && step[4] && !zero_range) begin
+    if (!rst && step[5] && !zero_range) begin
       assert (upper_legal || lower_legal)
         else $error("no legal pivot for a node with range above zero");
     end
