@@ -40,7 +40,7 @@
   "model": "model/kdb_model.py",
   "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_256x32"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/kdb_func.sdc"]},
+  "flow": {"config": "flow/setup.tcl", "sdc": ["constraints/kdb_func.sdc"]},
   "goal": {"figure": "bench_tile_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
