@@ -140,6 +140,10 @@ module kdb_partition (
 
   logic        command_fire;
   logic        rows_final;
+  logic [11:0] command_count_less_one;
+  logic [3:0]  command_lane_sum;
+  logic [7:0]  command_row_sum;
+  logic [7:0]  command_row_carried;
   logic [10:0] command_last_address;
   logic [7:0]  command_first_row;
   logic [7:0]  command_last_row;
@@ -158,7 +162,13 @@ module kdb_partition (
   assign samples_final = rows_left <= 9'd2;
   assign part_ready = (read_mode == READ_IDLE) || (read_mode == READ_ROWS && rows_final);
   assign command_fire = part_valid && part_ready;
-  assign command_last_address = part_start + 11'(part_count - 12'd1);
+  // Form the last address with both sums of the row parts ready for the
+  // carry out of the lane parts
+  assign command_count_less_one = part_count - 12'd1;
+  assign command_lane_sum = 4'(part_start[2:0]) + 4'(command_count_less_one[2:0]);
+  assign command_row_sum = part_start[10:3] + command_count_less_one[10:3];
+  assign command_row_carried = part_start[10:3] + command_count_less_one[10:3] + 8'd1;
+  assign command_last_address = {command_lane_sum[3] ? command_row_carried : command_row_sum, command_lane_sum[2:0]};
   assign command_first_row = part_start[10:3];
   assign command_last_row = command_last_address[10:3];
   assign command_rows = 12'(part_count + {9'd0, part_start[2:0]} + 12'd7) >> 3;
@@ -376,9 +386,9 @@ module kdb_partition (
   logic [3:0]  left_number;
   logic [3:0]  right_number;
   logic [5:0]  left_target_sum [8];
-  logic [4:0]  left_target [8];
+  logic [7:0]  left_hit;
   logic [5:0]  right_target_difference [8];
-  logic [4:0]  right_target [8];
+  logic [7:0]  right_hit;
   logic [2:0]  left_rank [8];
   logic [2:0]  right_rank [8];
 
@@ -388,9 +398,13 @@ module kdb_partition (
   logic [4:0]  right_lane_slot [8];
   logic [11:0] right_pointer;
   logic [4:0]  right_slot;
+  logic [3:0]  left_low_sum;
+  logic [8:0]  left_row_after;
   logic [11:0] left_next;
   logic [5:0]  left_slot_sum;
   logic [4:0]  left_slot_next;
+  logic [3:0]  right_low_difference;
+  logic [8:0]  right_row_before;
   logic [11:0] right_next;
   logic [5:0]  right_slot_difference;
   logic [4:0]  right_slot_next;
@@ -418,11 +432,17 @@ module kdb_partition (
     end
   end
 
-  // Advance the write pointers
-  assign left_next = left_pointer + 12'(left_number);
+  // Advance the write pointers. A row adds at most eight points each way,
+  // so the row part of a pointer moves by at most one, and both of its
+  // values are formed beside the lane counts.
+  assign left_low_sum = 4'(left_pointer[2:0]) + left_number;
+  assign left_row_after = left_pointer[11:3] + 9'd1;
+  assign left_next = {left_low_sum[3] ? left_row_after : left_pointer[11:3], left_low_sum[2:0]};
   assign left_slot_sum = 6'(left_slot) + 6'(left_number);
   assign left_slot_next = (left_slot_sum >= 6'(SLOTS)) ? 5'(left_slot_sum - 6'(SLOTS)) : left_slot_sum[4:0];
-  assign right_next = right_pointer - 12'(right_number);
+  assign right_low_difference = 4'(right_pointer[2:0]) - right_number;
+  assign right_row_before = right_pointer[11:3] - 9'd1;
+  assign right_next = {right_low_difference[3] ? right_row_before : right_pointer[11:3], right_low_difference[2:0]};
   assign right_slot_difference = 6'(right_slot) - 6'(right_number);
   assign right_slot_next = right_slot_difference[5] ? 5'(right_slot_difference + 6'(SLOTS)) : right_slot_difference[4:0];
 
@@ -451,13 +471,15 @@ module kdb_partition (
     end
   end
 
-  // Point each staging slot at the lane that fills it
+  // Point each staging slot at the lane that fills it. A target is matched
+  // before it wraps, against the slot and against the slot one buffer length
+  // away, so that no wrap lies between the rank and the decode. Ranks reach
+  // 7, so only the first 7 slots have an alias on the left and only the last
+  // 7 on the right.
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
       left_target_sum[lane] = 6'(left_lane_slot[lane]) + 6'(left_rank[lane]);
-      left_target[lane] = (left_target_sum[lane] >= 6'(SLOTS)) ? 5'(left_target_sum[lane] - 6'(SLOTS)) : left_target_sum[lane][4:0];
       right_target_difference[lane] = 6'(right_lane_slot[lane]) - 6'(right_rank[lane]);
-      right_target[lane] = right_target_difference[lane][5] ? 5'(right_target_difference[lane] + 6'(SLOTS)) : right_target_difference[lane][4:0];
     end
     for (int slot = 0; slot < SLOTS; slot++) begin
       left_take_next[slot] = 1'b0;
@@ -465,11 +487,15 @@ module kdb_partition (
       right_take_next[slot] = 1'b0;
       right_from_next[slot] = '0;
       for (int lane = 0; lane < 8; lane++) begin
-        if (go_left[lane] && left_target[lane] == 5'(slot)) begin
+        left_hit[lane] = left_target_sum[lane] == 6'(slot);
+        if (slot < 7) left_hit[lane] = left_hit[lane] || left_target_sum[lane] == 6'(slot + SLOTS);
+        right_hit[lane] = right_target_difference[lane] == 6'(slot);
+        if (slot >= SLOTS - 7) right_hit[lane] = right_hit[lane] || right_target_difference[lane] == 6'(slot - SLOTS);
+        if (go_left[lane] && left_hit[lane]) begin
           left_take_next[slot] = 1'b1;
           left_from_next[slot] = left_from_next[slot] | 3'(lane);
         end
-        if (go_right[lane] && right_target[lane] == 5'(slot)) begin
+        if (go_right[lane] && right_hit[lane]) begin
           right_take_next[slot] = 1'b1;
           right_from_next[slot] = right_from_next[slot] | 3'(lane);
         end
@@ -480,8 +506,8 @@ module kdb_partition (
   // Find the rows that this row completes
   assign node_end_row = tag_compare.last_address[10:3];
   assign node_end_open = tag_compare.last_address[2:0] != 3'd7;
-  assign left_cross_next = left_pointer[11:3] != left_next[11:3];
-  assign right_cross_next = right_pointer[11:3] != right_next[11:3];
+  assign left_cross_next = left_low_sum[3];
+  assign right_cross_next = right_low_difference[3];
   assign merge_next = tag_compare.last && left_next[2:0] != 3'd0;
 
   logic             scatter_valid;
@@ -544,7 +570,8 @@ module kdb_partition (
     merge_row <= left_next[10:3];
     merge_line <= left_slot_next[4:3];
     merge_split <= left_next[2:0];
-    merge_hold <= left_next[10:3] == node_end_row && node_end_open;
+    merge_hold <= (left_low_sum[3] ? left_row_after[7:0] == node_end_row : left_pointer[10:3] == node_end_row)
+               && node_end_open;
     level_end_open <= node_end_open;
   end
 

@@ -512,7 +512,14 @@ module kdb_sequencer #(
   logic [7:0]    list_base;
 
   assign left_count = result_left;
-  assign right_start = result_node.start + result_left[10:0];
+
+  // Form the right child's start as the result arrives, beside its count
+  always_ff @(posedge clk) begin
+    if (result_valid) begin
+      right_start <= arriving_node.start + result_left_count[10:0];
+    end
+  end
+
   assign left_leaf = result_left <= 12'(LEAF_SIZE) || child_depth == 3'(MAX_DEPTH);
   assign right_leaf = right_count <= 12'(LEAF_SIZE) || child_depth == 3'(MAX_DEPTH);
   assign result_split = result_node.split && !one_way;
