@@ -26,10 +26,11 @@ EQ_DIR := $(BUILD)/eqcheck
 EARLY_DIR := $(BUILD)/early
 
 NETLIST ?= $(PLACE_DIR)/kdb.v
-EQ_BUDGET_S ?= 3600
+EQ_BUDGET_S ?= 600
 CHECK_FLOORPLAN ?= scripts/check_floorplan.tcl
 
 include tools/tools.mk
+include tools/sim.mk
 
 .PHONY: all synth floorplan place cts route finish eqcheck early check-floorplan ci-flow ci signoff clean FORCE
 
