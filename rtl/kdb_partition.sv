@@ -917,6 +917,7 @@ module kdb_partition (
 
   logic [SLOTS-1:0] left_written;
   logic [SLOTS-1:0] right_written;
+  logic             reset_seen = 1'b0;
 
   always_comb begin
     left_written = scatter_valid ? left_take : '0;
@@ -928,8 +929,16 @@ module kdb_partition (
     end
   end
 
+  // Arm the checks once the reset has acted. The flag takes its start value
+  // from its declaration, because a random start state could arm it early.
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
       // Pivot gap
       if (read_mode == READ_ROWS && read_tag.first && node_split) begin
         assert (sample_age <= 4'd10)

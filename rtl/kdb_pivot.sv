@@ -95,6 +95,7 @@ module kdb_pivot #(
   logic             lower_possible;
   logic             upper_legal;
   logic             lower_legal;
+  logic             reset_seen = 1'b0;
 
   // Step through the pipeline one stage a cycle
   always_ff @(posedge clk) begin
@@ -270,9 +271,17 @@ module kdb_pivot #(
     end
   end
 
+  // Arm the checks once the reset has acted. The flag takes its start value
+  // from its declaration, because a random start state could arm it early.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check that a split exists
   always_ff @(posedge clk) begin
-    if (!rst && step[5] && !zero_range) begin
+    if (reset_seen && !rst && step[5] && !zero_range) begin
       assert (upper_legal || lower_legal)
         else $error("no legal pivot for a node with range above zero");
     end

@@ -35,6 +35,7 @@ module kdb_sampler #(
   logic        clear;
   logic        histogram_clk;
   logic [7:0]  counter [LANES][BINS];
+  logic        reset_seen = 1'b0;
 
   // Keep a local copy of the bin parameters, with the shift decoded once a
   // lane. Both are set when the node starts, several cycles before its
@@ -113,9 +114,17 @@ module kdb_sampler #(
     end
   end
 
+  // Arm the checks once the reset has acted. The flag takes its start value
+  // from its declaration, because a random start state could arm it early.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check bins and the clear
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       for (int lane = 0; lane < LANES; lane++) begin
         if (offset_valid[lane]) begin
           assert (scaled[lane] < 16'(BINS))

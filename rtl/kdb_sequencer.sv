@@ -836,9 +836,19 @@ module kdb_sequencer #(
     end
   end
 
+  logic reset_seen = 1'b0;
+
+  // Arm the checks once the reset has acted. The flag takes its start value
+  // from its declaration, because a random start state could arm it early.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the handshakes and the tree limits
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       assert (!(result_pop && open_count == 4'd0))
         else $error("node result with no node in flight");
       assert (!(pivot_valid && pivot_wanted == '0))
