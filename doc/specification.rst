@@ -349,8 +349,9 @@ Pivot timing
 
 The sequencer fetches the next node's table entries during the current
 partition. From a node's last sample read to its first partition read with
-the new pivot at most 10 cycles pass (8 are planned), and no node costs more
-than one dead cycle beyond that gap.
+the new pivot at most 10 cycles pass. The design takes 9, because the pivot's
+prefix sum needs seven stages at the slow corner. No node costs more than one
+dead cycle beyond that gap.
 
 Cycle budget
 ~~~~~~~~~~~~
@@ -363,19 +364,20 @@ node beats and 512 point beats.
    :header-rows: 1
 
    * - phase
-     - cycles at a gap of 8
+     - cycles at a gap of 9
    * - load
      - 512
-   * - levels 0 to 6 (394, 406, 428, 472, 560, 736, 1,088)
-     - 4,084
+   * - levels 0 to 6 (395, 408, 432, 480, 576, 768, 1,152)
+     - 4,211
    * - drain
      - 767
    * - latency and level changes
      - 60
    * - total
-     - 5,423 (limit 6,000)
+     - 5,550 (limit 6,000)
 
-With a gap of 10 the total is 5,677. The reference model's estimate and the
+Each cycle of gap costs one cycle for each node that is split, 127 for a full
+tree, so the total is 5,423 at a gap of 8 and 5,677 at the limit of 10. The reference model's estimate and the
 workload run's ``tile_cycles`` figure are recorded in the runs table.
 
 Clocks and resets
