@@ -149,7 +149,7 @@ ci-flow:
 	$(MAKE) check-floorplan
 
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
 	$(MAKE) ci-flow
 
 # Full sign-off from a clean build
