@@ -36,6 +36,7 @@ endef
 define run_layout
 	$(call need_tool,laypnr)
 	@echo "$(1): running flow/$(1).tcl on $(THREADS) threads"
+	@mkdir -p $(BUILD)/$(1)
 	BUILD_DIR=$(BUILD) FUNC_SDC=$(FUNC_SDC) \
 	laypnr -exit -no_splash -threads $(THREADS) -log $(BUILD)/$(1)/$(1).log flow/$(1).tcl
 endef
