@@ -19,7 +19,7 @@ proc elapsed {} {
 global_placement -timing_driven -routability_driven -density 0.6
 puts "place: global placement done after [elapsed]"
 
-# Stitch the scan chains by location
+# Stitch the scan chains by location and gate their outputs
 scan_stitch
 puts "place: scan stitched after [elapsed]"
 

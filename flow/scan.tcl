@@ -2,6 +2,7 @@
 
 set scan_clock_chains {clk 15 pclk 1}
 set scan_chain_file $build_dir/place/scan_chains.txt
+set scan_gate_cell AND2x2_ASAP7_75t_R
 
 # Give each flip-flop kind its scan twin
 # By the kit's Liberty functions a scan flip-flop's QN gives the captured D, or SI in shift, just as
@@ -195,46 +196,126 @@ proc move_sync_from_end {order} {
   return [linsert $order end $keep]
 }
 
-# Drive a scan output port from the end of its chain
-# The RTL ties the scan outputs low: the tie is cut off, and a port buffer kept if synthesis left one.
+# Find the driving pin of a net
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# Look up the scan output gate's cell and check its pins
+proc scan_gate_master {} {
+  set master [[ord::get_db] findMaster $::scan_gate_cell]
+  if {$master == "NULL"} {
+    puts "ERROR: no $::scan_gate_cell in the loaded libraries"
+    exit 1
+  }
+  foreach pin {A B Y} {
+    if {[$master findMTerm $pin] == "NULL"} {
+      puts "ERROR: $::scan_gate_cell has no pin $pin"
+      exit 1
+    }
+  }
+  return $master
+}
+
+# Put a cell on the row site nearest a port
+proc place_beside_port {inst bterm} {
+  set block [ord::get_db_block]
+  set pin [$bterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set width [[$inst getMaster] getWidth]
+  set nearest "NULL"
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] - [$box xMin] < $width} {
+      continue
+    }
+    set row_x [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+    set row_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distance [expr {abs($row_x - $x) + abs($row_y - $y)}]
+    if {$nearest == "NULL" || $distance < $nearest_distance} {
+      set nearest $row
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest == "NULL"} {
+    puts "ERROR: no row to place [$inst getName] in"
+    exit 1
+  }
+  set box [$nearest getBBox]
+  set spacing [$nearest getSpacing]
+  set last_site [expr {([$box xMax] - [$box xMin] - $width) / $spacing}]
+  set site [expr {min(max(($x - [$box xMin]) / $spacing, 0), $last_site)}]
+  $inst setOrient [$nearest getOrient]
+  $inst setLocation [expr {[$box xMin] + $site * $spacing}] [$box yMin]
+  $inst setPlacementStatus PLACED
+}
+
+# Drive a scan output port from the end of its chain, gated by scan_en
+# Chains that end on flip-flops without reset would leave the port unknown after reset. An AND
+# with scan_en holds it low in functional mode, as the RTL's tie did, and passes the chain in shift.
 proc connect_scan_out {port net} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
   set port_net [$bterm getNet]
-  set driver "NULL"
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
+  set scan_enable [$block findNet scan_en]
+  if {$scan_enable == "NULL"} {
+    puts "ERROR: no scan_en net"
+    exit 1
   }
+  regexp {\[(\d+)\]} $port -> index
 
+  # Gate the chain's end
+  set gate [odb::dbInst_create $block [scan_gate_master] scan_out_gate_$index]
+  set gated_net [odb::dbNet_create $block scan_out_gated_$index]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm Y] connect $gated_net
+
+  # Feed the port buffer from the gate
+  # The tie is cut off, and the port buffer kept if synthesis left one.
+  set driver [net_driver $port_net]
   set inst "NULL"
   if {$driver != "NULL"} {
     set inst [$driver getInst]
     set master_name [[$inst getMaster] getName]
   }
+  set tie_net "NULL"
   if {$inst != "NULL" && [regexp {^BUF} $master_name]} {
     set input [$inst findITerm A]
     set tie_net [$input getNet]
     $input disconnect
-    $input connect $net
+    $input connect $gated_net
+    set buffer $inst
   } else {
     if {$inst != "NULL" && ![regexp {^TIE} $master_name]} {
       puts "ERROR: $port is driven by [$inst getName], not by a tie"
       exit 1
     }
-    if {$driver != "NULL"} {
-      $driver disconnect
+    if {[llength [$port_net getITerms]] > ($inst == "NULL" ? 0 : 1) || [llength [$port_net getBTerms]] != 1} {
+      puts "ERROR: the net of $port reaches other pins or ports"
+      exit 1
     }
-    set tie_net $port_net
+    if {$inst != "NULL"} {
+      odb::dbInst_destroy $inst
+    }
     set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-    set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_[string map {[ _ ] {}} $port]]
-    [$buffer findITerm A] connect $net
+    set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$index]
+    [$buffer findITerm A] connect $gated_net
     [$buffer findITerm Y] connect $port_net
   }
 
+  # Place the buffer and the gate beside the port
+  place_beside_port $buffer $bterm
+  place_beside_port $gate $bterm
+
   # Remove ties left without loads
-  if {$tie_net != "NULL" && $tie_net != $port_net} {
+  if {$tie_net != "NULL"} {
     set loads 0
     set ties {}
     foreach iterm [$tie_net getITerms] {
@@ -431,11 +512,27 @@ proc scan_verify {} {
   }
   close $file
 
-  # Check every scan output
+  # Check every scan output gate
+  # Repair may swap the gate's input pins, so its inputs are compared in either order.
   dict for {number port} $outputs {
+    set expected [list "[dict get $lasts $number]/QN" scan_en]
     set driver [logical_driver [[$block findBTerm $port] getNet]]
-    if {$driver != "[dict get $lasts $number]/QN"} {
-      puts "ERROR: $port is driven by '$driver', not by the end of chain $number"
+    set gate "NULL"
+    if {[regexp {^([^!].*)/Y$} $driver -> gate_name]} {
+      set gate [find_plain_inst $gate_name]
+    }
+    if {$gate == "NULL" || ![regexp {^AND2x} [[$gate getMaster] getName]]} {
+      puts "ERROR: $port is driven by '$driver', not by an AND gate"
+      incr failures
+      continue
+    }
+    set inputs {}
+    foreach pin {A B} {
+      set net [[$gate findITerm $pin] getNet]
+      lappend inputs [expr {$net == "NULL" ? "" : [logical_driver $net]}]
+    }
+    if {[lsort $inputs] != [lsort $expected]} {
+      puts "ERROR: $port is gated from '[join $inputs {' and '}]', not from [join $expected { and }]"
       incr failures
     }
   }
