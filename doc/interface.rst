@@ -119,7 +119,7 @@ All signals are active high unless the name ends in ``_n`` or is ``presetn``.
    * - ``scan_out[15:0]``
      - out
      -
-     - scan chain outputs
+     - scan chain outputs, 0 while ``scan_en`` is low
 
 Points
 ------
