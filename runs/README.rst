@@ -51,3 +51,13 @@ record of their own, linked in the first column.
      -
      - 98,935 placed
      - core 339.12 x 169.56 um, 50% after placement
+   * - :doc:`f01 <f01-first-signoff>`
+     - 1348350
+     - GDS, full sign-off
+     - +25.7
+     - 0
+     - +8.1
+     - 0
+     - 536 (deck), 0 (router)
+     - 105,623 placed
+     - die 343.98 x 174.15 um, 52% utilization
