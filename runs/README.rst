@@ -61,3 +61,13 @@ record of their own, linked in the first column.
      - 536 (deck), 0 (router)
      - 105,623 placed
      - die 343.98 x 174.15 um, 52% utilization
+   * - :doc:`f02 <f02-second-signoff>`
+     - 16e674a
+     - GDS, full sign-off, recorded
+     - +37.8
+     - 0
+     - +6.8
+     - 0
+     - 536 (deck), 0 (router)
+     - 105,726 placed
+     - die 343.98 x 174.15 um
