@@ -71,3 +71,13 @@ record of their own, linked in the first column.
      - 536 (deck), 0 (router)
      - 105,726 placed
      - die 343.98 x 174.15 um
+   * - :doc:`g01 <g01-grid-stacks>`
+     - 3df31e0
+     - GDS, sign-off drc, routing, grid, ir
+     - +19.0 (flow)
+     - 0
+     - +6.9 (flow)
+     - 0
+     - 0 (deck), 0 (router)
+     - not recorded
+     - as f02
