@@ -81,3 +81,13 @@ record of their own, linked in the first column.
      - 0 (deck), 0 (router)
      - not recorded
      - as f02
+   * - :doc:`f03 <f03-signoff-pass>`
+     - 14ca344
+     - GDS, full sign-off, recorded
+     - +19.6
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 105,608 placed
+     - die 343.98 x 174.15 um, 51.8% utilization

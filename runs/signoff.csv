@@ -1,15 +1,15 @@
 name,figure,value
 kdb,bench_tile_cycles,5438
-kdb,cell_area_um2,16042.5
+kdb,cell_area_um2,15946.9
 kdb,core_area_um2,57684.5
 kdb,die_area_um2,59904.1
 kdb,excepted_endpoints,256
 kdb,exceptions,10
-kdb,hold_slack_ns,0.006816
+kdb,hold_slack_ns,0.00689
 kdb,max_delays_ns,10.937
 kdb,period_ns,0.937
-kdb,power_mw,108.582
-kdb,setup_slack_ns,0.037762
+kdb,power_mw,107.912
+kdb,setup_slack_ns,0.019596
 kdb,synth_cells,86806
 kdb,timed_endpoints,80092
-kdb,wire_length_um,1.25552e+06
+kdb,wire_length_um,1.2059e+06
