@@ -21,6 +21,7 @@ FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR := $(BUILD)/place
 CTS_DIR := $(BUILD)/cts
 ROUTE_DIR := $(BUILD)/route
+FIX_DIR := $(BUILD)/fix
 FINAL_DIR := $(BUILD)/final
 EQ_DIR := $(BUILD)/eqcheck
 EARLY_DIR := $(BUILD)/early
@@ -32,7 +33,7 @@ CHECK_FLOORPLAN ?= scripts/check_floorplan.tcl
 include tools/tools.mk
 include tools/sim.mk
 
-.PHONY: all synth floorplan place cts route finish eqcheck early check-floorplan ci-flow ci signoff clean FORCE
+.PHONY: all synth floorplan place cts route fix finish eqcheck early check-floorplan check-targets ci-flow ci signoff clean FORCE
 
 all: place
 
@@ -94,16 +95,25 @@ cts: $(CTS_DIR)/kdb.odb
 
 # Routing
 $(ROUTE_DIR)/inputs.sha: FORCE $(CTS_DIR)/kdb.odb
-	$(call stamp,$(CTS_DIR)/kdb.odb $(FLOW_COMMON) flow/route.tcl,$(LAYOUT_VERSION))
+	$(call stamp,$(CTS_DIR)/kdb.odb $(FLOW_COMMON) flow/routed.tcl flow/route.tcl,$(LAYOUT_VERSION))
 
 $(ROUTE_DIR)/kdb.odb &: $(ROUTE_DIR)/inputs.sha
 	$(call run_layout,route)
 
 route: $(ROUTE_DIR)/kdb.odb
 
+# Repair of what routing left
+$(FIX_DIR)/inputs.sha: FORCE $(ROUTE_DIR)/kdb.odb
+	$(call stamp,$(ROUTE_DIR)/kdb.odb $(FLOW_COMMON) flow/routed.tcl flow/fix.tcl,$(LAYOUT_VERSION))
+
+$(FIX_DIR)/kdb.odb &: $(FIX_DIR)/inputs.sha
+	$(call run_layout,fix)
+
+fix: $(FIX_DIR)/kdb.odb
+
 # Fill, final views and GDS
-$(FINAL_DIR)/inputs.sha: FORCE $(ROUTE_DIR)/kdb.odb
-	$(call stamp,$(ROUTE_DIR)/kdb.odb $(FLOW_COMMON) flow/finish.tcl,$(LAYOUT_VERSION))
+$(FINAL_DIR)/inputs.sha: FORCE $(FIX_DIR)/kdb.odb
+	$(call stamp,$(FIX_DIR)/kdb.odb $(FLOW_COMMON) flow/finish.tcl scripts/picture.py,$(LAYOUT_VERSION))
 
 $(FINAL_DIR)/kdb.def $(FINAL_DIR)/kdb.gds &: $(FINAL_DIR)/inputs.sha
 	$(call run_layout,finish)
@@ -149,14 +159,21 @@ ci-flow:
 	$(MAKE) check-floorplan
 
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/ci
 	$(MAKE) ci-flow
 
-# Full sign-off from a clean build
+# Targets that sign-off does not measure, on the finished build
+check-targets: $(FINAL_DIR)/kdb.def
+	tclsh scripts/check_targets.tcl $(BUILD)
+
+# Full sign-off from a clean build, then the project's own checks of the final netlist
 signoff: finish
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/kdb
+	$(MAKE) scan-shift NETLIST=$(FINAL_DIR)/kdb.v
+	$(MAKE) xcheck NETLIST=$(FINAL_DIR)/kdb.v
+	$(MAKE) check-targets
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(EQ_DIR) $(EARLY_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FIX_DIR) $(FINAL_DIR) $(EQ_DIR) $(EARLY_DIR)
 
 FORCE:

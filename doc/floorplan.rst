@@ -2,8 +2,9 @@ Floorplan notes
 ===============
 
 These notes derive the outline, the macro row and the channels of ``kdb``
-from the data flow and the synthesized area. The figures come from run r01
-of the runs table, at ``BINS`` = 16. The scripts that apply them are
+from the data flow and the synthesized area. The outline figures come from
+the synthesized netlist of run f01 at ``BINS`` = 16, the RTL that was
+frozen. The scripts that apply them are
 ``flow/floorplan.tcl`` and ``flow/pdn.tcl``, and ``scripts/check_floorplan.tcl``
 holds each placed design to them.
 
@@ -20,19 +21,19 @@ standard cells after synthesis and the macros, over the core area.
      - value
    * - macro area, 9 x (16.72 x 84) + 16.72 x 42 + 8.36 x 42
      - 13,694 um2
-   * - standard-cell area after synthesis (r01)
-     - 12,787 um2
+   * - standard-cell area after synthesis (f01)
+     - 12,881 um2
    * - core area at 46%
-     - 57,567 um2
+     - 57,771 um2
    * - core, 2:1, a whole number of 0.27 um rows
-     - 339.12 x 169.56 um (628 rows)
+     - 339.66 x 169.83 um (629 rows), 57,684 um2, 46.07%
    * - die, with a margin of 2.16 um for the pins
-     - 343.44 x 173.88 um
+     - 343.98 x 174.15 um, 59,904 um2
 
 The margin is a multiple of 2.16 um, the common step of the rows and of the
 M4 tracks, so that the macros, flush with the core's south edge, lie on both.
-The outline follows the synthesized area until RTL freeze, and is then
-written into the floorplan as fixed numbers.
+The outline followed the synthesized area until RTL freeze. It is now
+frozen, and ``flow/floorplan.tcl`` gives it as fixed numbers.
 
 Macro row
 ---------

@@ -482,7 +482,12 @@ rails reach through via stacks, and the macros' M4 pins are strapped on M5.
 The static drop stays within 2% on each rail with every SRAM at its
 full-activity power.
 
-The derivation of the outline and channels is kept in the floorplan notes.
+The RTL is frozen at commit 93d43b1, its last change, and the outline with
+it: a core of 339.66 x 169.83 um (57,684 um2) in a die of 343.98 x 174.15 um
+(59,904 um2), which the synthesized cells and the macros fill to 46.07% at the
+start. Functional changes after the freeze are made only as ECOs on the
+frozen layout. The derivation of the outline and channels is kept in the
+floorplan notes.
 
 ECO provisions
 --------------

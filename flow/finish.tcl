@@ -1,6 +1,6 @@
 # Finishing
 
-set input_stage route
+set input_stage fix
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/scan.tcl

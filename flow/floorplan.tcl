@@ -30,12 +30,11 @@ foreach inst [$block getInsts] {
 puts [format "floorplan: standard cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 
 # Size the core
-# The core is twice as wide as high, for a starting utilization of 46% of cells and macros together.
-# Its height is a whole number of rows, and its width ten sites a row, which keeps the 2:1 ratio exact.
-set target_utilization 0.46
+# The outline is frozen at RTL freeze. It was sized for a starting utilization of 46% of the
+# synthesized cells and macros, twice as wide as high, in whole rows and ten sites a row.
 set site_width 0.054
 set row_height 0.270
-set core_rows [expr {round(sqrt(($cell_area + $macro_area) / $target_utilization / 2.0) / $row_height)}]
+set core_rows 629
 set core_height [expr {$core_rows * $row_height}]
 set core_width [expr {2 * $core_height}]
 
@@ -330,6 +329,6 @@ puts $figures [format "cell_area_um2 %.3f" $cell_area]
 puts $figures [format "macro_area_um2 %.3f" $macro_area]
 puts $figures [format "core_width_um %.3f" $core_width]
 puts $figures [format "core_height_um %.3f" $core_height]
-puts $figures [format "target_utilization %.2f" $target_utilization]
+puts $figures [format "starting_utilization %.2f" [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 close $figures
 puts "floorplan: wrote $result_dir"

@@ -5,6 +5,7 @@ set timing_corners {SS FF}
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/scan.tcl
+source $flow_dir/routed.tcl
 
 set block [ord::get_db_block]
 set result_dir $build_dir/route
@@ -30,10 +31,6 @@ proc write_stage {name} {
   write_db $::result_dir/$name.odb
   write_def $::result_dir/$name.def
   puts "route: wrote $::result_dir/$name.odb and $name.def after [elapsed]"
-}
-
-proc worst {scene side} {
-  return [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $scene] $side]}]
 }
 
 # Set the global routing capacity
@@ -93,22 +90,7 @@ detailed_route -output_drc $result_dir/kdb_drc.rpt -bottom_routing_layer M2 -top
 puts "route: detailed route done after [elapsed]"
 
 # Count the markers left by the router
-proc count_markers {file} {
-  if {![file exists $file]} {
-    puts "ERROR: no marker report $file"
-    exit 1
-  }
-  set handle [open $file]
-  set count [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
-  return $count
-}
-
 set markers [count_markers $result_dir/kdb_drc.rpt]
-if {$markers > 0} {
-  puts "route: $markers markers left, mending them"
-  set markers [finish_route]
-}
 puts "route: $markers router markers left"
 
 # Check antennas
@@ -121,7 +103,7 @@ write_stage kdb
 write_verilog $result_dir/kdb.v
 
 # Report timing on extracted parasitics
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_routed
 set report_file $result_dir/kdb_route_report.txt
 file delete $report_file
 report_corners "route: extracted" $report_file
