@@ -41,6 +41,15 @@ define run_layout
 	laypnr -exit -no_splash -threads $(THREADS) -log $(BUILD)/$(1)/$(1).log flow/$(1).tcl
 endef
 
+# Place and route steps in another build folder, with settings of their own
+define run_layout_in
+	$(call need_tool,laypnr)
+	@echo "$(2): running flow/$(2).tcl in $(1) on $(THREADS) threads"
+	@mkdir -p $(1)/$(2)
+	$(3) BUILD_DIR=$(1) FUNC_SDC=$(FUNC_SDC) \
+	laypnr -exit -no_splash -threads $(THREADS) -log $(1)/$(2)/$(2).log flow/$(2).tcl
+endef
+
 # Layout scripts that only read a database
 define run_layout_check
 	$(call need_tool,laypnr)
