@@ -346,8 +346,9 @@ block is idle it pulls again and again, and ``s_axis_tready`` follows the
 last copy's ``ENABLE``. At the tile start it pulls once more, and the tile is
 built with that copy. A ``CTRL`` write that completes before that pull
 samples ``CTRL`` applies to the tile, and a later one applies to the next
-tile. A write within about 20 core cycles of the tile start can fall either
-way. The pulled word is always one that was written as a whole, never a mix
+tile. A write that completes within about 60 core cycles after the tile's
+first input beat can fall either way, because an idle pull still in flight at
+the tile start must finish before the tile's own pull begins. The pulled word is always one that was written as a whole, never a mix
 of two writes. Clearing ``ENABLE`` never stops a tile that has started.
 
 The core pushes its status across when a tile starts and when it finishes.
