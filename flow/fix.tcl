@@ -17,7 +17,6 @@ proc elapsed {} {
 }
 
 # Fix settings
-set hold_margin 2
 set route_time_limit 3600
 
 set_propagated_clock [all_clocks]
@@ -34,7 +33,7 @@ set hold_slack [worst FF min]
 set markers 0
 if {$setup_slack < 0.0 || $hold_slack < 0.0} {
   puts [format "fix: repairing %.1f ps setup and %.1f ps hold" $setup_slack $hold_slack]
-  set markers [repair_routed $result_dir $hold_margin $route_time_limit]
+  set markers [repair_routed $result_dir $route_time_limit]
   puts "fix: repaired and routed after [elapsed], $markers router markers left"
   extract_routed
   report_corners "fix: repaired"

@@ -42,13 +42,19 @@ proc release_cells {cells} {
 }
 
 # Repair timing on the routed database and route the changes
-# Cells that were placed before the repair stay where they are: new and resized cells are legalized
-# around them. Nets whose pins moved lose their wires and are routed again by the incremental global
-# route and the detailed router.
-proc repair_routed {result_dir hold_margin route_time_limit} {
+# Only a side that misses is repaired. Hold is repaired to zero slack with a margin just under zero,
+# since any margin above it pads hundreds of endpoints that already meet. Cells that were placed
+# before the repair stay where they are: new and resized cells are legalized around them. Nets whose
+# pins moved lose their wires and are routed again by the incremental global route and the detailed
+# router.
+proc repair_routed {result_dir route_time_limit} {
   global_route -start_incremental
-  repair_timing -setup
-  repair_timing -hold -hold_margin $hold_margin
+  if {[worst SS max] < 0.0} {
+    repair_timing -setup
+  }
+  if {[worst FF min] < 0.0} {
+    repair_timing -hold -hold_margin -0.01
+  }
   set locked [lock_placed_cells]
   detailed_placement
   release_cells $locked
