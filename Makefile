@@ -33,7 +33,7 @@ CHECK_FLOORPLAN ?= scripts/check_floorplan.tcl
 include tools/tools.mk
 include tools/sim.mk
 
-.PHONY: all synth floorplan place cts route fix finish eqcheck early check-floorplan check-targets ci-flow ci signoff clean FORCE
+.PHONY: all synth floorplan place cts route fix finish eco_a eco_b views eqcheck early check-floorplan check-targets ci-flow ci signoff clean FORCE
 
 all: place
 
@@ -161,6 +161,69 @@ ci-flow:
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/ci
 	$(MAKE) ci-flow
+
+# ECO revisions
+# Each ECO is a patch of the frozen RTL, model, bench and documents, applied in order to a copy of
+# the project. The copy is synthesized, its netlist is compared with the one that the revision
+# before it was laid out from, and the difference is applied to that revision's routed database.
+ECO_TREE := Makefile design.json rtl sim model tb tests doc constraints flow scripts tools signoff
+ECO_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
+	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef \
+	fakeram_256x64.lef fakeram7_256x32.lef)
+ECO_LIBS := $(foreach vt,R L SL,$(foreach group,AO OA SIMPLE INVBUF,\
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib.gz)))
+ECO_SOURCES = $(shell git ls-files $(ECO_TREE) 2>/dev/null || find $(ECO_TREE) -type f)
+
+# eco_revision NAME, PATCHES, LAYOUT, CHAINS: the ECO, its patches in order, and the build folder
+# and chain list of the revision that it changes
+define eco_revision
+$(1)_DIR := $(BUILD)/$(1)
+
+$$($(1)_DIR)/source.sha: FORCE
+	$$(call stamp,$(2) $$(ECO_SOURCES),)
+
+$$($(1)_DIR)/design.json: $$($(1)_DIR)/source.sha
+	rm -rf $$($(1)_DIR)/source $$($(1)_DIR)/cases
+	mkdir -p $$($(1)_DIR)/source
+	cp -r $(ECO_TREE) $$($(1)_DIR)/source/
+	for patch in $(2); do echo "$(1): applying $$$$patch"; patch -d $$($(1)_DIR)/source -p1 -s --no-backup-if-mismatch < $$$$patch; done
+	python3 $$($(1)_DIR)/source/model/gen_cases.py --out $$($(1)_DIR)/cases
+	python3 scripts/eco_design.py $$($(1)_DIR)/source $$($(1)_DIR)/cases $$@
+
+$$($(1)_DIR)/build/synth/kdb.v: $$($(1)_DIR)/design.json
+	$(MAKE) -C $$($(1)_DIR)/source synth BUILD=$$(abspath $$($(1)_DIR))/build THREADS=$(THREADS)
+
+$$($(1)_DIR)/edits.tcl: $$($(1)_DIR)/build/synth/kdb.v $(3)/fix/kdb.odb scripts/eco_netlist.py
+	python3 scripts/eco_netlist.py --base $(3)/fix/kdb.v --new $$< $$(addprefix --lef ,$$(ECO_LEFS)) \
+		$$(addprefix --lib ,$$(ECO_LIBS)) --prefix $(1) --inserted-port 'scan_out*' --out $$@
+
+$$($(1)_DIR)/layout/route/kdb.odb: $$($(1)_DIR)/edits.tcl $(3)/fix/kdb.odb $(4) flow/eco.tcl flow/routed.tcl
+	rm -rf $$($(1)_DIR)/layout
+	mkdir -p $$($(1)_DIR)/layout/start
+	cp $(3)/fix/kdb.odb $$($(1)_DIR)/layout/start/kdb.odb
+	$$(call run_layout_in,$$($(1)_DIR)/layout,eco,ECO_EDITS=$$($(1)_DIR)/edits.tcl ECO_CHAINS=$(4) ECO_PREFIX=$(1))
+
+$$($(1)_DIR)/layout/fix/kdb.odb: $$($(1)_DIR)/layout/route/kdb.odb flow/fix.tcl
+	$$(call run_layout_in,$$($(1)_DIR)/layout,fix,)
+
+$$($(1)_DIR)/layout/final/kdb.def: $$($(1)_DIR)/layout/fix/kdb.odb flow/finish.tcl
+	$$(call run_layout_in,$$($(1)_DIR)/layout,finish,)
+
+$(1): $$($(1)_DIR)/layout/final/kdb.def
+endef
+
+$(eval $(call eco_revision,eco_a,eco/eco_a.patch,$(BUILD),$(PLACE_DIR)/scan_chains.txt))
+$(eval $(call eco_revision,eco_b,eco/eco_a.patch eco/eco_b.patch,$(BUILD)/eco_a/layout,$(BUILD)/eco_a/layout/place/scan_chains.txt))
+
+# Hand-off views of the base revision
+# Each corner's timing model is written in a session of its own, and the slow one also writes the
+# LEF, SPEF, SDC, netlist, GDS and pin order.
+VIEWS_DIR := $(BUILD)/views
+
+$(VIEWS_DIR)/kdb_%.lib: $(FINAL_DIR)/kdb.def flow/views.tcl flow/routed.tcl
+	$(call run_layout_in,$(BUILD),views,VIEW_CORNER=$*)
+
+views: $(VIEWS_DIR)/kdb_SS.lib $(VIEWS_DIR)/kdb_TT.lib $(VIEWS_DIR)/kdb_FF.lib
 
 # Targets that sign-off does not measure, on the finished build
 check-targets: $(FINAL_DIR)/kdb.def

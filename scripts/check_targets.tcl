@@ -5,6 +5,14 @@ set build_dir [file join $project_dir build]
 if {[llength $argv] > 0} {
   set build_dir [file normalize [lindex $argv 0]]
 }
+
+# An ECO revision is checked on its final layout and its own synthesized netlist
+set stages {place route final}
+set netlist_file $build_dir/synth/kdb.v
+if {[llength $argv] > 2} {
+  set stages [lindex $argv 1]
+  set netlist_file [file normalize [lindex $argv 2]]
+}
 if {![info exists ::env(FLOW_HOME)]} {
   puts "FAIL: FLOW_HOME is not set"
   exit 1
@@ -119,9 +127,9 @@ proc count_cells {def_file} {
 # Check the cell flavors and count
 set unknown_masters {}
 set layouts {}
-foreach stage {place route final} {
+foreach stage $stages {
   set def_file $build_dir/$stage/kdb.def
-  if {$stage eq "place"} {
+  if {$stage eq [lindex $stages 0]} {
     need_file $def_file
   } elseif {![file exists $def_file]} {
     continue
@@ -154,6 +162,9 @@ foreach stage {place route final} {
 
 # Read the floorplan's outline and core
 set floorplan_def $build_dir/floorplan/kdb.def
+if {![file exists $floorplan_def] && [llength $argv] > 2} {
+  set floorplan_def $build_dir/[lindex $stages 0]/kdb.def
+}
 set dbu 0
 set die {}
 set rows {}
@@ -194,7 +205,6 @@ if {abs($aspect - $target_aspect) > $target_aspect * $aspect_tolerance} {
 }
 
 # Check the starting utilization: synthesized cells and macros over the core
-set netlist_file $build_dir/synth/kdb.v
 need_file $netlist_file
 set cell_area 0.0
 set macro_area 0.0
