@@ -360,6 +360,7 @@ set ::scan_chain_file $build_dir/place/scan_chains.txt
 
 # Remove the logic that no longer drives anything
 set removed 0
+set unused 0
 set work $old_nets
 while {[llength $work] > 0} {
   set net [$block findNet [lindex $work end]]
@@ -393,11 +394,17 @@ while {[llength $work] > 0} {
       lappend work [$input_net getName]
     }
   }
+  set name [$inst getName]
+  if {[dict exists $created $name]} {
+    dict unset created $name
+    incr unused
+  } else {
+    incr removed
+  }
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $net
-  incr removed
 }
-puts "eco: $removed cells removed that drove nothing"
+puts "eco: $removed cells removed that drove nothing, $unused new cells dropped unused"
 
 # Legalize the new cells around the fixed old ones
 set locked [lock_placed_cells]
@@ -450,7 +457,7 @@ write_verilog $result_dir/kdb.v
 extract_routed
 report_corners "eco: routed"
 set figures [open $result_dir/kdb_eco.txt w]
-puts $figures "gates_added [llength $eco_gates]"
+puts $figures "gates_added [expr {[llength $eco_gates] - $unused}]"
 puts $figures "flip_flops_added [llength $added_flops]"
 puts $figures "tie_cells_added $tie_count"
 puts $figures "cells_removed $removed"

@@ -287,6 +287,10 @@ def main():
     parser.add_argument("--out", required=True, type=Path, help="Tcl edit list to write")
     parser.add_argument("--inserted-port", action="append", default=[],
                         help="output ports that the layout added logic to, such as scan outputs")
+    parser.add_argument("--exact", action="append", default=[],
+                        help="registers whose new logic is copied whole, with no net matched by its values")
+    parser.add_argument("--rebuild", action="append", default=[],
+                        help="registers whose new logic is built for them alone, with no base net driven anew")
     args = parser.parse_args()
 
     try:
@@ -359,13 +363,19 @@ def main():
                         frontier.append(output_net)
         print(f"eco: {len(tainted)} nets read the added flip-flops")
 
+        def is_exact(name):
+            return any(fnmatch.fnmatchcase(name, pattern) for pattern in args.exact)
+
+        def is_rebuilt(name):
+            return is_exact(name) or any(fnmatch.fnmatchcase(name, pattern) for pattern in args.rebuild)
+
         base_ends = endpoints(base)
         new_ends = endpoints(new)
         changed = []
         for key, net in sorted(new_ends.items()):
             if key[0] == "port" and any(fnmatch.fnmatchcase(key[1], pattern) for pattern in args.inserted_port):
                 continue
-            if key[0] in added:
+            if key[0] in added or (is_rebuilt(key[0]) and key[1] == "D"):
                 changed.append(key)
             elif key not in base_ends:
                 raise EcoError(f"endpoint {key[0]}/{key[1]} is new on a kept cell")
@@ -470,7 +480,8 @@ def main():
             substitutions = trial
             covered = mended_all
         if substitutions:
-            still = [key for key in changed if key[0] in added or key not in covered]
+            still = [key for key in changed if key[0] in added or (is_rebuilt(key[0]) and key[1] == "D")
+                     or key not in covered]
             print(f"eco: {len(substitutions)} base nets take new drivers, {len(still)} endpoints still differ")
             changed = still
 
@@ -479,7 +490,7 @@ def main():
         inverted = {}
         order = []
 
-        def source(net):
+        def source(net, exact=False):
             if net in ("1'b0", "1'b1"):
                 return ["const", net[-1]]
             if net in new.inputs and net not in new.driver:
@@ -488,8 +499,10 @@ def main():
             master, pins = new.cells[name]
             if name in added:
                 return ["new", name, pin]
+            if exact and BOUNDARY.match(master):
+                return ["old", name, pin]
             signature = new_values[net]
-            if signature in by_value and net not in tainted:
+            if signature in by_value and net not in tainted and not exact:
                 match = by_value[signature]
                 if match in base.driver:
                     return ["old", *base.driver[match]]
@@ -497,24 +510,24 @@ def main():
             if BOUNDARY.match(master):
                 raise EcoError(f"{name}/{pin} of the new netlist matches no base net")
             inverse = ~signature & simulator.mask
-            if inverse in by_value and net not in inverted and net not in tainted:
+            if inverse in by_value and net not in inverted and net not in tainted and not exact:
                 match = by_value[inverse]
                 match_source = ["old", *base.driver[match]] if match in base.driver else ["port", match]
                 gate = f"{args.prefix}_{len(new_gates)}"
                 new_gates[("inverse", net)] = gate
                 inverted[net] = gate
                 order.append((gate, "INVx1_ASAP7_75t_R", [("A", match_source)]))
-            if net in inverted:
+            if net in inverted and not exact:
                 return ["new", inverted[net], "Y"]
             if function_of(master) in ("BUF", "HB1", "HB2", "HB3", "HB4"):
-                return source(pins["A"])
-            if name not in new_gates:
-                inputs = [(input_pin, source(pins[input_pin])) for input_pin in sorted(new.cell_inputs(name))
+                return source(pins["A"], exact)
+            if (name, exact) not in new_gates:
+                inputs = [(input_pin, source(pins[input_pin], exact)) for input_pin in sorted(new.cell_inputs(name))
                           if input_pin in pins]
                 gate = f"{args.prefix}_{len(new_gates)}"
-                new_gates[name] = gate
+                new_gates[(name, exact)] = gate
                 order.append((gate, master, inputs))
-            return ["new", new_gates[name], pin]
+            return ["new", new_gates[(name, exact)], pin]
 
         redrives = []
         for base_net, net in sorted(substitutions.items()):
@@ -530,7 +543,7 @@ def main():
                 continue
             if name == "port":
                 raise EcoError(f"output port {pin} changed, which the layout edit does not handle")
-            connections.append((["pin", name, pin], source(new.cells[name][1][pin])))
+            connections.append((["pin", name, pin], source(new.cells[name][1][pin], is_exact(name))))
     except EcoError as error:
         print(f"eco: ERROR: {error}", file=sys.stderr)
         return 1
