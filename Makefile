@@ -79,7 +79,7 @@ floorplan: $(FLOORPLAN_DIR)/kdb.odb
 $(PLACE_DIR)/inputs.sha: FORCE $(FLOORPLAN_DIR)/kdb.odb
 	$(call stamp,$(FLOORPLAN_DIR)/kdb.odb $(FLOW_COMMON) flow/place.tcl,$(LAYOUT_VERSION))
 
-$(PLACE_DIR)/kdb.odb $(PLACE_DIR)/kdb.def $(PLACE_DIR)/kdb.v &: $(PLACE_DIR)/inputs.sha
+$(PLACE_DIR)/kdb.odb $(PLACE_DIR)/kdb.def $(PLACE_DIR)/kdb.v $(PLACE_DIR)/scan_chains.txt &: $(PLACE_DIR)/inputs.sha
 	$(call run_layout,place)
 
 place: $(PLACE_DIR)/kdb.odb
@@ -174,8 +174,8 @@ ECO_LIBS := $(foreach vt,R L SL,$(foreach group,AO OA SIMPLE INVBUF,\
 	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib.gz)))
 ECO_SOURCES = $(shell git ls-files $(ECO_TREE) 2>/dev/null || find $(ECO_TREE) -type f)
 
-# eco_revision NAME, PATCHES, LAYOUT, CHAINS: the ECO, its patches in order, and the build folder
-# and chain list of the revision that it changes
+# eco_revision NAME, PATCHES, LAYOUT, CHAINS, OPTIONS: the ECO, its patches in order, the build folder
+# and chain list of the revision that it changes, and options of the netlist comparison
 define eco_revision
 $(1)_DIR := $(BUILD)/$(1)
 
@@ -195,9 +195,10 @@ $$($(1)_DIR)/build/synth/kdb.v: $$($(1)_DIR)/design.json
 
 $$($(1)_DIR)/edits.tcl: $$($(1)_DIR)/build/synth/kdb.v $(3)/fix/kdb.odb scripts/eco_netlist.py
 	python3 scripts/eco_netlist.py --base $(3)/fix/kdb.v --new $$< $$(addprefix --lef ,$$(ECO_LEFS)) \
-		$$(addprefix --lib ,$$(ECO_LIBS)) --prefix $(1) --inserted-port 'scan_out*' --out $$@
+		$$(addprefix --lib ,$$(ECO_LIBS)) --prefix $(1) --inserted-port 'scan_out*' $(5) --out $$@
 
-$$($(1)_DIR)/layout/route/kdb.odb: $$($(1)_DIR)/edits.tcl $(3)/fix/kdb.odb $(4) flow/eco.tcl flow/routed.tcl
+$$($(1)_DIR)/layout/route/kdb.odb $$($(1)_DIR)/layout/place/scan_chains.txt &: $$($(1)_DIR)/edits.tcl \
+		$(3)/fix/kdb.odb $(4) flow/eco.tcl flow/routed.tcl
 	rm -rf $$($(1)_DIR)/layout
 	mkdir -p $$($(1)_DIR)/layout/start
 	cp $(3)/fix/kdb.odb $$($(1)_DIR)/layout/start/kdb.odb
@@ -212,8 +213,13 @@ $$($(1)_DIR)/layout/final/kdb.def: $$($(1)_DIR)/layout/fix/kdb.odb flow/finish.t
 $(1): $$($(1)_DIR)/layout/final/kdb.def
 endef
 
-$(eval $(call eco_revision,eco_a,eco/eco_a.patch,$(BUILD),$(PLACE_DIR)/scan_chains.txt))
-$(eval $(call eco_revision,eco_b,eco/eco_a.patch eco/eco_b.patch,$(BUILD)/eco_a/layout,$(BUILD)/eco_a/layout/place/scan_chains.txt))
+# The equivalence proof of ECO b's first layout found two registers whose logic the value match got
+# wrong: the write enable of CTRL.LEAF_SIZE, which took another register's decode, and the frontier
+# slot count, which read a net driven anew. The first is copied whole and the second built alone.
+ECO_B_OPTIONS := --exact 'u_apb_regs.ctrl_leaf_size*' --rebuild 'u_sequencer.next_slot*'
+
+$(eval $(call eco_revision,eco_a,eco/eco_a.patch,$(BUILD),$(PLACE_DIR)/scan_chains.txt,))
+$(eval $(call eco_revision,eco_b,eco/eco_a.patch eco/eco_b.patch,$(BUILD)/eco_a/layout,$(BUILD)/eco_a/layout/place/scan_chains.txt,$(ECO_B_OPTIONS)))
 
 # Hand-off views of the base revision
 # Each corner's timing model is written in a session of its own, and the slow one also writes the
@@ -229,12 +235,25 @@ views: $(VIEWS_DIR)/kdb_SS.lib $(VIEWS_DIR)/kdb_TT.lib $(VIEWS_DIR)/kdb_FF.lib
 check-targets: $(FINAL_DIR)/kdb.def
 	tclsh scripts/check_targets.tcl $(BUILD)
 
-# Full sign-off from a clean build, then the project's own checks of the final netlist
-signoff: finish
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/kdb
-	$(MAKE) scan-shift NETLIST=$(FINAL_DIR)/kdb.v
-	$(MAKE) xcheck NETLIST=$(FINAL_DIR)/kdb.v
-	$(MAKE) check-targets
+# Full sign-off from a clean build, then the project's own checks of each revision's final netlist
+# Every revision is judged even when one before it fails, and the target fails if any did.
+REVISIONS := kdb kdb-eco_a kdb-eco_b
+revision_final = $(if $(filter kdb,$(1)),$(BUILD),$(BUILD)/$(subst kdb-,,$(1))/layout)
+revision_synth = $(if $(filter kdb,$(1)),$(SYNTH_DIR)/kdb.v,$(BUILD)/$(subst kdb-,,$(1))/build/synth/kdb.v)
+revision_stages = $(if $(filter kdb,$(1)),place route final,final)
+
+signoff: finish eco_a eco_b
+	status=0; \
+	for revision in $(REVISIONS); do \
+	  signoff run signoff/$$revision.toml -j $(THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/$$revision || status=1; \
+	done; \
+	$(foreach revision,$(REVISIONS),\
+	  $(MAKE) scan-shift NETLIST=$(call revision_final,$(revision))/final/kdb.v \
+	    SCAN_CHAINS=$(call revision_final,$(revision))/place/scan_chains.txt || status=1; \
+	  $(MAKE) xcheck NETLIST=$(call revision_final,$(revision))/final/kdb.v || status=1; \
+	  tclsh scripts/check_targets.tcl $(call revision_final,$(revision)) "$(call revision_stages,$(revision))" \
+	    $(call revision_synth,$(revision)) || status=1;) \
+	exit $$status
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FIX_DIR) $(FINAL_DIR) $(EQ_DIR) $(EARLY_DIR)

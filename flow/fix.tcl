@@ -47,6 +47,7 @@ if {$markers > 0} {
 
 # Write the fixed design
 write_db $result_dir/kdb.odb
+write_def $result_dir/kdb.def
 write_verilog $result_dir/kdb.v
 set figures [open $result_dir/kdb_fix.txt w]
 puts $figures [format "setup_slack_ss_ps %.1f" [worst SS max]]

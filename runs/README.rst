@@ -91,3 +91,13 @@ record of their own, linked in the first column.
      - 0
      - 105,608 placed
      - die 343.98 x 174.15 um, 51.8% utilization
+   * - :doc:`f04 <f04-clean-checkout>`
+     - 8537bea
+     - clean checkout to GDS, ``make signoff``
+     - +19.6
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 105,608 placed
+     - die 343.98 x 174.15 um, 46.07% starting utilization

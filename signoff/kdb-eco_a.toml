@@ -15,7 +15,7 @@ gds = "$build/eco_a/layout/final/kdb.gds"
 
 # frozen layout of the base revision
 [frozen]
-start = "$build/fix/kdb.odb"
+start = "$build/fix/kdb.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M8", "V8", "M9"]
 except = ["u_partition.tie_toggle*"]

@@ -15,10 +15,10 @@ gds = "$build/eco_b/layout/final/kdb.gds"
 
 # frozen layout of the ECO a revision
 [frozen]
-start = "$build/eco_a/layout/fix/kdb.odb"
+start = "$build/eco_a/layout/fix/kdb.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M8", "V8", "M9"]
-except = ["u_apb_regs.ctrl_leaf_size*", "u_cdc.pull_hold?1?*", "u_cdc.cfg_word?1?*"]
+except = ["u_apb_regs.ctrl_leaf_size*", "u_cdc.pull_hold*", "u_cdc.cfg_word*"]
 reason = "the ECO adds only the flip-flops listed, each on an existing clock leaf; placement is left out of the kept items because the ECO removes the cells of the replaced logic, and every cell that it keeps is locked while the new ones are legalized"
 
 # cells added, resized or moved by the ECO
