@@ -13,8 +13,8 @@ on the west edge and its result stream pins on the east edge, both in the
 upper half, and APB, scan, clocks and resets on the north edge, with the
 clocks near the middle. Place the block so that its east edge faces the
 neighbor-search engine and its west edge the voxel filter. The pin order is
-written by the floorplan stage to ``build/floorplan/kdb_pins.tcl`` and is part
-of the hand-off.
+written by the floorplan stage to ``build/floorplan/kdb_pins.tcl``, and
+``make views`` lists it edge by edge for the hand-off.
 
 The block routes signals on M2 to M7. M8 and M9 hold its power mesh, and its
 supply pins are the M9 straps, so the chip's grid joins it from above M9.
@@ -56,7 +56,16 @@ by the placement stage to ``build/place/scan_chains.txt``.
 Views
 -----
 
-``make finish`` writes the GDS, DEF and netlist of the block. This revision
-does not yet write the LEF abstract, the Liberty views or the SPEF for the
-chip. The SRAM views of the kit are typical only, so every timing figure that
-rests on them is an estimate.
+``make views`` writes the hand-off views of the base revision to
+``build/views``: the GDS, the LEF abstract, the netlist, the SPEF of the
+routed wires, the SDC, a timing model for each of the SS, TT and FF corners
+and the pin order (``kdb_pin_order.txt``, edge by edge). Each timing model is
+written in a session with that corner alone, so that the fast model never
+takes the slow clock-to-output, and from constraints without the port
+driving cell, which the top gives itself. The SRAM views of the kit are
+typical only, so every timing figure that rests on them is an estimate.
+
+The ECO revisions are delivered as their routed databases
+(``build/eco_a/layout/final`` and ``build/eco_b/layout/final``), built by
+``make eco_a`` and ``make eco_b``. They keep the base revision's outline,
+pins and clock tree, so the base views serve for floorplanning the chip.
