@@ -490,6 +490,81 @@ def main():
         inverted = {}
         order = []
 
+        # Write a net as two layout nets and one gate where the values allow it
+        # Synthesis of the changed RTL often merges new logic into an old function, such as a
+        # mask into a comparator, so that no net of its own has the old function. The nets of
+        # its cone that match a layout net are tried as one input of an AND or OR, and a layout
+        # net is sought for the other.
+        layout_values = [(value, net) for value, net in by_value.items() if value not in (0, simulator.mask)]
+
+        def matched_cone(net, limit=48):
+            found = []
+            seen = set()
+            frontier = [net]
+            while frontier and len(found) < limit:
+                current = frontier.pop(0)
+                if current in seen or current not in new.driver:
+                    continue
+                seen.add(current)
+                name, pin = new.driver[current]
+                master, pins = new.cells[name]
+                for input_pin in sorted(new.cell_inputs(name)):
+                    input_net = pins.get(input_pin)
+                    if input_net is None or input_net in tainted or input_net in seen:
+                        continue
+                    if value(input_net, new_values) in by_value:
+                        found.append(input_net)
+                        seen.add(input_net)
+                    elif not BOUNDARY.match(new.cells[new.driver[input_net][0]][0]) if input_net in new.driver else False:
+                        frontier.append(input_net)
+            return found
+
+        def layout_source(net):
+            return ["old", *base.driver[net]] if net in base.driver else ["port", net]
+
+        def decompose(net):
+            target = new_values[net]
+            mask = simulator.mask
+            for input_net in matched_cone(net):
+                input_value = value(input_net, new_values)
+                for input_inverted in (False, True):
+                    first = ~input_value & mask if input_inverted else input_value
+                    for gate_master in ("AND2x2_ASAP7_75t_R", "OR2x2_ASAP7_75t_R"):
+                        is_and = gate_master.startswith("AND")
+                        if is_and and target & ~first:
+                            continue
+                        if not is_and and first & ~target:
+                            continue
+                        for other_value, other_net in layout_values:
+                            if is_and:
+                                if other_value & first == target:
+                                    other_inverted = False
+                                elif ~other_value & first & mask == target:
+                                    other_inverted = True
+                                else:
+                                    continue
+                            else:
+                                if other_value | first == target:
+                                    other_inverted = False
+                                elif (~other_value & mask) | first == target:
+                                    other_inverted = True
+                                else:
+                                    continue
+                            inputs = []
+                            for inverted_value, value_source in ((input_inverted, layout_source(by_value[input_value])),
+                                                                 (other_inverted, layout_source(other_net))):
+                                if inverted_value:
+                                    inverter = f"{args.prefix}_{len(new_gates)}"
+                                    new_gates[("inverter", inverter)] = inverter
+                                    order.append((inverter, "INVx1_ASAP7_75t_R", [("A", value_source)]))
+                                    value_source = ["new", inverter, "Y"]
+                                inputs.append(value_source)
+                            gate = f"{args.prefix}_{len(new_gates)}"
+                            new_gates[("decomposed", net)] = gate
+                            order.append((gate, gate_master, [("A", inputs[0]), ("B", inputs[1])]))
+                            return ["new", gate, "Y"]
+            return None
+
         def source(net, exact=False):
             if net in ("1'b0", "1'b1"):
                 return ["const", net[-1]]
@@ -521,6 +596,12 @@ def main():
                 return ["new", inverted[net], "Y"]
             if function_of(master) in ("BUF", "HB1", "HB2", "HB3", "HB4"):
                 return source(pins["A"], exact)
+            if not exact and net not in tainted and (name, exact) not in new_gates:
+                if ("decomposed", net) in new_gates:
+                    return ["new", new_gates[("decomposed", net)], "Y"]
+                found = decompose(net)
+                if found:
+                    return found
             if (name, exact) not in new_gates:
                 inputs = [(input_pin, source(pins[input_pin], exact)) for input_pin in sorted(new.cell_inputs(name))
                           if input_pin in pins]
