@@ -101,3 +101,33 @@ record of their own, linked in the first column.
      - 0
      - 105,608 placed
      - die 343.98 x 174.15 um, 46.07% starting utilization
+   * - :doc:`f05 <f05-all-revisions>`
+     - 67f9249
+     - clean checkout to GDS for all three revisions, ``make signoff``
+     - +19.6 (base), +20.9 (ECO a)
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 105,608 placed (base)
+     - frozen outline
+   * - :doc:`e01 <e01-eco-a>`
+     - 67f9249
+     - ECO a on the f05 base, full sign-off
+     - +20.9
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 237 added, resized or moved
+     - frozen outline
+   * - :doc:`e02 <e02-eco-b>`
+     - 67f9249
+     - ECO b on the f05 ECO a, full sign-off
+     - +3.0 (flow)
+     - 0
+     - +6.9 (flow)
+     - 0
+     - 0
+     - 280 added
+     - frozen outline

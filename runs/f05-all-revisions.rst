@@ -1,0 +1,86 @@
+f05: all three revisions from a clean checkout
+==============================================
+
+A fresh clone of commit 67f9249 was built by ``make signoff`` on four
+threads: synthesis of the frozen RTL to GDS, ECO a on the fixed base
+database, ECO b on the fixed ECO a database, then the full sign-off runs of
+``signoff/kdb.toml``, ``signoff/kdb-eco_a.toml`` and
+``signoff/kdb-eco_b.toml`` one after the other. The build took about
+20 minutes, and each sign-off run close to two hours. The later commits
+change only the run records and documents.
+
+The base revision passed. ECO a passed every check but ``record``, because
+``runs/signoff.csv`` held figures of the base revision only. ECO b would
+have failed the same way, so its run was stopped, and the project's own
+checks of the three final netlists were run by hand with the commands that
+``make signoff`` uses. ECO a and ECO b were then judged by full runs with
+``--record`` on this build (e01, e02).
+
+.. code-block:: text
+
+   SIGNOFF PASS kdb: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for kdb-eco_a: run once with --record, and commit it
+   SIGNOFF FAIL kdb-eco_a (not signed off): 28 passed; failed: record; not applicable: lock, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - own check on the final netlist
+     - base
+     - ECO a
+     - ECO b
+   * - scan shift
+     - 16 chains passed, 19,190 flip-flops
+     - 16 passed, 19,191
+     - 16 passed, 19,194
+   * - four-state reset check (RTL and netlist)
+     - 2 passed
+     - 2 passed
+     - 2 passed
+   * - targets (SLVT share, outline, starting utilization, layers)
+     - met, SLVT 2.0%, 46.07%
+     - met, SLVT 2.1%, 46.08%
+     - met, SLVT 2.1%, 46.09%
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - base
+     - ECO a
+   * - setup slack at SS
+     - +19.6 ps
+     - +20.9 ps
+   * - hold slack at FF
+     - +6.9 ps
+     - +6.9 ps
+   * - static IR drop, VDD
+     - 0.92%
+     - 0.92%
+   * - power on the workload
+     - 107.9 mW
+     - 107.9 mW
+   * - ``tile_cycles`` on the final netlist (gate simulation)
+     - 5,438
+     - 5,438
+   * - cells added, resized, moved (limit 400)
+     - not applicable
+     - 182, 52, 3 (237)
+
+The base figures equal those of f04, and the ECO edits equal those of the
+scratch builds in e01 and e02 (95 gates and 1 flip-flop, then 277 gates and
+3 flip-flops). The clone lay outside the project's working folder, so the
+``lock`` check had no locked limits to compare and did not apply. It was run
+on its own in the project's checkout for all three configurations and
+passed. The RTL half of the four-state check reads the base RTL for each
+revision, so only its netlist half judges the ECOs. The SRAM views are
+typical only, so the slack, power and IR figures that involve the macros are
+estimates. The DRC deck judged 126 of the die's 630 windows in each
+revision, as it does by default.
+
+.. image:: f05-routed-base.png
+   :width: 640
+
+The routed base layout of this run, drawn from its final DEF by
+``scripts/picture.py --width 640``.
