@@ -180,6 +180,33 @@ def case_wall_top():
     return make, "1,100 points at x = 65,535 and 948 spread down to 1"
 
 
+def case_top_bin():
+    def make(bins):
+        # Only lane 1 samples the top bin, 16 times, so that an error in the
+        # lane sum's carry at bit 4 moves the median bin
+        points = []
+        for number in range(MAX_POINTS):
+            row, position = divmod(number, 8)
+            lane = position // 2
+            sample = row // 2
+            x = 10
+            if row % 2 == 0 and position % 2 == 0:
+                if lane == 1 and sample < 16:
+                    x = 1000
+                elif lane == 3 or (lane == 2 and sample >= 20):
+                    x = 520
+            points.append(pack_point(x, 0, 0, number))
+
+        def check(model):
+            root = root_record(model)
+            require(root["kind"] == "split" and root["axis"] == 0, "the root did not split on x")
+            if bins == 16:
+                require(root["histogram"][-1] == 16, "the top bin does not hold 16 samples")
+                require(root["median"] == 0, f"median bin {root['median']}, not 0")
+        return beats_from_points(points), check
+    return make, "sampled x of 10, 520 and 1,000, with the top bin sampled by lane 1 alone"
+
+
 def case_equal():
     def make(bins):
         points = [pack_point(12345, 54321, 777, i) for i in range(MAX_POINTS)]
@@ -376,6 +403,7 @@ CASES["overlong_1"] = case_overlong(2049, 12)
 CASES["full_empty_last"] = case_full_empty_last()
 CASES["wall"] = case_wall()
 CASES["wall_top"] = case_wall_top()
+CASES["top_bin"] = case_top_bin()
 CASES["equal"] = case_equal()
 CASES["equal_right"] = case_equal_right()
 CASES["alternate"] = case_alternate()

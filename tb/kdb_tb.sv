@@ -1108,7 +1108,7 @@ module kdb_tb;
       Flight flight;
       load_cases('{"wall", "equal", "alternate", "boundary_0", "boundary_1", "boundary_2", "boundary_3",
                    "boundary_4", "boundary_5", "boundary_6", "boundary_7", "duplicates", "clustered", "small_mix",
-                   "axis_tie", "equal_right", "full_empty_last", "full_tree", "sorted", "wall_top"}, tiles);
+                   "axis_tie", "equal_right", "full_empty_last", "full_tree", "sorted", "wall_top", "top_bin"}, tiles);
       power_up();
       enable_block();
       foreach (tiles[i])
