@@ -30,17 +30,35 @@ Attempts
 Result
 ------
 
-The lines below come from the scratch build of the same commit and from
-the project's own checks on the f05 build. In f05, ``make signoff`` was
-stopped before its ECO b run, because the ECO a run had shown that
-``runs/signoff.csv`` held no figures of the ECO revisions, so the ``record``
-check would fail. The full run with ``--record`` on the f05 build is the run
-that signs the revision off.
+ECO b is not signed off. In f05, ``make signoff`` was stopped before its
+ECO b run, because the ECO a run had shown that ``runs/signoff.csv`` held no
+figures of the ECO revisions, so the ``record`` check would fail. The full
+run with ``--record`` on the f05 build was started beside ECO a's (e01), and
+the kernel's out-of-memory killer ended it 16 minutes in, after nine
+checks had passed, ``frozen`` among them. Two
+sign-off runs of this size need more than the machine's 47 GB, so they must
+run one at a time, and the run was not repeated in the time left.
+
+The first lines below are those of the stopped run. The ``equiv`` line
+comes from a sign-off run on a scratch build of the same commit, whose edit
+list equals the f05 build's, and the last lines are the project's own
+checks on the f05 build.
 
 .. code-block:: text
 
-   PASS  equiv        6 of 6 items passed
-   PASS  frozen       9 of 9 items passed
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  size         2 of 2 items passed, 163 s
+   PASS  structure    7 of 7 items passed, 206 s
+   PASS  design       14 of 14 items passed, 212 s
+   PASS  bench        16 of 16 items passed, 343 s
+   PASS  placement    4 of 4 items passed, 343 s
+   PASS  coverage     3 of 3 items passed, 469 s
+   PASS  grid         7 of 7 items passed, 575 s
+   PASS  frozen       9 of 9 items passed, 803 s
+   Killed
+
+   PASS  equiv        6 of 6 items passed (scratch build)
+
    scan: 16 passed, 0 failed
    xcheck: 2 passed, 0 failed
    check: starting utilization 46.09%, target 46%
@@ -61,7 +79,7 @@ that signs the revision off.
      - 95
    * - cells removed, which drove nothing after the edit
      - 66
-   * - sign-off's ``cells_added``, ``cells_resized``, ``cells_moved``
+   * - sign-off's ``cells_added``, ``cells_resized``, ``cells_moved`` (scratch build)
      - 280, 0, 0
    * - cells added, resized or moved, against the limit of 400
      - 280

@@ -68,6 +68,17 @@ checks of the three final netlists were run by hand with the commands that
      - not applicable
      - 182, 52, 3 (237)
 
+The mutants check passed in the base and ECO a (29 of 30 mutants of the 'all'
+class caught), but its notes named a third survivor beside the two that
+change nothing at the ports (run f01): survivor 23 inverts bit 4 of lane 0's
+top-bin count in the carry of the pivot's first lane compressor, which
+moves that bin's sum by 32 when lane 1's count has bit 4 set and lane 2's
+has not. No case had such counts in a bin that decided the median. The
+directed case ``top_bin`` (commit 7c35536) gives lane 1 alone 16 samples in
+the top bin and puts the root's median 4 samples past half, so the error
+moves the median bin. A run of ``lock``, ``design``, ``bench``, ``mutants``
+and ``coverage`` with it caught 30 of 30, with ``tile_cycles`` still 5,438.
+
 The base figures equal those of f04, and the ECO edits equal those of the
 scratch builds in e01 and e02 (95 gates and 1 flip-flop, then 277 gates and
 3 flip-flops). The clone lay outside the project's working folder, so the
