@@ -113,7 +113,7 @@ record of their own, linked in the first column.
      - frozen outline
    * - :doc:`e01 <e01-eco-a>`
      - 67f9249
-     - ECO a on the f05 base, full sign-off
+     - ECO a on the f05 base, full sign-off, recorded
      - +20.9
      - 0
      - +6.9
@@ -123,7 +123,7 @@ record of their own, linked in the first column.
      - frozen outline
    * - :doc:`e02 <e02-eco-b>`
      - 67f9249
-     - ECO b on the f05 ECO a, full sign-off
+     - ECO b on the f05 ECO a, GDS; sign-off stopped out of memory
      - +3.0 (flow)
      - 0
      - +6.9 (flow)

@@ -13,8 +13,9 @@ The base revision passed. ECO a passed every check but ``record``, because
 ``runs/signoff.csv`` held figures of the base revision only. ECO b would
 have failed the same way, so its run was stopped, and the project's own
 checks of the three final netlists were run by hand with the commands that
-``make signoff`` uses. ECO a and ECO b were then judged by full runs with
-``--record`` on this build (e01, e02).
+``make signoff`` uses. ECO a was then judged by a full run with
+``--record`` on this build and passed (e01). ECO b's run ran out of memory
+beside it and is still to be made (e02).
 
 .. code-block:: text
 

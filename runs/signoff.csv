@@ -13,3 +13,18 @@ kdb,setup_slack_ns,0.019596
 kdb,synth_cells,86806
 kdb,timed_endpoints,80092
 kdb,wire_length_um,1.2059e+06
+kdb-eco_a,bench_tile_cycles,5438
+kdb-eco_a,cell_area_um2,15959.1
+kdb-eco_a,core_area_um2,57684.5
+kdb-eco_a,die_area_um2,59904.1
+kdb-eco_a,eco_cells,237
+kdb-eco_a,excepted_endpoints,256
+kdb-eco_a,exceptions,10
+kdb-eco_a,hold_slack_ns,0.006889
+kdb-eco_a,max_delays_ns,10.937
+kdb-eco_a,period_ns,0.937
+kdb-eco_a,power_mw,107.919
+kdb-eco_a,setup_slack_ns,0.020884
+kdb-eco_a,synth_cells,87480
+kdb-eco_a,timed_endpoints,80096
+kdb-eco_a,wire_length_um,1.20711e+06
