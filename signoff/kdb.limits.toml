@@ -83,3 +83,8 @@ load_ff = 8
 [[goal]]
 figure = "bench_tile_cycles"
 max = 6000
+
+# outline frozen at RTL freeze: 2:1, east-west, 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 59905
