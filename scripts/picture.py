@@ -29,18 +29,27 @@ def main():
             sys.exit(f"ERROR: {path} not found")
 
     # Draw the layout
-    # The picture is taken inside a headless GUI session, where supply nets can be hidden.
+    # The picture is taken inside a headless GUI session. Signal and supply wiring is hidden, so that
+    # the macros, the placement density and the pin markers stay legible at a small size.
     png = options.png_file.resolve()
     view = [
         "gui::fit",
         'gui::set_display_controls "*" visible false',
         'gui::set_display_controls "Layers/*" visible true',
-        'gui::set_display_controls "Nets/*" visible true',
         'gui::set_display_controls "Instances/*" visible true',
-        'gui::set_display_controls "Shape Types/*" visible true',
+        'gui::set_display_controls "Instances/Physical/*" visible false',
+        'gui::set_display_controls "Nets/*" visible true',
         'gui::set_display_controls "Nets/Power" visible false',
         'gui::set_display_controls "Nets/Ground" visible false',
+        'gui::set_display_controls "Shape Types/*" visible true',
+        'gui::set_display_controls "Shape Types/Routing/*" visible false',
+        'gui::set_display_controls "Misc/Instances/*" visible true',
         'gui::set_display_controls "Misc/Scale bar" visible true',
+        'gui::set_display_controls "Heat Maps/Placement Density" visible true',
+        "gui::set_heatmap Placement ShowLegend 1",
+        "gui::set_heatmap Placement GridX 4",
+        "gui::set_heatmap Placement GridY 4",
+        "gui::set_heatmap Placement Alpha 90",
         f"save_image -width {options.width} {png}",
     ]
     print(f"picture: drawing {options.def_file} to {png}", flush=True)
