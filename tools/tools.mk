@@ -58,22 +58,23 @@ define run_layout_check
 endef
 
 # Equivalence of a netlist to the RTL
+# run_eqcheck FOLDER, NETLIST, RTL, STAGES: the RTL as synthesis read it and the stages of that run
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real
 # folder with its inputs one level down. The scan outputs are taken off both sides, since the RTL
 # ties them low and the layout stitches the chains to them.
 define run_eqcheck
 	$(call need_tool,gatesyn)
 	$(call need_tool,eqcheck)
-	@echo "eqcheck: $(NETLIST) against the RTL with BINS=$(or $(BINS),default)"
-	rm -rf $(EQ_DIR)/in $(EQ_DIR)/eqcheck.log $(EQ_DIR)/report.json
-	mkdir -p $(EQ_DIR)/in
+	@echo "eqcheck: $(2) against the RTL with BINS=$(or $(BINS),default)"
+	rm -rf $(1)/in $(1)/eqcheck.log $(1)/report.json
+	mkdir -p $(1)/in
 	gatesyn ref --top $(TOP) $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) $(if $(BINS),-G BINS=$(BINS)) \
-		--threads $(THREADS) --remove-port scan_out --findings $(EQ_DIR)/in/ref.findings \
-		-o $(EQ_DIR)/in/ref.v $(SYNTH_RTL)
-	python3 tools/drop_ports.py --top $(TOP) --port scan_out $(NETLIST) $(EQ_DIR)/in/net.v
-	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+		--threads $(THREADS) --remove-port scan_out --findings $(1)/in/ref.findings \
+		-o $(1)/in/ref.v $(3)
+	python3 tools/drop_ports.py --top $(TOP) --port scan_out $(2) $(1)/in/net.v
+	cp -r $(4) $(1)/in/stages
 	golden_x=free; \
-	if grep -q -E '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/ref.findings; then \
+	if grep -q -E '^(x|undriven|full_case|parallel_case) ' $(1)/in/ref.findings; then \
 	  golden_x=dont_care; \
 	  echo "eqcheck: the reference holds unknown values, so they match any value"; \
 	fi; \
@@ -92,12 +93,49 @@ define run_eqcheck
 	  echo "reset: {rst_n: 0, presetn: 0}"; \
 	  echo "reset_cycles: 8"; \
 	  echo "hints: [in/stages]"; \
-	  echo "budget_wall_s: $(EQ_BUDGET_S)"; \
+	  echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "report_json: report.json"; \
 	  echo "log_file: eqcheck.log"; \
-	} > $(EQ_DIR)/job.yaml
-	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml
+	} > $(1)/job.yaml
+	cd $$(realpath $(1)) && eqcheck --config job.yaml
+endef
+
+# Equivalence of a layout netlist to the synthesized netlist that its edit came from
+# run_eqcheck_paired FOLDER, SYNTHESIZED NETLIST, NETLIST
+# Registers are paired by name, which the ECO edit keeps, so a wrong edit ends as a difference at a
+# named register within seconds. Against the RTL the registers must stay free, and there a wrong
+# netlist can run to the budget without an answer.
+define run_eqcheck_paired
+	$(call need_tool,eqcheck)
+	@echo "eqcheck: $(3) against $(2), register by register"
+	rm -rf $(1)/in $(1)/eqcheck.log $(1)/report.json
+	mkdir -p $(1)/in
+	python3 tools/drop_ports.py --top $(TOP) --port scan_out $(2) $(1)/in/synth.v
+	python3 tools/drop_ports.py --top $(TOP) --port scan_out $(3) $(1)/in/net.v
+	{ echo "input_paths: [in/synth.v, in/net.v]"; \
+	  echo "verilog_design1_top: $(TOP)"; \
+	  echo "verilog_design2_top: $(TOP)"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(CELL_LIBS) $(MACRO_LIBS)))]"; \
+	  echo "registers: paired"; \
+	  echo "clock: [clk, pclk]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; \
+	} > $(1)/job.yaml
+	cd $$(realpath $(1)) && eqcheck --config job.yaml
+endef
+
+# Equivalence of an ECO layout netlist to its patched RTL
+# run_eqcheck_eco FOLDER, NETLIST, SYNTHESIS FOLDER
+# The paired proof against the ECO's own synthesis comes first, for its quick verdict on the edit.
+# The proof against the RTL then takes the layout netlist itself, with the ECO synthesis as hints.
+define run_eqcheck_eco
+	$(call run_eqcheck_paired,$(1)/netlist,$(3)/kdb.v,$(2))
+	$(call run_eqcheck,$(1)/rtl,$(2),$(addprefix $(3)/source/,$(RTL)),$(3)/stages)
 endef
 
 comma := ,
