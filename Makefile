@@ -23,17 +23,17 @@ CTS_DIR := $(BUILD)/cts
 ROUTE_DIR := $(BUILD)/route
 FIX_DIR := $(BUILD)/fix
 FINAL_DIR := $(BUILD)/final
-EQ_DIR := $(BUILD)/eqcheck
+EQUIV_DIR := $(BUILD)/equiv
 EARLY_DIR := $(BUILD)/early
 
 NETLIST ?= $(PLACE_DIR)/kdb.v
-EQ_BUDGET_S ?= 600
+EQUIV_BUDGET_S ?= 600
 CHECK_FLOORPLAN ?= scripts/check_floorplan.tcl
 
 include tools/tools.mk
 include tools/sim.mk
 
-.PHONY: all synth floorplan place cts route fix finish eco_a eco_b views eqcheck early check-floorplan check-targets ci-flow ci signoff clean FORCE
+.PHONY: all synth floorplan place cts route fix finish eco_a eco_b views equiv early check-floorplan check-targets ci-flow ci signoff clean FORCE
 
 all: place
 
@@ -121,16 +121,16 @@ $(FINAL_DIR)/kdb.def $(FINAL_DIR)/kdb.gds &: $(FINAL_DIR)/inputs.sha
 finish: $(FINAL_DIR)/kdb.def
 
 # Equivalence of a netlist (by default the placed one) to the RTL
-$(EQ_DIR)/inputs.sha: FORCE $(NETLIST) $(SYNTH_DIR)/kdb.v
+$(EQUIV_DIR)/inputs.sha: FORCE $(NETLIST) $(SYNTH_DIR)/kdb.v
 	$(call stamp,$(NETLIST) $(SYNTH_DIR)/kdb.v $(SYNTH_RTL) tools/drop_ports.py tools/tools.mk,NETLIST=$(NETLIST) BINS=$(BINS) $(SYNTH_VERSION) $(EQUIV_VERSION))
 
-$(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha
+$(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha
 	rm -f $@
-	$(run_eqcheck)
+	$(call run_eqcheck,$(EQUIV_DIR),$(NETLIST),$(SYNTH_RTL),$(SYNTH_DIR)/stages)
 	touch $@
 
-eqcheck: $(EQ_DIR)/pass
-	@echo "eqcheck: $(NETLIST) is equivalent to the RTL"
+equiv: $(EQUIV_DIR)/pass
+	@echo "equiv: $(NETLIST) is equivalent to the RTL"
 
 # Constraint and tap checks on the placed design
 $(EARLY_DIR)/inputs.sha: FORCE $(PLACE_DIR)/kdb.def
@@ -154,7 +154,7 @@ ci-flow:
 	$(MAKE) synth
 	$(MAKE) floorplan
 	$(MAKE) place
-	$(MAKE) eqcheck
+	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check-floorplan
 
@@ -210,7 +210,20 @@ $$($(1)_DIR)/layout/fix/kdb.odb: $$($(1)_DIR)/layout/route/kdb.odb flow/fix.tcl
 $$($(1)_DIR)/layout/final/kdb.def: $$($(1)_DIR)/layout/fix/kdb.odb flow/finish.tcl
 	$$(call run_layout_in,$$($(1)_DIR)/layout,finish,)
 
-$(1): $$($(1)_DIR)/layout/final/kdb.def
+# Prove the final netlist equal to the patched RTL that the ECO synthesis read
+$(1)_EQUIV_INPUTS = $$($(1)_DIR)/layout/final/kdb.v $$($(1)_DIR)/build/synth/kdb.v \
+	$$(addprefix $$($(1)_DIR)/build/synth/source/,$$(RTL)) tools/drop_ports.py tools/tools.mk
+
+$$($(1)_DIR)/equiv/inputs.sha: FORCE $$($(1)_DIR)/layout/final/kdb.def
+	$$(call stamp,$$($(1)_EQUIV_INPUTS),BINS=$$(BINS) $$(SYNTH_VERSION) $$(EQUIV_VERSION))
+
+$$($(1)_DIR)/equiv/pass: $$($(1)_DIR)/equiv/inputs.sha
+	rm -f $$@
+	$$(call run_eqcheck_eco,$$($(1)_DIR)/equiv,$$($(1)_DIR)/layout/final/kdb.v,$$($(1)_DIR)/build/synth)
+	touch $$@
+
+$(1): $$($(1)_DIR)/equiv/pass
+	@echo "$(1): $$($(1)_DIR)/layout/final/kdb.v is equivalent to the patched RTL"
 endef
 
 # The equivalence proof of ECO b's first layout found two registers whose logic the value match got
@@ -256,6 +269,6 @@ signoff: finish eco_a eco_b
 	exit $$status
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FIX_DIR) $(FINAL_DIR) $(EQ_DIR) $(EARLY_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FIX_DIR) $(FINAL_DIR) $(EQUIV_DIR) $(EARLY_DIR)
 
 FORCE:
