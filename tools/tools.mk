@@ -58,11 +58,11 @@ define run_layout_check
 endef
 
 # Equivalence of a netlist to the RTL
-# run_eqcheck FOLDER, NETLIST, RTL, STAGES: the RTL as synthesis read it and the stages of that run
+# run_equiv FOLDER, NETLIST, RTL, STAGES: the RTL as synthesis read it and the stages of that run
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real
 # folder with its inputs one level down. The scan outputs are taken off both sides, since the RTL
 # ties them low and the layout stitches the chains to them.
-define run_eqcheck
+define run_equiv
 	$(call need_tool,gatesyn)
 	$(call need_tool,eqcheck)
 	@echo "eqcheck: $(2) against the RTL with BINS=$(or $(BINS),default)"
@@ -102,11 +102,11 @@ define run_eqcheck
 endef
 
 # Equivalence of a layout netlist to the synthesized netlist that its edit came from
-# run_eqcheck_paired FOLDER, SYNTHESIZED NETLIST, NETLIST
+# run_equiv_paired FOLDER, SYNTHESIZED NETLIST, NETLIST
 # Registers are paired by name, which the ECO edit keeps, so a wrong edit ends as a difference at a
 # named register within seconds. Against the RTL the registers must stay free, and there a wrong
 # netlist can run to the budget without an answer.
-define run_eqcheck_paired
+define run_equiv_paired
 	$(call need_tool,eqcheck)
 	@echo "eqcheck: $(3) against $(2), register by register"
 	rm -rf $(1)/in $(1)/eqcheck.log $(1)/report.json
@@ -130,12 +130,12 @@ define run_eqcheck_paired
 endef
 
 # Equivalence of an ECO layout netlist to its patched RTL
-# run_eqcheck_eco FOLDER, NETLIST, SYNTHESIS FOLDER
+# run_equiv_eco FOLDER, NETLIST, SYNTHESIS FOLDER
 # The paired proof against the ECO's own synthesis comes first, for its quick verdict on the edit.
 # The proof against the RTL then takes the layout netlist itself, with the ECO synthesis as hints.
-define run_eqcheck_eco
-	$(call run_eqcheck_paired,$(1)/netlist,$(3)/kdb.v,$(2))
-	$(call run_eqcheck,$(1)/rtl,$(2),$(addprefix $(3)/source/,$(RTL)),$(3)/stages)
+define run_equiv_eco
+	$(call run_equiv_paired,$(1)/netlist,$(3)/kdb.v,$(2))
+	$(call run_equiv,$(1)/rtl,$(2),$(addprefix $(3)/source/,$(RTL)),$(3)/stages)
 endef
 
 comma := ,
