@@ -126,7 +126,7 @@ $(EQUIV_DIR)/inputs.sha: FORCE $(NETLIST) $(SYNTH_DIR)/kdb.v
 
 $(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha
 	rm -f $@
-	$(call run_eqcheck,$(EQUIV_DIR),$(NETLIST),$(SYNTH_RTL),$(SYNTH_DIR)/stages)
+	$(call run_equiv,$(EQUIV_DIR),$(NETLIST),$(SYNTH_RTL),$(SYNTH_DIR)/stages)
 	touch $@
 
 equiv: $(EQUIV_DIR)/pass
@@ -219,7 +219,7 @@ $$($(1)_DIR)/equiv/inputs.sha: FORCE $$($(1)_DIR)/layout/final/kdb.def
 
 $$($(1)_DIR)/equiv/pass: $$($(1)_DIR)/equiv/inputs.sha
 	rm -f $$@
-	$$(call run_eqcheck_eco,$$($(1)_DIR)/equiv,$$($(1)_DIR)/layout/final/kdb.v,$$($(1)_DIR)/build/synth)
+	$$(call run_equiv_eco,$$($(1)_DIR)/equiv,$$($(1)_DIR)/layout/final/kdb.v,$$($(1)_DIR)/build/synth)
 	touch $$@
 
 $(1): $$($(1)_DIR)/equiv/pass
