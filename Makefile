@@ -33,7 +33,7 @@ CHECK_FLOORPLAN ?= scripts/check_floorplan.tcl
 include tools/tools.mk
 include tools/sim.mk
 
-.PHONY: all synth floorplan place cts route fix finish eco_a eco_b views eqcheck early check-floorplan check-targets ci-flow ci signoff clean FORCE
+.PHONY: all synth floorplan place cts route fix finish eco_a eco_b views eqcheck early check-floorplan check-targets hold-cells ci-flow ci signoff clean FORCE
 
 all: place
 
@@ -148,6 +148,20 @@ early: $(EARLY_DIR)/pass
 check-floorplan: $(PLACE_DIR)/kdb.odb
 	@[ -f $(CHECK_FLOORPLAN) ] || { echo "check-floorplan: $(CHECK_FLOORPLAN) not found" >&2; exit 1; }
 	$(call run_layout_check,$(CHECK_FLOORPLAN))
+
+# Hold cells of a routed database by cause
+# The database is read as it stands and never rebuilt, so that the target can read a finished build
+# that another run still uses. LAYOUT names another layout folder (an ECO revision's), HOLD_STAGE
+# another stage, and HOLD_TIMING=1 compares each cell with its worst hold path at the fast corner.
+LAYOUT ?= $(BUILD)
+HOLD_STAGE ?= fix
+HOLD_TIMING ?= 0
+
+hold-cells: export LAYOUT_DIR := $(LAYOUT)
+hold-cells: export HOLD_STAGE := $(HOLD_STAGE)
+hold-cells: export HOLD_TIMING := $(HOLD_TIMING)
+hold-cells:
+	$(call run_layout_check,scripts/hold_cells.tcl)
 
 # Flow of each landing, through global placement
 ci-flow:
