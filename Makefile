@@ -33,7 +33,7 @@ CHECK_FLOORPLAN ?= scripts/check_floorplan.tcl
 include tools/tools.mk
 include tools/sim.mk
 
-.PHONY: all synth floorplan place cts route fix finish eco_a eco_b views eqcheck early check-floorplan check-targets ci-flow ci signoff clean FORCE
+.PHONY: all synth floorplan place cts route fix finish eco_a eco_b views eqcheck early check-floorplan check-targets ci-source ci-flow ci signoff clean FORCE
 
 all: place
 
@@ -149,18 +149,29 @@ check-floorplan: $(PLACE_DIR)/kdb.odb
 	@[ -f $(CHECK_FLOORPLAN) ] || { echo "check-floorplan: $(CHECK_FLOORPLAN) not found" >&2; exit 1; }
 	$(call run_layout_check,$(CHECK_FLOORPLAN))
 
+# Source checks of each landing
+ci-source:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/ci
+
 # Flow of each landing, through global placement
+# The three checks of the placed design are independent, so they run side by side.
 ci-flow:
 	$(MAKE) synth
 	$(MAKE) floorplan
 	$(MAKE) place
-	$(MAKE) eqcheck
-	$(MAKE) early
-	$(MAKE) check-floorplan
+	$(MAKE) -j 3 -O line eqcheck early check-floorplan
 
+# Source checks beside the flow
+# The source checks write to a log of their own, printed when they end, to keep the two outputs apart.
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/ci
-	$(MAKE) ci-flow
+	@mkdir -p $(BUILD)
+	@echo "ci: source checks run beside the flow, log in $(BUILD)/ci-source.log"
+	$(MAKE) ci-source > $(BUILD)/ci-source.log 2>&1 & source=$$!; \
+	status=0; \
+	$(MAKE) ci-flow || status=1; \
+	wait $$source || { status=1; echo "ci: source checks failed"; }; \
+	cat $(BUILD)/ci-source.log; \
+	exit $$status
 
 # ECO revisions
 # Each ECO is a patch of the frozen RTL, model, bench and documents, applied in order to a copy of
