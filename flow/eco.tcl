@@ -40,7 +40,14 @@ set_propagated_clock [all_clocks]
 global_route -start_incremental
 
 # Create the new cells
+# The edit list gives plain names, while the database keeps the netlist's escaped brackets (as in
+# u_cdc.pull_hold\[0\]). New cells and nets take the escaped form too, because a name with bare
+# brackets does not match its own pins in the extracted parasitics.
 set created {}
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 proc new_master {name} {
   set master [$::db findMaster $name]
   if {$master == "NULL"} {
@@ -51,7 +58,7 @@ proc new_master {name} {
 
 foreach gate $eco_gates {
   lassign $gate name master_name pins
-  dict set created $name [odb::dbInst_create $block [new_master $master_name] $name]
+  dict set created $name [odb::dbInst_create $block [new_master $master_name] [db_name $name]]
 }
 foreach register $eco_registers {
   lassign $register name master_name clock
@@ -59,7 +66,7 @@ foreach register $eco_registers {
   if {$twin == ""} {
     fail "$master_name of $name has no scan twin"
   }
-  dict set created $name [odb::dbInst_create $block [new_master $twin] $name]
+  dict set created $name [odb::dbInst_create $block [new_master $twin] [db_name $name]]
 }
 
 # Find the net that a source names
@@ -110,7 +117,7 @@ proc source_net {source} {
       set iterm [[dict get $::created $name] findITerm $pin]
       set net [$iterm getNet]
       if {$net == "NULL"} {
-        set net [odb::dbNet_create $::block "${name}_$pin"]
+        set net [odb::dbNet_create $::block [db_name "${name}_$pin"]]
         $iterm connect $net
       }
       return $net
@@ -161,7 +168,7 @@ foreach gate $eco_gates {
   }
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] == "NULL"} {
-      set net [odb::dbNet_create $block "${name}_[[$iterm getMTerm] getName]"]
+      set net [odb::dbNet_create $block [db_name "${name}_[[$iterm getMTerm] getName]"]]
       $iterm connect $net
     }
   }
@@ -209,7 +216,7 @@ for {set round 0} {$round < 6} {incr round} {
         if {$other_inst == $inst} {
           continue
         }
-        set other_name [$other_inst getName]
+        set other_name [plain_name [$other_inst getName]]
         if {[dict exists $created $other_name]} {
           if {[dict exists $positions $other_name]} {
             lassign [dict get $positions $other_name] x y
@@ -292,7 +299,7 @@ foreach register $eco_registers {
   set best "NULL"
   set best_distance 0
   foreach other [$block getInsts] {
-    if {![is_scan_flip_flop [[$other getMaster] getName]] || [dict exists $created [$other getName]]} {
+    if {![is_scan_flip_flop [[$other getMaster] getName]] || [dict exists $created [plain_name [$other getName]]]} {
       continue
     }
     lassign [$other getLocation] other_x other_y
@@ -311,7 +318,7 @@ foreach register $eco_registers {
   }
   set output [$inst findITerm QN]
   if {[$output getNet] == "NULL"} {
-    $output connect [odb::dbNet_create $block "[plain_name $name]_scan_out"]
+    $output connect [odb::dbNet_create $block [db_name "${name}_scan_out"]]
   }
   [$inst findITerm CLK] connect [[$best findITerm CLK] getNet]
   [$inst findITerm SE] connect [[$best findITerm SE] getNet]
@@ -394,7 +401,7 @@ while {[llength $work] > 0} {
       lappend work [$input_net getName]
     }
   }
-  set name [$inst getName]
+  set name [plain_name [$inst getName]]
   if {[dict exists $created $name]} {
     dict unset created $name
     incr unused
