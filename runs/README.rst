@@ -131,3 +131,24 @@ record of their own, linked in the first column.
      - 0
      - 280 added
      - frozen outline
+   * - :doc:`e03 <e03-eco-b-signoff>`
+     - 67f9249
+     - ECO b on the f05 ECO a, full sign-off alone, recorded; failed
+       parasitics, power, ir
+     - +19.9
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 280 added
+     - frozen outline
+   * - :doc:`h01 <h01-hold-cells>`
+     - 67f9249
+     - hold cells of the f05 base by cause
+     -
+     -
+     - 6,042 hold cells
+     -
+     -
+     -
+     - frozen outline

@@ -28,3 +28,17 @@ kdb-eco_a,setup_slack_ns,0.020884
 kdb-eco_a,synth_cells,87480
 kdb-eco_a,timed_endpoints,80096
 kdb-eco_a,wire_length_um,1.20711e+06
+kdb-eco_b,bench_tile_cycles,5438
+kdb-eco_b,cell_area_um2,15986.3
+kdb-eco_b,core_area_um2,57684.5
+kdb-eco_b,die_area_um2,59904.1
+kdb-eco_b,eco_cells,280
+kdb-eco_b,excepted_endpoints,260
+kdb-eco_b,exceptions,10
+kdb-eco_b,hold_slack_ns,0.006889
+kdb-eco_b,max_delays_ns,10.937
+kdb-eco_b,period_ns,0.937
+kdb-eco_b,setup_slack_ns,0.019904
+kdb-eco_b,synth_cells,87604
+kdb-eco_b,timed_endpoints,80108
+kdb-eco_b,wire_length_um,1.21246e+06
