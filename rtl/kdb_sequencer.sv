@@ -865,6 +865,8 @@ module kdb_sequencer #(
         else $error("node write queue overflow");
       assert (leaf_write_count <= 4'(LEAF_WRITES))
         else $error("leaf write queue overflow");
+      assert (!(node_write_now && node_read >= 4'(NODE_WRITES)))
+        else $error("node write taken from queue entry %0d of %0d", node_read, NODE_WRITES);
       assert (!(result_pop && next_slot > 8'd126 && result_split))
         else $error("frontier longer than 128 nodes");
       if (build_state == BUILD_LEVEL && level_idle && any_inner) begin
