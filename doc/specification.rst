@@ -513,3 +513,40 @@ is bit-exact at the ports. It gives the expected result of every test tile
 and an estimate of the cycles. The self-checking testbench is written from
 this document and the interface document. Its runs are listed in the
 testbench notes, and it checks every output beat against the model.
+
+Reads past the end of an array
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL reads an array with an index that is wider than the array in the two
+places below. Synthesis treats a read past the end as a free value, and the
+reference that the equivalence proof builds from the RTL holds an unknown
+value there, which the proof lets match any value. That is sound only because
+no such value is ever used, for the reasons in the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 18 44
+
+   * - read
+     - array
+     - index
+     - why the value is never used
+   * - ``node_writes[node_read]`` in ``kdb_sequencer``, the address and
+       entry of the next node table write
+     - 12 entries
+     - 4 bits
+     - ``node_read`` is ``node_head`` where that is below 12 and 0
+       otherwise, and ``node_head`` wraps from 11 to 0, so entries 12 to 15
+       are never selected. An assertion fails if a node write issues with
+       ``node_read`` at 12 or above.
+   * - ``ring[4*beat_slot + lane]`` in ``kdb_drain``, the lanes of the next
+       output beat
+     - 32 entries
+     - 32-bit integer
+     - ``beat_slot`` has 3 bits and ``lane`` runs from 0 to 3, so the index
+       is at most 31. The reference still guards it with an unknown arm,
+       which no input can reach, and no assertion is needed.
+
+Every other variable index and part select in the RTL stays inside its array
+for every value of its operands. The assertion is armed by ``reset_seen`` like
+the other checks in the RTL, so it runs in every testbench run.
