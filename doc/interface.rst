@@ -421,8 +421,61 @@ Where requests meet
      - Not accepted: ``s_axis_tready`` is low until the last output beat.
    * - ``rst_n`` during a stream transfer
      - The transfer in progress and the rest of the tile are lost.
+   * - ``rst_n`` around a tile's last output beat
+     - The tile's done event can be lost (see below).
    * - ``presetn`` during an APB access
      - The access is abandoned, and ``apb_pready`` is low until the reset
        ends.
    * - ``presetn`` during a build
      - The build completes, as above.
+
+Core reset at the finish push
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A finished tile reaches the APB side only through its status push, and a
+core reset that cuts the push loses the tile's done event. The push request
+rises at the second ``clk`` edge after the last output beat and is held
+until the reset clears it, so the APB side takes it only when a rising
+``pclk`` edge falls in that time. Call edge 0 the rising ``clk`` edge at
+which the last output beat is accepted (``m_axis_tvalid``,
+``m_axis_tready`` and ``m_axis_tlast`` high), and say that ``rst_n`` falls
+in cycle N when it falls after edge N and before edge N + 1. The outcome is
+then as in the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - ``rst_n`` falls in cycle
+     - last output beat
+     - done event
+   * - -3 or earlier
+     - not accepted
+     - Lost with the rest of the tile.
+   * - -2, -1
+     - accepted
+     - Lost.
+   * - 0 to 4
+     - accepted
+     - Kept when a rising ``pclk`` edge falls after edge 2 and no later
+       than edge N + 3, otherwise lost.
+   * - 5 or later
+     - accepted
+     - Kept.
+
+A kept event arrives as a normal push: ``STATUS.TILES`` counts the tile,
+``TILE_POINTS``, ``TILE_TREE`` and ``TILE_CYCLES`` give its figures, and
+``IRQ_STATUS.DONE`` (with ``OVERLONG`` for an overlong tile) is set and
+raises ``apb_irq`` where enabled. When the event is lost, ``STATUS.TILES``,
+the ``TILE_*`` registers and ``IRQ_STATUS`` keep the values of the tile
+before, and no interrupt is raised. In both cases ``STATUS.BUSY`` reads 0
+once the idle push that follows the reset has arrived. In cycles 0 to 4 the
+request is held for N + 1 core cycles, which is shorter than a ``pclk``
+period, so the outcome depends on the phase of the two clocks. A ``pclk``
+edge within the synchronizer's setup and hold time of edge 2 or edge N + 3
+can be taken either way.
+
+The table holds when the push of the tile start has completed by edge 2,
+which takes about 36 core cycles from the first input beat. In a shorter
+tile the finish push waits for it, and every cycle of the table moves later
+by as many cycles as the push waits.
