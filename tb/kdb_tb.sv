@@ -28,6 +28,9 @@ module kdb_tb;
   // so nothing is driven there.
   localparam int SkewPs = 100;
 
+  // A pclk edge this near a core edge may be taken on either side of it
+  localparam real EdgeMarginNs = 0.04;
+
   typedef enum int {
     AtStart,
     AtLoad,
@@ -420,6 +423,7 @@ module kdb_tb;
   // Result sink state
   int sink_ready_percent = 100;
   int sink_stall = 0;
+  bit sink_by_test = 1'b0;
 
   // Reset tracking, edges counted with the pin low and after it rises
   int core_low_edges = 0;
@@ -593,11 +597,22 @@ module kdb_tb;
     end
   end
 
-  // Result sink
+  // Times of the recent pclk rising edges, in ns
+  real pclk_rises[$];
+
+  always @(posedge pclk) begin : pclk_edges
+    pclk_rises.push_back($realtime);
+    if (pclk_rises.size() > 16)
+      void'(pclk_rises.pop_front());
+  end
+
+  // Result sink, which leaves tready to a test that drives it
   initial begin : result_sink
     wait (clocks_ready);
     forever begin
       core_step();
+      if (sink_by_test)
+        continue;
       if (sink_ready_percent >= 100) begin
         m_axis_tready = 1'b1;
       end
@@ -1438,6 +1453,144 @@ module kdb_tb;
       expect_register(RegCtrl, 32'h1, "CTRL after the core reset");
     endtask
 
+    // Whether a pclk rise falls after one time and no later than another, and whether one is too near a bound to tell
+    function automatic bit pclk_rise_between(real opened, real closed, output bit near);
+      bit found;
+      found = 1'b0;
+      near = 1'b0;
+      foreach (pclk_rises[i]) begin
+        if (pclk_rises[i] > opened && pclk_rises[i] <= closed)
+          found = 1'b1;
+        if ((pclk_rises[i] > opened - EdgeMarginNs && pclk_rises[i] < opened + EdgeMarginNs)
+            || (pclk_rises[i] > closed - EdgeMarginNs && pclk_rises[i] < closed + EdgeMarginNs))
+          near = 1'b1;
+      end
+      return found;
+    endfunction
+
+    // Whether taking the held beat three edges from now puts a pclk rise in the cycle after edge 2 (early), or
+    // leaves no pclk rise after edge 2 up to edge 7 (late)
+    function automatic bit pclk_phase_fits(bit late_phase);
+      real edge_two;
+      real rise;
+      edge_two = $realtime - SkewPs / 1000.0 + 5.0 * period_ns;
+      for (int k = 0; k < 4; k++) begin
+        rise = pclk_rises[pclk_rises.size() - 1] + k * pclk_period_ns;
+        if (!late_phase && rise > edge_two + EdgeMarginNs && rise < edge_two + period_ns - EdgeMarginNs)
+          return 1'b1;
+        if (late_phase && rise > edge_two + 5.0 * period_ns - pclk_period_ns + EdgeMarginNs
+            && rise < edge_two - EdgeMarginNs)
+          return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    // Hold the last result beat of a tile, take it at edge 0 of a chosen pclk phase and let rst_n fall in the
+    // given cycle after that edge, then check the done event at the APB side
+    task automatic core_reset_at_last_beat(input Tile tile, input int cycle, input bit late_phase);
+      Flight flight;
+      logic [31:0] status;
+      logic [31:0] value;
+      real push_start;
+      real push_end;
+      bit kept;
+      bit near;
+      bit held;
+      int waited;
+      write_register(RegIrqStatus, 32'h3);
+      done_flights.delete();
+      sink_by_test = 1'b1;
+      fork
+        begin
+          bit aborted;
+          send_tile(tile, aborted);
+        end
+      join_none
+
+      // Take every result beat but the last
+      held = 1'b0;
+      waited = 0;
+      while (!held && waited < TileTimeout) begin
+        core_step();
+        held = m_axis_tvalid && m_axis_tlast;
+        m_axis_tready = !held;
+        waited++;
+      end
+      waited = 0;
+      while (held && !pclk_phase_fits(late_phase) && waited <= 200) begin
+        core_step();
+        waited++;
+      end
+      if (!held || waited > 200) begin
+        report_error($sformatf("tile %s: last result beat never held in the %s pclk phase", tile.name,
+                               choose(late_phase, "late", "early")));
+        sink_by_test = 1'b0;
+        return;
+      end
+
+      // Step from edge -3 on, taking the beat at edge 0 and pulsing rst_n for 8 cycles from the given one
+      push_start = 0.0;
+      push_end = 0.0;
+      for (int edge_number = -3; edge_number < cycle + 8 || edge_number <= 2; edge_number++) begin
+        if (edge_number == 2)
+          push_start = $realtime - SkewPs / 1000.0;
+        if (edge_number == cycle + 3)
+          push_end = $realtime - SkewPs / 1000.0;
+        if (edge_number == cycle)
+          drive_rst_n = 1'b0;
+        m_axis_tready = edge_number == -1;
+        core_step();
+      end
+      drive_rst_n = 1'b1;
+      sink_by_test = 1'b0;
+
+      // Outcome by the interface rules
+      near = 1'b0;
+      if (cycle <= -3) begin
+        kept = 1'b0;
+        if (done_flights.size() != 0)
+          report_error($sformatf("tile %s: last beat accepted with rst_n low from cycle %0d", tile.name, cycle));
+      end
+      else if (done_flights.size() == 0) begin
+        report_error($sformatf("tile %s: last beat not accepted with rst_n low from cycle %0d", tile.name, cycle));
+        return;
+      end
+      else begin
+        flight = done_flights.pop_front();
+        kept = cycle >= 5 || (cycle >= 0 && pclk_rise_between(push_start, push_end, near));
+      end
+
+      // Registers once the idle push of the reset has arrived
+      repeat (2) core_step();
+      wait_input_ready(ReadyTimeout, waited);
+      repeat (20) apb_step();
+      read_register(RegStatus, status);
+      if (status[7:0] != 0)
+        report_error($sformatf("STATUS reads 0x%08h after the core reset, expected idle", status));
+      if (near)
+        kept = status[15:8] == 8'(tile_count + 1);
+      if (status[15:8] != 8'(kept ? tile_count + 1 : tile_count))
+        report_error($sformatf("rst_n low from cycle %0d in the %s pclk phase: STATUS.TILES reads %0d, expected %0d",
+                               cycle, choose(late_phase, "late", "early"), status[15:8],
+                               kept ? tile_count + 1 : tile_count));
+      if (kept) begin
+        tile_count = (tile_count + 1) % 256;
+        last_points = flight.tile.points;
+        last_tree = tree_word(flight.tile);
+        last_cycles = flight.cycles;
+      end
+      expect_register(RegTilePoints, last_points, "TILE_POINTS after a core reset at the last beat");
+      expect_register(RegTileTree, last_tree, "TILE_TREE after a core reset at the last beat");
+      expect_register(RegTileCycles, last_cycles, "TILE_CYCLES after a core reset at the last beat");
+      read_register(RegIrqStatus, value);
+      if (value != {31'd0, kept} || apb_irq != kept)
+        report_error($sformatf("rst_n low from cycle %0d: IRQ_STATUS 0x%08h and apb_irq %0d, expected DONE %0d", cycle,
+                               value, apb_irq, kept));
+      note($sformatf("rst_n low from cycle %0d after the last beat, %s pclk phase: done event %s%s", cycle,
+                     choose(late_phase, "late", "early"), choose(kept, "kept", "lost"),
+                     choose(near, " (pclk edge at a bound, either allowed)", "")));
+    endtask
+
     // Core reset alone at each point of a tile and of the crossings
     task automatic test_core_reset();
       Tile tiles[$];
@@ -1480,6 +1633,17 @@ module kdb_tb;
         settle_after_core_reset(flight);
         run_tile(tiles[5], 1'b1, flight);
       end
+
+      // Each cycle around the last result beat, in both pclk phases, each followed by a full tile
+      note("core reset in each cycle around the last result beat");
+      write_register(RegIrqEnable, 32'h1);
+      for (int late = 0; late < 2; late++) begin
+        for (int cycle = late != 0 ? 0 : -3; cycle <= (late != 0 ? 4 : 5); cycle++) begin
+          core_reset_at_last_beat(tiles[3], cycle, late != 0);
+          run_tile(tiles[0], 1'b1, flight);
+        end
+      end
+      write_register(RegIrqEnable, 32'h0);
     endtask
 
     // APB reset alone in a build and in each pclk cycle of a crossing
