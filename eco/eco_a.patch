@@ -326,10 +326,10 @@ index 3af57fc..8e6534d 100644
        end else begin
          pivot_value <= lower[15:0];
 diff --git a/tb/kdb_tb.sv b/tb/kdb_tb.sv
-index b5082dc..c680a02 100644
+index 3f749ff..5cf2bdd 100644
 --- a/tb/kdb_tb.sv
 +++ b/tb/kdb_tb.sv
-@@ -1106,9 +1106,9 @@ module kdb_tb;
+@@ -1121,9 +1121,9 @@ module kdb_tb;
      task automatic test_directed();
        Tile tiles[$];
        Flight flight;

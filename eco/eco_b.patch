@@ -436,7 +436,7 @@ index 9445840..fdf6457 100644
                next_slot <= 8'd1;
              end else begin
 diff --git a/tb/kdb_tb.sv b/tb/kdb_tb.sv
-index c680a02..c05938f 100644
+index 5cf2bdd..40f2673 100644
 --- a/tb/kdb_tb.sv
 +++ b/tb/kdb_tb.sv
 @@ -20,6 +20,10 @@ module kdb_tb;
@@ -450,7 +450,7 @@ index c680a02..c05938f 100644
    localparam int ErrorLimit = 20;
    localparam int DetailLimit = 4;
  
-@@ -250,6 +254,7 @@ module kdb_tb;
+@@ -253,6 +257,7 @@ module kdb_tb;
      int leaves;
      int depth;
      int overlong;
@@ -458,7 +458,7 @@ index c680a02..c05938f 100644
    endclass
  
    Tile loaded_cases[string];
-@@ -324,14 +329,14 @@ module kdb_tb;
+@@ -327,14 +332,14 @@ module kdb_tb;
      foreach (meta_lines[i])
        meta_lines[i] = '1;
      $readmemh(path, meta_lines);
@@ -476,7 +476,7 @@ index c680a02..c05938f 100644
        return 1'b0;
      end
      tile.points = int'(meta_lines[0]);
-@@ -339,8 +344,9 @@ module kdb_tb;
+@@ -342,8 +347,9 @@ module kdb_tb;
      tile.leaves = int'(meta_lines[2]);
      tile.depth = int'(meta_lines[3]);
      tile.overlong = int'(meta_lines[4]);
@@ -487,7 +487,7 @@ index c680a02..c05938f 100644
        report_error($sformatf("%s: values out of range", path));
        return 1'b0;
      end
-@@ -431,6 +437,9 @@ module kdb_tb;
+@@ -435,6 +441,9 @@ module kdb_tb;
    bit apb_was_reset = 1'b0;
    bit irq_seen_high = 1'b0;
  
@@ -497,7 +497,7 @@ index c680a02..c05938f 100644
    // Result beat check
    function automatic void check_result_beat(Flight flight);
      logic [291:0] expected;
-@@ -501,6 +510,9 @@ module kdb_tb;
+@@ -505,6 +514,9 @@ module kdb_tb;
          active_flight.tile = tiles_by_serial[drive_serial];
          active_flight.serial = drive_serial;
          active_flight.start_cycle = core_cycle;
@@ -507,7 +507,7 @@ index c680a02..c05938f 100644
          if (!quiet_flights)
            note($sformatf("tile %s: first input beat accepted", active_flight.tile.name));
        end
-@@ -808,6 +820,8 @@ module kdb_tb;
+@@ -823,6 +835,8 @@ module kdb_tb;
            read_data = apb_prdata;
            slave_error = apb_pslverr;
            completed = 1'b1;
@@ -516,7 +516,7 @@ index c680a02..c05938f 100644
          end
          apb_step();
        end
-@@ -819,7 +833,7 @@ module kdb_tb;
+@@ -834,7 +848,7 @@ module kdb_tb;
      function automatic logic [31:0] reserved_mask(logic [11:0] address);
        case (address)
          RegId: return 32'h0000_0000;
@@ -525,7 +525,7 @@ index c680a02..c05938f 100644
          RegStatus: return ~32'h0000_FF03;
          RegTilePoints: return ~32'h0000_0FFF;
          RegTileTree: return ~32'h0007_FFFF;
-@@ -966,6 +980,7 @@ module kdb_tb;
+@@ -981,6 +995,7 @@ module kdb_tb;
      task automatic pulse_apb_reset(input int cycles);
        apb_step();
        drive_presetn = 1'b0;
@@ -533,7 +533,7 @@ index c680a02..c05938f 100644
        repeat (cycles) apb_step();
        drive_presetn = 1'b1;
      endtask
-@@ -973,6 +988,7 @@ module kdb_tb;
+@@ -988,6 +1003,7 @@ module kdb_tb;
      task automatic power_up();
        drive_rst_n = 1'b0;
        drive_presetn = 1'b0;
@@ -541,7 +541,7 @@ index c680a02..c05938f 100644
        repeat (8) apb_step();
        drive_presetn = 1'b1;
        core_step();
-@@ -1212,9 +1228,9 @@ module kdb_tb;
+@@ -1227,9 +1243,9 @@ module kdb_tb;
  
        // Read-write registers
        write_register(RegCtrl, 32'hFFFF_FFFE);
@@ -553,7 +553,7 @@ index c680a02..c05938f 100644
        write_register(RegIrqEnable, 32'hFFFF_FFFF);
        expect_register(RegIrqEnable, 32'h3, "IRQ_ENABLE after writing 0xFFFFFFFF");
        write_register(RegIrqEnable, 32'h2);
-@@ -1275,6 +1291,7 @@ module kdb_tb;
+@@ -1290,6 +1306,7 @@ module kdb_tb;
        join_none
        wait_tile_point(AtStart, 0);
        write_register(RegCtrl, 32'h0);
@@ -561,7 +561,7 @@ index c680a02..c05938f 100644
        drained = 1'b0;
        accesses = 0;
        while (!drained) begin
-@@ -1708,6 +1725,102 @@ module kdb_tb;
+@@ -1872,6 +1889,102 @@ module kdb_tb;
          end
        end
      endtask
@@ -664,7 +664,7 @@ index c680a02..c05938f 100644
    endclass
  
    // Watchdog
-@@ -1744,6 +1857,7 @@ module kdb_tb;
+@@ -1908,6 +2021,7 @@ module kdb_tb;
        "apb_reset": bench.test_apb_reset();
        "both_resets": bench.test_both_resets();
        "config": bench.test_config();
