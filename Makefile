@@ -33,7 +33,7 @@ CHECK_FLOORPLAN ?= scripts/check_floorplan.tcl
 include tools/tools.mk
 include tools/sim.mk
 
-.PHONY: all synth floorplan place cts route fix finish eco_a eco_b views equiv early check-floorplan check-targets hold-cells ci-source ci-flow ci signoff clean FORCE
+.PHONY: all synth floorplan place cts route fix finish eco_a eco_b views equiv early check-floorplan check-targets hold-cells ci-source ci-flow ci own-checks signoff clean FORCE
 
 all: place
 
@@ -274,23 +274,43 @@ check-targets: $(FINAL_DIR)/kdb.def
 	tclsh scripts/check_targets.tcl $(BUILD)
 
 # Full sign-off from a clean build, then the project's own checks of each revision's final netlist
-# Every revision is judged even when one before it fails, and the target fails if any did.
+# The main process of one sign-off run holds up to 19 GB, so two runs side by side do not fit in
+# 47 GB. All three revisions are built first, and the runs then go one at a time with SIGNOFF_JOBS
+# jobs each, while the project's own checks of every final netlist run beside the first. Every
+# revision is judged even when one before it fails, and the target fails if any did.
 REVISIONS := kdb kdb-eco_a kdb-eco_b
+SIGNOFF_JOBS ?= 8
 revision_final = $(if $(filter kdb,$(1)),$(BUILD),$(BUILD)/$(subst kdb-,,$(1))/layout)
 revision_synth = $(if $(filter kdb,$(1)),$(SYNTH_DIR)/kdb.v,$(BUILD)/$(subst kdb-,,$(1))/build/synth/kdb.v)
 revision_stages = $(if $(filter kdb,$(1)),place route final,final)
 
-signoff: finish eco_a eco_b
+# Own checks of every revision
+own-checks: finish eco_a eco_b
 	status=0; \
-	for revision in $(REVISIONS); do \
-	  signoff run signoff/$$revision.toml -j $(THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/$$revision || status=1; \
-	done; \
 	$(foreach revision,$(REVISIONS),\
+	  echo "own-checks: $(revision)"; \
 	  $(MAKE) scan-shift NETLIST=$(call revision_final,$(revision))/final/kdb.v \
 	    SCAN_CHAINS=$(call revision_final,$(revision))/place/scan_chains.txt || status=1; \
 	  $(MAKE) xcheck NETLIST=$(call revision_final,$(revision))/final/kdb.v || status=1; \
 	  tclsh scripts/check_targets.tcl $(call revision_final,$(revision)) "$(call revision_stages,$(revision))" \
 	    $(call revision_synth,$(revision)) || status=1;) \
+	exit $$status
+
+signoff: finish eco_a eco_b
+	@mkdir -p $(BUILD)/signoff
+	@echo "signoff: own checks run beside the first sign-off run, log in $(BUILD)/signoff/own-checks.log"
+	$(MAKE) own-checks > $(BUILD)/signoff/own-checks.log 2>&1 & own=$$!; \
+	status=0; \
+	for revision in $(REVISIONS); do \
+	  echo "signoff: $$revision with $(SIGNOFF_JOBS) jobs, from $$(date +%T)"; \
+	  signoff run signoff/$$revision.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/$$revision || status=1; \
+	  if [ -n "$$own" ]; then \
+	    wait $$own || { status=1; echo "signoff: own checks failed"; }; \
+	    cat $(BUILD)/signoff/own-checks.log; \
+	    own=; \
+	  fi; \
+	done; \
+	echo "signoff: done at $$(date +%T)"; \
 	exit $$status
 
 clean:
