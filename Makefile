@@ -173,7 +173,7 @@ ci-flow:
 	$(MAKE) synth
 	$(MAKE) floorplan
 	$(MAKE) place
-	$(MAKE) -j 3 -O line equiv early check-floorplan
+	$(MAKE) -j 3 --output-sync=line equiv early check-floorplan
 
 # Source checks beside the flow
 # The source checks write to a log of their own, printed when they end, to keep the two outputs apart.
