@@ -1,57 +1,353 @@
 Integration notes
 =================
 
-This page is for the chip team that places ``kdb`` twice, once per sensor
-cluster. The ports, formats and registers are in the interface document, and
-the floorplan in the floorplan notes.
+The accelerator carries two ``kdb`` blocks, one per sensor cluster, and both
+are the same flat hard macro of 343.98 x 174.15 um. The ports, stream formats
+and registers are given in the Lemur-KDB interface, and the derivation of the
+outline in the floorplan notes. Each figure below names the section of the
+Lemur-KDB specification or interface, or the run of the runs table, that it
+comes from. Build figures come from the f05 build, a clean checkout of commit
+67f9249.
 
 Placement and pins
 ------------------
 
-The block is a 2:1 rectangle, long axis east-west. Its input stream pins are
-on the west edge and its result stream pins on the east edge, both in the
-upper half, and APB, scan, clocks and resets on the north edge, with the
-clocks near the middle. Place the block so that its east edge faces the
-neighbor-search engine and its west edge the voxel filter. The pin order is
-written by the floorplan stage to ``build/floorplan/kdb_pins.tcl``, and
-``make views`` lists it edge by edge for the hand-off.
+Place the block so that its west edge faces the voxel filter and its east
+edge the neighbor-search engine. The input stream enters on the west edge and
+the result stream leaves on the east edge, both in the band above the macro
+row. APB, scan, the clocks and the resets are on the north edge, with the two
+clocks at its middle. The south edge has no pins (specification, Floorplan).
 
-The block routes signals on M2 to M7. M8 and M9 hold its power mesh, and its
-supply pins are the M9 straps, so the chip's grid joins it from above M9.
-Keep chip routing off M8 and M9 over the block.
-
-Clocks and resets
------------------
+The positions in the table are measured from the die's south-west corner in
+the f05 build. The ECO revisions keep every pin, its layer and the pin order,
+as their frozen checks show (e01, e03).
 
 .. list-table::
    :header-rows: 1
 
-   * - port
-     - what the chip provides
+   * - ports
+     - pins
+     - edge
+     - layer
+     - span (um)
+   * - ``s_axis_*``
+     - 291
+     - west
+     - M4
+     - y 87.28 to 168.97
+   * - ``m_axis_*``
+     - 293
+     - east
+     - M4
+     - y 87.28 to 115.31
+   * - ``apb_*``, ``scan_*``, ``rst_n``, ``presetn``
+     - 117
+     - north
+     - M5
+     - x 5.10 to 338.80
+   * - ``clk``, ``pclk``
+     - 2
+     - north
+     - M5
+     - x 170.80 and 173.20
+   * - ``VDD``, ``VSS``
+     - 16 straps each
+     - top face
+     - M9
+     - see Supply
+
+The floorplan stage writes the pin placement to
+``build/floorplan/kdb_pins.tcl``, and ``make views`` lists the pin order edge
+by edge for the hand-off.
+
+The block routes its signals on M2 to M7. M8 and M9 hold its power mesh, and
+its supply pins are the M9 straps, so your grid joins it from above. Keep chip
+routing off M8 and M9 over the block.
+
+Supply
+------
+
+The M9 straps run north-south over the full core height and alternate
+between VSS and VDD. They are laid by the power grid script
+(``flow/pdn.tcl``), and the table gives them as they stand in the final
+layout of the f05 build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - straps
+     - 16 VDD and 16 VSS
+   * - width
+     - 1.6 um
+   * - pitch of the straps of one net
+     - 21.6 um
+   * - gap from a VSS strap to the VDD strap east of it
+     - 2.0 um
+   * - first strap centres from the west die edge
+     - VSS at 7.56 um, VDD at 11.16 um
+   * - extent
+     - y 2.15 to 172.00 um
+
+Connect your grid to all 32 straps. The block's IR drop was found with an
+ideal supply on each of the 16 pin shapes of each net, so the figure covers
+the block's own grid and holds only when every strap is fed.
+
+The specification (Floorplan) sets a static drop of at most 2% per rail. Read
+that limit as the budget of the whole path from the chip's supply to the
+cells, so the drop in your grid up to the straps adds to the block's own. At
+0.7 V the limit is 14 mV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - VDD
+     - VSS
+     - source
+   * - limit per rail
+     - 2% (14 mV)
+     - 2% (14 mV)
+     - specification, Floorplan
+   * - drop in the block's own grid, base revision
+     - 0.92% (6.45 mV)
+     - 0.69% (4.84 mV)
+     - f04, f05
+   * - drop in the block's own grid, ECO a
+     - 0.92% (6.45 mV)
+     - 0.69% (4.84 mV)
+     - e01
+   * - left to the chip's grid at the straps
+     - 1.08% (7.55 mV)
+     - 1.31% (9.16 mV)
+     - limit less the block's drop
+   * - power on the workload, TT
+     - 107.9 mW
+     -
+     - f04, e01
+
+ECO b's drop and power have not been measured, because its sign-off run (e03)
+stopped before the power and IR checks.
+
+Clocks
+------
+
+``clk`` and ``pclk`` are asynchronous. They meet only in two handshakes whose
+request and acknowledge pass two-flip-flop synchronizers (specification,
+Clocks and resets), so the block needs no phase relation between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - period
+     - setup, hold uncertainty
+     - source
    * - ``clk``
-     - 1.067 GHz, one eighth of the memory fabric's LPDDR5X-8533 rate
+     - 1.067 GHz
+     - 937 ps
+     - 28 ps, 8 ps
+     - specification, Timing budgets
    * - ``pclk``
-     - 200 MHz, asynchronous to ``clk``
-   * - ``rst_n``, ``presetn``
-     - asynchronous, active low, at least 8 ``clk`` and 4 ``pclk`` cycles,
-       with both clocks running
+     - 200 MHz
+     - 5.0 ns
+     - 150 ps, 8 ps
+     - specification, Timing budgets
+   * - both in scan shift
+     - 100 MHz
+     - 10 ns
+     - as above
+     - specification, Clocks and resets
 
-Each reset is synchronized inside the block, so both may come straight from
-the chip's reset controller. The port budgets that the block was built to
-are the specification's (timing budgets), counted from the mean clock
-arrival at the block's registers.
+The port budgets below count from the mean arrival of the clock at the
+block's registers, not from the clock pin. The table gives that arrival, and
+the port registers are clocked within 14.2 ps of it (f04). The ECO revisions
+keep the base revision's clock tree, and e01 found the same arrivals within
+0.1 ps.
 
-The result stream leaves only 300 ps inside the block, so the chip must keep
-its own side of ``m_axis`` within the 609 ps budget, with the search engine
-across the die.
+.. list-table::
+   :header-rows: 1
+
+   * - mean arrival after the clock pin
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 239 ps
+     - 175 ps
+     - 141 ps
+   * - ``pclk``
+     - 63 ps
+     - 46 ps
+     - 36 ps
+
+These are the base revision's sign-off figures in f05.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and synchronized inside
+the block by two flip-flops, so you can drive them straight from the chip's
+reset controller. The block's other flip-flops have synchronous resets or
+none, so both clocks must run for the whole reset. A reset takes effect at
+the second rising edge of its clock after the pin falls, and ends at the
+second rising edge after it rises. Either reset can be applied alone, and the
+interface document (Resets) gives what each does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - minimum length
+     - source
+   * - ``rst_n``
+     - ``clk``
+     - 8 ``clk`` cycles (7.5 ns)
+     - interface, Resets
+   * - ``presetn``
+     - ``pclk``
+     - 4 ``pclk`` cycles (20 ns)
+     - interface, Resets
+
+Apply both to return the block to its state after power-up.
+
+Port budgets
+------------
+
+The chip's side of a port, from the launching register to the pin or from
+the pin to the capturing register, must fit the budget in the table. The
+block's side takes what is left of the period after the budget and the setup
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - chip's side
+     - left inside the block
+     - source
+   * - ``s_axis_tvalid``, ``s_axis_tdata``, ``s_axis_tkeep``,
+       ``s_axis_tlast`` in, ``s_axis_tready`` out
+     - ``clk``
+     - 375 ps
+     - 534 ps
+     - specification, Timing budgets
+   * - ``m_axis_tready`` in, the other ``m_axis`` ports out
+     - ``clk``
+     - 609 ps
+     - 300 ps
+     - specification, Timing budgets
+   * - ``apb_*``, in and out
+     - ``pclk``
+     - 2.5 ns
+     - 2.35 ns
+     - specification, Timing budgets
+   * - ``rst_n``
+     - ``clk``
+     - 375 ps (40% of the period)
+     - 534 ps
+     - functional constraints
+   * - ``presetn``
+     - ``pclk``
+     - 2.0 ns (40% of the period)
+     - 2.85 ns
+     - functional constraints
+
+The constraints apply each budget as the maximum input or output delay of
+the port's clock, referred to the register whose clock arrives nearest the
+mean, and take 0 as the minimum delay. Hold was therefore checked with
+nothing added outside the block, so the chip's side must not be faster than
+0 ps from that same arrival. Every input was timed driven by a
+``BUFx4_ASAP7_75t_R`` and every output loaded with 8 fF. The timing models
+of ``make views`` leave the driving cell out, so your own drivers are timed
+in its place.
+
+The result stream leaves 300 ps inside the block, so every ``m_axis`` output
+comes from a flip-flop at the east edge and ``m_axis_tready`` reaches only
+the read pointer of the drain's output buffer. Keep the chip's side of
+``m_axis``, its wires and the search engine's registers included, within
+609 ps.
 
 Scan
 ----
 
-``scan_en`` shifts 16 chains: ``scan_in[14:0]`` to ``scan_out[14:0]`` on
-``clk`` and ``scan_in[15]`` to ``scan_out[15]`` on ``pclk``, both clocks at
-10 ns. Tie ``scan_en`` low in functional use. The chain lengths are written
-by the placement stage to ``build/place/scan_chains.txt``.
+Every flip-flop is on one of 16 scan chains (specification, Test). Chain n
+runs from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 14 shift on
+``clk`` and chain 15 on ``pclk``, and no chain crosses between the clocks,
+so the two shift clocks need no phase relation.
+
+Hold ``scan_en`` high for the whole shift and run both clocks at 10 ns.
+``scan_en`` also drives the test enable of every clock gate, so the gated
+registers shift with the rest. Tie ``scan_en`` low in functional use, where
+the functional constraints hold it at 0 and ``scan_out`` reads 0. In the
+shift constraints every port takes 4.0 ns (40% of the period) outside the
+block.
+
+The lengths come from the chain lists that placement and each ECO write
+(``place/scan_chains.txt``) in the f05 build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - base
+     - ECO a
+     - ECO b
+   * - 0 to 4
+     - ``clk``
+     - 1,273
+     - 1,273
+     - 1,273
+   * - 5, 6, 8, 10 to 14
+     - ``clk``
+     - 1,272
+     - 1,272
+     - 1,272
+   * - 7
+     - ``clk``
+     - 1,272
+     - 1,273
+     - 1,273
+   * - 9
+     - ``clk``
+     - 1,272
+     - 1,272
+     - 1,273
+   * - 15
+     - ``pclk``
+     - 105
+     - 105
+     - 107
+   * - all
+     -
+     - 19,190
+     - 19,191
+     - 19,194
+
+A full load takes 1,273 shift cycles. Each ECO puts a new flip-flop into the
+chain of a neighbour on the same clock, so no chain end moves. The ASAP7 scan
+flip-flop has only an inverted output, so a chain of odd length returns the
+inverse of the data shifted in. ``make scan-shift`` on ECO b's final netlist
+of f05 reported chains 0 to 4, 7, 9 and 15 as inverting.
+
+Estimates
+---------
+
+The kit's SRAM views are typical only. They serve every corner with a 10%
+derate, twice the standard one (specification, Timing budgets), so these
+figures are estimates:
+
+- the slack of every path that starts or ends at an SRAM, at SS and FF, and
+  the timing model arcs that pass through one,
+- the power on the workload (107.9 mW), whose SRAM share is only what the
+  views and the sign-off settings give, and which leaves out glitches because
+  its activity comes from a simulation without cell delays (e01),
+- the IR drop (0.92% on VDD), which rests on that power.
 
 Views
 -----
@@ -62,10 +358,11 @@ routed wires, the SDC, a timing model for each of the SS, TT and FF corners
 and the pin order (``kdb_pin_order.txt``, edge by edge). Each timing model is
 written in a session with that corner alone, so that the fast model never
 takes the slow clock-to-output, and from constraints without the port
-driving cell, which the top gives itself. The SRAM views of the kit are
-typical only, so every timing figure that rests on them is an estimate.
+driving cell, which the top gives itself.
 
 The ECO revisions are delivered as their routed databases
 (``build/eco_a/layout/final`` and ``build/eco_b/layout/final``), built by
 ``make eco_a`` and ``make eco_b``. They keep the base revision's outline,
-pins and clock tree, so the base views serve for floorplanning the chip.
+pins and clock tree, so the base views serve for floorplanning the chip. The
+ECO revisions, their changes and their status are described in ECO
+revisions.
