@@ -152,3 +152,13 @@ record of their own, linked in the first column.
      -
      -
      - frozen outline
+   * - :doc:`r01 <r01-closing-signoff>`
+     - 6ef2434
+     - clean checkout to GDS for all three revisions, ``make signoff``
+     - +19.6 (base)
+     - 0
+     - +6.9 (base)
+     - 0
+     - 0 (base)
+     - 105,608 placed (base)
+     - frozen outline
