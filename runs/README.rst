@@ -142,6 +142,16 @@ record of their own, linked in the first column.
      - 0
      - 280 added
      - frozen outline
+   * - :doc:`e04 <e04-eco-b-power>`
+     - 6ef2434
+     - ECO b of r01, sign-off power only, recorded
+     -
+     -
+     -
+     -
+     -
+     - 107.93 mW
+     - frozen outline
    * - :doc:`h01 <h01-hold-cells>`
      - 67f9249
      - hold cells of the f05 base by cause

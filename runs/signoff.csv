@@ -38,6 +38,7 @@ kdb-eco_b,exceptions,10
 kdb-eco_b,hold_slack_ns,0.006889
 kdb-eco_b,max_delays_ns,10.937
 kdb-eco_b,period_ns,0.937
+kdb-eco_b,power_mw,107.927
 kdb-eco_b,setup_slack_ns,0.019904
 kdb-eco_b,synth_cells,87604
 kdb-eco_b,timed_endpoints,80108
