@@ -18,10 +18,10 @@ with ``runs/signoff.csv``.
 Power ran to the end on the new names and passed its four items, at
 107.93 mW against 107.92 mW for ECO a (e01). The fifth item failed because a
 pending row stood over a passing item, so a pending row that is no longer a
-miss stops the sign-off. In a run of eleven minutes before it (stopped by
-hand once the timing sessions had read the parasitics), the slow corner's
-timing session found every pin of the two new flip-flops in the parasitics,
-where e03's had warned of each.
+miss stops the sign-off. In an earlier run of ``--only parasitics,power,ir``
+on the same layout built at 343b2d4, stopped by hand after 21 minutes to
+free the machine for r01, the slow corner's timing session found every pin
+of the two new flip-flops in the parasitics, where e03's had warned of each.
 
 The three ECO b rows were taken out of ``signoff/pending`` before r01's ECO
 b run started, so that run judges them. ``ir`` has not run on the new names
