@@ -165,10 +165,10 @@ record of their own, linked in the first column.
    * - :doc:`r01 <r01-closing-signoff>`
      - 6ef2434
      - clean checkout to GDS for all three revisions, ``make signoff``
-     - +19.6 (base)
+     - +19.6 (base), +20.9 (ECO a)
      - 0
-     - +6.9 (base)
+     - +6.9 (base, ECO a)
      - 0
-     - 0 (base)
+     - 0 (base, ECO a)
      - 105,608 placed (base)
      - frozen outline

@@ -23,6 +23,16 @@ Verdicts
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS kdb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    signoff: kdb-eco_a with 8 jobs, from 20:13:29
+   PASS  equiv        6 of 6 items passed, 537 s
+   PASS  frozen       9 of 9 items passed, 732 s
+   PASS  drc          3 of 3 items passed, 2466 s
+   PASS  power        4 of 4 items passed, 2517 s
+   PASS  ir           2 of 2 items passed, 3106 s
+   PASS  slack        36 of 36 items passed, 3135 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS kdb-eco_a: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   signoff: kdb-eco_b with 8 jobs, from 21:36:05
 
 The project's own checks passed on all three final netlists: 16 scan chains
 shift in each (longest 1,273 flip-flops), the four-state reset check finds
@@ -42,31 +52,31 @@ Figures
      - ECO b
    * - setup slack at SS (limit 0)
      - +19.6 ps
-     - not ended
+     - +20.9 ps
      - not ended
    * - hold slack at FF (limit 0)
      - +6.9 ps
-     - not ended
+     - +6.9 ps
      - not ended
    * - power, sustained workload
      - 107.91 mW
-     - not ended
+     - 107.92 mW
      - not ended
    * - static IR drop (limit 2%)
      - 0.92%
-     - not ended
+     - 0.92%
      - not ended
    * - DRC markers in the judged 126 of 630 windows
      - 0
-     - not ended
+     - 0
      - not ended
    * - cells added, resized or moved (limit 400)
      - not applicable
-     - not ended
+     - 237 (182 added, 52 resized, 3 moved)
      - not ended
    * - tile cycles (limit 6,000)
      - 5,438
-     - not ended
+     - 5,438
      - not ended
    * - placed cells
      - 105,608
@@ -101,17 +111,17 @@ A sampler read the resident memory of the whole ``make`` process tree every
      - 25.0 GB (16.3 GB in the main process)
    * - ECO a sign-off
      - 20:13
-     - not ended
-     - not ended
+     - 83
+     - 28.1 GB (19.3 GB in the main process)
    * - ECO b sign-off
-     - not ended
+     - 21:36
      - not ended
      - not ended
 
 In the base run the largest checks were routing (8.0 GB), timing (7.4 GB),
-rtl (5.0 GB) and grid (4.4 GB). With eight jobs the run held 25 GB at most,
-against 27.4 GB for ECO b's run with four (e03), so the jobs raised neither
-the peak nor the risk of a second run beside it. The mutants and drc checks,
+rtl (5.0 GB) and grid (4.4 GB). With eight jobs the base and ECO a runs held
+25.0 and 28.8 GB at most, against 27.4 GB for ECO b's run with four jobs
+(e03), so the extra jobs raised the peak little. The mutants and drc checks,
 which run many small jobs, ended 31 and 42 minutes into the run, against
 103 and 102 minutes in e03, and the whole run took 89 minutes against 103.
 
@@ -122,8 +132,7 @@ constrained, exceptions) ended 31 minutes after the slack, and routing
 ended last, at 88 minutes. The machine's load stayed between 7 and 9 of its 15 cores,
 which is as busy as one run can keep it. Two runs side by side would keep it
 busier but need about 50 GB at their peaks, more than the machine's 47. The
-sign-off runs of ECO a and ECO b had not ended when this record was
-written.
+sign-off run of ECO b had not ended when this record was written.
 
 Hold cells by cause
 -------------------
