@@ -165,10 +165,10 @@ record of their own, linked in the first column.
    * - :doc:`r01 <r01-closing-signoff>`
      - 6ef2434
      - clean checkout to GDS for all three revisions, ``make signoff``
-     - +19.6 (base), +20.9 (ECO a)
+     - +19.6 (base), +20.9 (ECO a), +19.9 (ECO b)
      - 0
-     - +6.9 (base, ECO a)
+     - +6.9 (all three)
      - 0
-     - 0 (base, ECO a)
+     - 0 (all three)
      - 105,608 placed (base)
      - frozen outline

@@ -28,11 +28,32 @@ Verdicts
    PASS  drc          3 of 3 items passed, 2466 s
    PASS  power        4 of 4 items passed, 2517 s
    PASS  ir           2 of 2 items passed, 3106 s
+   PASS  parasitics   3 of 3 items passed, 3131 s
    PASS  slack        36 of 36 items passed, 3135 s
    PASS  goals        3 of 3 items passed, 0 s
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS kdb-eco_a: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  equiv        6 of 6 items passed, 563 s
+   PASS  frozen       9 of 9 items passed, 724 s
+   PASS  power        4 of 4 items passed, 2523 s
+   PASS  drc          3 of 3 items passed, 2559 s
+   PASS  parasitics   3 of 3 items passed, 3251 s
+   PASS  slack        36 of 36 items passed, 3257 s
+   PASS  ir           2 of 2 items passed, 3432 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS kdb-eco_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
    signoff: kdb-eco_b with 8 jobs, from 21:36:05
+   PASS  equiv        6 of 6 items passed, 563 s
+   PASS  frozen       9 of 9 items passed, 724 s
+   PASS  power        4 of 4 items passed, 2523 s
+   PASS  drc          3 of 3 items passed, 2559 s
+   PASS  parasitics   3 of 3 items passed, 3251 s
+   PASS  slack        36 of 36 items passed, 3257 s
+   PASS  ir           2 of 2 items passed, 3432 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS kdb-eco_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The project's own checks passed on all three final netlists: 16 scan chains
 shift in each (longest 1,273 flip-flops), the four-state reset check finds
@@ -53,31 +74,31 @@ Figures
    * - setup slack at SS (limit 0)
      - +19.6 ps
      - +20.9 ps
-     - not ended
+     - +19.9 ps
    * - hold slack at FF (limit 0)
      - +6.9 ps
      - +6.9 ps
-     - not ended
+     - +6.9 ps
    * - power, sustained workload
      - 107.91 mW
      - 107.92 mW
-     - not ended
+     - 107.93 mW
    * - static IR drop (limit 2%)
      - 0.92%
      - 0.92%
-     - not ended
+     - 0.92%
    * - DRC markers in the judged 126 of 630 windows
      - 0
      - 0
-     - not ended
+     - 0
    * - cells added, resized or moved (limit 400)
      - not applicable
      - 237 (182 added, 52 resized, 3 moved)
-     - not ended
+     - 280 (280 added, 0 resized, 0 moved)
    * - tile cycles (limit 6,000)
      - 5,438
      - 5,438
-     - not ended
+     - 5,438
    * - placed cells
      - 105,608
      - 105,739
@@ -115,8 +136,8 @@ A sampler read the resident memory of the whole ``make`` process tree every
      - 28.1 GB (19.3 GB in the main process)
    * - ECO b sign-off
      - 21:36
-     - not ended
-     - not ended
+     - 89
+     - 28.2 GB (19.1 GB in the main process)
 
 In the base run the largest checks were routing (8.0 GB), timing (7.4 GB),
 rtl (5.0 GB) and grid (4.4 GB). With eight jobs the base and ECO a runs held
@@ -132,7 +153,7 @@ constrained, exceptions) ended 31 minutes after the slack, and routing
 ended last, at 88 minutes. The machine's load stayed between 7 and 9 of its 15 cores,
 which is as busy as one run can keep it. Two runs side by side would keep it
 busier but need about 50 GB at their peaks, more than the machine's 47. The
-sign-off run of ECO b had not ended when this record was written.
+whole ``make signoff`` took 4 h 35 min, within the five hours asked of it.
 
 Hold cells by cause
 -------------------
