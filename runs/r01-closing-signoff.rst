@@ -129,7 +129,7 @@ A sampler read the resident memory of the whole ``make`` process tree every
    * - base sign-off, own checks beside it
      - 18:45
      - 89
-     - 25.0 GB (16.3 GB in the main process)
+     - 24.4 GB (15.9 GB in the main process)
    * - ECO a sign-off
      - 20:13
      - 83
@@ -140,8 +140,8 @@ A sampler read the resident memory of the whole ``make`` process tree every
      - 28.2 GB (19.1 GB in the main process)
 
 In the base run the largest checks were routing (8.0 GB), timing (7.4 GB),
-rtl (5.0 GB) and grid (4.4 GB). With eight jobs the base and ECO a runs held
-25.0 and 28.8 GB at most, against 27.4 GB for ECO b's run with four jobs
+rtl (5.0 GB) and grid (4.4 GB). With eight jobs the three runs held
+24.4, 28.1 and 28.2 GB at most, against 27.4 GB for ECO b's run with four jobs
 (e03), so the extra jobs raised the peak little. The mutants and drc checks,
 which run many small jobs, ended 31 and 42 minutes into the run, against
 103 and 102 minutes in e03, and the whole run took 89 minutes against 103.
