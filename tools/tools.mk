@@ -50,6 +50,17 @@ define run_layout_in
 	laypnr -exit -no_splash -threads $(THREADS) -log $(1)/$(2)/$(2).log flow/$(2).tcl
 endef
 
+# One hand-off view session of a finished layout
+# run_view LAYOUT, VIEW FOLDER, LOG NAME, SETTINGS: sessions of one layout run side by side, so each
+# writes a log of its own
+define run_view
+	$(call need_tool,laypnr)
+	@echo "views: $(3) of $(1) into $(2) on $(THREADS) threads"
+	@mkdir -p $(2)/logs
+	$(4) BUILD_DIR=$(1) VIEW_DIR=$(2) FUNC_SDC=$(FUNC_SDC) \
+	laypnr -exit -no_splash -threads $(THREADS) -log $(2)/logs/$(3).log flow/views.tcl
+endef
+
 # Layout scripts that only read a database
 define run_layout_check
 	$(call need_tool,laypnr)
