@@ -33,7 +33,7 @@ CHECK_FLOORPLAN ?= scripts/check_floorplan.tcl
 include tools/tools.mk
 include tools/sim.mk
 
-.PHONY: all synth floorplan place cts route fix finish eco_a eco_b views equiv early check-floorplan check-targets hold-cells ci-source ci-flow ci own-checks signoff clean FORCE
+.PHONY: all synth floorplan place cts route fix finish eco_a eco_b views readback port-arcs equiv early check-floorplan check-targets hold-cells ci-source ci-flow ci own-checks signoff clean FORCE
 
 all: place
 
@@ -115,7 +115,7 @@ fix: $(FIX_DIR)/kdb.odb
 $(FINAL_DIR)/inputs.sha: FORCE $(FIX_DIR)/kdb.odb
 	$(call stamp,$(FIX_DIR)/kdb.odb $(FLOW_COMMON) flow/finish.tcl scripts/picture.py,$(LAYOUT_VERSION))
 
-$(FINAL_DIR)/kdb.def $(FINAL_DIR)/kdb.gds &: $(FINAL_DIR)/inputs.sha
+$(FINAL_DIR)/kdb.def $(FINAL_DIR)/kdb.gds $(FINAL_DIR)/kdb_pin_order.txt &: $(FINAL_DIR)/inputs.sha
 	$(call run_layout,finish)
 
 finish: $(FINAL_DIR)/kdb.def
@@ -259,27 +259,118 @@ ECO_B_OPTIONS := --exact 'u_apb_regs.ctrl_leaf_size*' --rebuild 'u_sequencer.nex
 $(eval $(call eco_revision,eco_a,eco/eco_a.patch,$(BUILD),$(PLACE_DIR)/scan_chains.txt,))
 $(eval $(call eco_revision,eco_b,eco/eco_a.patch eco/eco_b.patch,$(BUILD)/eco_a/layout,$(BUILD)/eco_a/layout/place/scan_chains.txt,$(ECO_B_OPTIONS)))
 
-# Hand-off views of the base revision
-# Each corner's timing model is written in a session of its own, and the slow one also writes the
-# LEF, SPEF, SDC, netlist, GDS and pin order.
+# Hand-off views of every revision
+# The open extraction writes each revision's parasitics, which every view session then reads. Each
+# corner's timing model is written in a session of its own. The base revision also gives the
+# abstract, both modes' constraints and the pin order, which the ECOs keep, and each ECO gives its
+# database and DEF.
 VIEWS_DIR := $(BUILD)/views
+VIEW_INPUTS := flow/views.tcl flow/setup.tcl flow/routed.tcl $(FUNC_SDC) $(SHIFT_SDC)
+BASE_VIEWS := $(addprefix $(VIEWS_DIR)/kdb/,kdb_SS.lib kdb_TT.lib kdb_FF.lib kdb.spef kdb.v kdb.lef \
+	kdb_func.sdc kdb_shift.sdc kdb.gds kdb_pin_order.txt)
+ECO_VIEWS = $(addprefix $(VIEWS_DIR)/kdb-$(1)/,kdb_SS.lib kdb_FF.lib kdb.spef kdb.v kdb.odb kdb.def kdb.gds)
 
-$(VIEWS_DIR)/kdb_%.lib: $(FINAL_DIR)/kdb.def flow/views.tcl flow/routed.tcl
-	$(call run_layout_in,$(BUILD),views,VIEW_CORNER=$*)
+# view_spef LAYOUT, VIEW FOLDER: the parasitics of a finished layout
+define view_spef
+	@echo "views: parasitics of $(1) into $(2)"
+	@mkdir -p $(2)/logs
+	BUILD_DIR=$(1) VIEW_DIR=$(2) openroad -no_splash -exit -threads $(THREADS) -log $(2)/logs/spef.log \
+		flow/views_spef.tcl > /dev/null
+endef
 
-views: $(VIEWS_DIR)/kdb_SS.lib $(VIEWS_DIR)/kdb_TT.lib $(VIEWS_DIR)/kdb_FF.lib
+$(VIEWS_DIR)/kdb/kdb.spef: $(FINAL_DIR)/kdb.def flow/views_spef.tcl
+	$(call view_spef,$(BUILD),$(VIEWS_DIR)/kdb)
+
+$(VIEWS_DIR)/kdb/kdb_%.lib: $(VIEWS_DIR)/kdb/kdb.spef $(VIEW_INPUTS)
+	$(call run_view,$(BUILD),$(VIEWS_DIR)/kdb,model_$*,VIEW_CORNER=$* VIEW_OUTPUTS=lib VIEW_SDC=$(FUNC_SDC))
+
+$(VIEWS_DIR)/kdb/kdb.v $(VIEWS_DIR)/kdb/kdb.lef &: $(VIEWS_DIR)/kdb/kdb.spef $(VIEW_INPUTS)
+	$(call run_view,$(BUILD),$(VIEWS_DIR)/kdb,handoff,VIEW_CORNER=SS VIEW_OUTPUTS="netlist lef" VIEW_SDC=$(FUNC_SDC))
+
+$(VIEWS_DIR)/kdb/kdb_%.sdc: $(VIEWS_DIR)/kdb/kdb.spef $(VIEW_INPUTS)
+	$(call run_view,$(BUILD),$(VIEWS_DIR)/kdb,sdc_$*,VIEW_CORNER=SS VIEW_OUTPUTS=sdc \
+		VIEW_SDC=constraints/kdb_$*.sdc VIEW_SDC_NAME=kdb_$*.sdc)
+
+$(VIEWS_DIR)/kdb/kdb.gds $(VIEWS_DIR)/kdb/kdb_pin_order.txt: $(VIEWS_DIR)/kdb/%: $(FINAL_DIR)/kdb.def
+	@mkdir -p $(@D)
+	cp $(FINAL_DIR)/$* $@
+
+# eco_views NAME: the views of an ECO revision from its finished layout
+define eco_views
+$(VIEWS_DIR)/kdb-$(1)/kdb.spef: $$($(1)_DIR)/layout/final/kdb.def flow/views_spef.tcl
+	$$(call view_spef,$$($(1)_DIR)/layout,$(VIEWS_DIR)/kdb-$(1))
+
+$(VIEWS_DIR)/kdb-$(1)/kdb_%.lib: $(VIEWS_DIR)/kdb-$(1)/kdb.spef $$(VIEW_INPUTS)
+	$$(call run_view,$$($(1)_DIR)/layout,$(VIEWS_DIR)/kdb-$(1),model_$$*,VIEW_CORNER=$$* VIEW_OUTPUTS=lib VIEW_SDC=$$(FUNC_SDC))
+
+$(VIEWS_DIR)/kdb-$(1)/kdb.v: $(VIEWS_DIR)/kdb-$(1)/kdb.spef $$(VIEW_INPUTS)
+	$$(call run_view,$$($(1)_DIR)/layout,$(VIEWS_DIR)/kdb-$(1),handoff,VIEW_CORNER=SS VIEW_OUTPUTS=netlist VIEW_SDC=$$(FUNC_SDC))
+
+$(addprefix $(VIEWS_DIR)/kdb-$(1)/,kdb.odb kdb.def kdb.gds): $(VIEWS_DIR)/kdb-$(1)/%: $$($(1)_DIR)/layout/final/kdb.def
+	@mkdir -p $$(@D)
+	cp $$($(1)_DIR)/layout/final/$$* $$@
+endef
+
+$(eval $(call eco_views,eco_a))
+$(eval $(call eco_views,eco_b))
+
+views: $(BASE_VIEWS) $(call ECO_VIEWS,eco_a) $(call ECO_VIEWS,eco_b)
+	@echo "views: written to $(VIEWS_DIR)"
+
+# Hand-off constraints read back beside the sign-off run
+# Each mode and corner is timed in a fresh session from the views' netlist, parasitics and
+# constraints alone, and its worst setup and hold slack must lie within 2 ps of the sign-off run's.
+# The views and the run's report are read as they stand, never rebuilt.
+SIGNOFF_REPORT ?= $(BUILD)/signoff/kdb/report.json
+
+readback:
+	@[ -f $(SIGNOFF_REPORT) ] || { echo "readback: no sign-off report $(SIGNOFF_REPORT)" >&2; exit 1; }
+	status=0; \
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    VIEW_DIR=$(VIEWS_DIR)/kdb READBACK_MODE=$$mode READBACK_CORNER=$$corner SIGNOFF_REPORT=$(SIGNOFF_REPORT) \
+	      sta -no_splash -exit scripts/sdc_readback.tcl 2>&1 | grep -E '^(readback|ERROR)' || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+# Port slacks of each timing model beside those of its routed design
+# Both sides take the same clocks, loads and zero external delays, at a few ports of each stream and
+# of APB. The views are read as they stand, never rebuilt.
+ARCS_TOLERANCE_PS ?= 2
+ARCS_VIEWS := kdb:SS kdb:TT kdb:FF kdb-eco_a:SS kdb-eco_a:FF kdb-eco_b:SS kdb-eco_b:FF
+
+port-arcs:
+	@mkdir -p $(VIEWS_DIR)/arcs
+	status=0; \
+	for view in $(ARCS_VIEWS); do \
+	  revision=$${view%%:*}; corner=$${view##*:}; \
+	  out=$(VIEWS_DIR)/arcs/$${revision}_$$corner; \
+	  echo "port-arcs: $$revision at $$corner"; \
+	  for source in model routed; do \
+	    VIEW_DIR=$(VIEWS_DIR)/$$revision ARCS_CORNER=$$corner ARCS_SOURCE=$$source ARCS_OUT=$${out}_$$source.txt \
+	      ARCS_MODEL=$${out}_model.txt ARCS_TOLERANCE_PS=$(ARCS_TOLERANCE_PS) \
+	      sta -no_splash -exit scripts/port_arcs.tcl > $${out}_$$source.log 2>&1 \
+	      || { status=1; grep ERROR $${out}_$$source.log; }; \
+	  done; \
+	  sed -n '/^port /,$$p' $${out}_routed.log; \
+	done; \
+	exit $$status
 
 # Targets that sign-off does not measure, on the finished build
 check-targets: $(FINAL_DIR)/kdb.def
 	tclsh scripts/check_targets.tcl $(BUILD)
 
-# Full sign-off from a clean build, then the project's own checks of each revision's final netlist
+# Full sign-off from a clean build, the project's own checks of each revision and the hand-off views
 # The main process of one sign-off run holds up to 19 GB, so two runs side by side do not fit in
 # 47 GB. All three revisions are built first, and the runs then go one at a time with SIGNOFF_JOBS
-# jobs each, while the project's own checks of every final netlist run beside the first. Every
-# revision is judged even when one before it fails, and the target fails if any did.
+# jobs each. The project's own checks of every final netlist and the views, two sessions at a time,
+# run beside the first, and the checks of the views, which read the first run's report, beside the
+# second. Every revision is judged even when one before it fails, and the target fails if any did.
+# SIGNOFF_FLAGS passes more options to each run, such as --release.
 REVISIONS := kdb kdb-eco_a kdb-eco_b
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 revision_final = $(if $(filter kdb,$(1)),$(BUILD),$(BUILD)/$(subst kdb-,,$(1))/layout)
 revision_synth = $(if $(filter kdb,$(1)),$(SYNTH_DIR)/kdb.v,$(BUILD)/$(subst kdb-,,$(1))/build/synth/kdb.v)
 revision_stages = $(if $(filter kdb,$(1)),place route final,final)
@@ -298,18 +389,27 @@ own-checks: finish eco_a eco_b
 
 signoff: finish eco_a eco_b
 	@mkdir -p $(BUILD)/signoff
-	@echo "signoff: own checks run beside the first sign-off run, log in $(BUILD)/signoff/own-checks.log"
+	@echo "signoff: own checks and views run beside the first sign-off run, logs in $(BUILD)/signoff"
 	$(MAKE) own-checks > $(BUILD)/signoff/own-checks.log 2>&1 & own=$$!; \
+	$(MAKE) -j 2 views $(addprefix -o ,$(FINAL_DIR)/kdb.def $(eco_a_DIR)/layout/final/kdb.def \
+	  $(eco_b_DIR)/layout/final/kdb.def) > $(BUILD)/signoff/views.log 2>&1 & views=$$!; \
 	status=0; \
 	for revision in $(REVISIONS); do \
 	  echo "signoff: $$revision with $(SIGNOFF_JOBS) jobs, from $$(date +%T)"; \
-	  signoff run signoff/$$revision.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/$$revision || status=1; \
+	  signoff run signoff/$$revision.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/$$revision \
+	    $(SIGNOFF_FLAGS) || status=1; \
 	  if [ -n "$$own" ]; then \
 	    wait $$own || { status=1; echo "signoff: own checks failed"; }; \
 	    cat $(BUILD)/signoff/own-checks.log; \
 	    own=; \
+	    wait $$views || { status=1; echo "signoff: views failed"; }; \
+	    tail -n 1 $(BUILD)/signoff/views.log; \
+	    echo "signoff: views checks run beside the next run, log in $(BUILD)/signoff/views-checks.log"; \
+	    $(MAKE) -k readback port-arcs > $(BUILD)/signoff/views-checks.log 2>&1 & checks=$$!; \
 	  fi; \
 	done; \
+	wait $$checks || { status=1; echo "signoff: views checks failed"; }; \
+	grep -E '^(readback|port|ERROR)' $(BUILD)/signoff/views-checks.log || true; \
 	echo "signoff: done at $$(date +%T)"; \
 	exit $$status
 

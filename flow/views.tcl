@@ -1,80 +1,96 @@
 # Hand-off views
 
+set view_dir [file normalize $::env(VIEW_DIR)]
 set view_corner $::env(VIEW_CORNER)
-set result_dir [file normalize $::env(BUILD_DIR)]/views
-file mkdir $result_dir
+set view_outputs $::env(VIEW_OUTPUTS)
+set view_sdc [file normalize $::env(VIEW_SDC)]
+file mkdir $view_dir
 
-# Take the port drivers out of the constraints
-# The top gives its own drivers, and a driving cell here would be counted into every arc of the
-# timing model. The copy sits beside the original, since the constraints source files by path.
-set sdc_source [file normalize $::env(FUNC_SDC)]
-set handle [open $sdc_source]
-set sdc_text [read $handle]
-close $handle
-set sdc_copy [file rootname $sdc_source]_views_$view_corner.sdc
-set handle [open $sdc_copy w]
-foreach line [split $sdc_text "\n"] {
-  if {![regexp {^\s*set_driving_cell\s} $line]} {
-    puts $handle $line
+# Take the port drivers out of the constraints of a timing model
+# The chip gives its own drivers, and a driving cell here would be counted into every arc of the
+# model.
+set ::env(FUNC_SDC) $view_sdc
+if {"lib" in $view_outputs} {
+  set handle [open $view_sdc]
+  set sdc_text [read $handle]
+  close $handle
+  file mkdir $view_dir/logs
+  set sdc_copy $view_dir/logs/[file rootname [file tail $view_sdc]]_${view_corner}_no_drivers.sdc
+  set handle [open $sdc_copy w]
+  foreach line [split $sdc_text "\n"] {
+    if {![regexp {^\s*set_driving_cell\s} $line]} {
+      puts $handle $line
+    }
   }
+  close $handle
+  set ::env(FUNC_SDC) $sdc_copy
 }
-close $handle
-set ::env(FUNC_SDC) $sdc_copy
 
-# Read the design at one corner
-# The timing model is written in a session of one corner, since with several loaded the fast view
-# takes the slow clock-to-output.
+# Read the finished design
+# A timing model is written in a session of one corner, since with several loaded the fast model
+# takes the slow clock-to-output. The constraints are written with the slow and fast corners loaded,
+# so that the register that the port budgets count from lies near the mean clock arrival at both.
 set timing_corners [list $view_corner]
+if {"sdc" in $view_outputs} {
+  set timing_corners {SS FF}
+}
 set input_stage final
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/routed.tcl
-file delete $sdc_copy
-set block [ord::get_db_block]
-
 set_propagated_clock [all_clocks]
-extract_routed
-write_timing_model -library_name kdb_$view_corner $result_dir/kdb_$view_corner.lib
-puts "views: wrote $result_dir/kdb_$view_corner.lib"
 
-# Write the corner-free views once, with the slow corner
-if {$view_corner == "SS"} {
-  write_spef $result_dir/kdb.spef
-  write_sdc $result_dir/kdb.sdc
-  write_abstract_lef $result_dir/kdb.lef
-  write_verilog $result_dir/kdb.v
-  file copy -force $build_dir/final/kdb.gds $result_dir/kdb.gds
+# Read the parasitics of the views
+# They come from the open extraction, whose figures sign-off shares, and are read once for each
+# corner of the session.
+foreach corner $timing_corners {
+  read_spef -corner $corner $view_dir/kdb.spef
+}
 
-  # Write the pin order, edge by edge
-  # Pins run west to east on the north and south edges and south to north on the east and west edges.
-  set dbu [$block getDbUnitsPerMicron]
-  set die [$block getDieArea]
-  set pins {}
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} {
+# Write the timing model
+if {"lib" in $view_outputs} {
+  write_timing_model -library_name kdb_$view_corner $view_dir/kdb_$view_corner.lib
+  puts "views: wrote $view_dir/kdb_$view_corner.lib"
+}
+
+# Write the netlist
+if {"netlist" in $view_outputs} {
+  write_verilog $view_dir/kdb.v
+  puts "views: wrote $view_dir/kdb.v"
+}
+
+# Write the stand-alone constraints
+# The written file holds the constraints as the timer resolved them: values, object names and the
+# register clock pins that the port budgets count from, with no variable, procedure or sourced file.
+# They are read again on the extracted wires first, since the register whose clock arrival lies
+# nearest the mean is chosen when they are read.
+if {"sdc" in $view_outputs} {
+  set sdc_name $::env(VIEW_SDC_NAME)
+  read_constraints
+  write_sdc -no_timestamp $view_dir/${sdc_name}.raw
+
+  # Drop the corner's library from the port drivers, and one-line commands written once for each corner
+  # The driving cell is then found in whichever corner the reader loads.
+  set handle [open $view_dir/${sdc_name}.raw]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set handle [open $view_dir/$sdc_name w]
+  set written {}
+  foreach line $lines {
+    regsub {^(set_driving_cell) -library \S+ } $line {\1 } line
+    if {[regexp {^set_.*[^\\]$} $line] && [dict exists $written $line]} {
       continue
     }
-    foreach bpin [$bterm getBPins] {
-      set box [$bpin getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      set distances [list [expr {$y - [$die yMin]}] south [expr {[$die yMax] - $y}] north \
-        [expr {$x - [$die xMin]}] west [expr {[$die xMax] - $x}] east]
-      set edge [lindex [lsort -integer -stride 2 -index 0 $distances] 1]
-      set along [expr {$edge in {north south} ? $x : $y}]
-      lappend pins [list $edge $along [$bterm getName] $x $y]
-    }
+    puts $handle $line
+    dict set written $line 1
   }
-  set out [open $result_dir/kdb_pin_order.txt w]
-  puts $out "# edge position name x_um y_um"
-  foreach edge {north east south west} {
-    set position 0
-    foreach pin [lsort -integer -index 1 [lsearch -all -inline -index 0 $pins $edge]] {
-      lassign $pin edge along name x y
-      puts $out [format "%s %d %s %.3f %.3f" $edge $position $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-      incr position
-    }
-  }
-  close $out
-  puts "views: wrote the SPEF, SDC, LEF, netlist, GDS and pin order to $result_dir"
+  close $handle
+  file delete $view_dir/${sdc_name}.raw
+  puts "views: wrote $view_dir/$sdc_name"
+}
+
+# Write the abstract
+if {"lef" in $view_outputs} {
+  write_abstract_lef $view_dir/kdb.lef
+  puts "views: wrote $view_dir/kdb.lef"
 }

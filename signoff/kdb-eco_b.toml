@@ -26,3 +26,8 @@ reason = "the ECO adds only the flip-flops listed, each on an existing clock lea
 figure = "eco_cells"
 value = "cells_added + cells_resized + cells_moved"
 max = 400
+
+# pin order handed to the chip, which the ECO keeps
+[[rebuilt]]
+committed = "doc/kdb_pin_order.txt"
+built = "$build/eco_b/layout/final/kdb_pin_order.txt"

@@ -12,3 +12,8 @@ synth = "$build/synth/kdb.v"
 def = "$build/final/kdb.def"
 gds = "$build/final/kdb.gds"
 
+
+# pin order handed to the chip, equal to the one that the finished layout gives
+[[rebuilt]]
+committed = "doc/kdb_pin_order.txt"
+built = "$build/final/kdb_pin_order.txt"
