@@ -33,16 +33,6 @@ Verdicts
    PASS  goals        3 of 3 items passed, 0 s
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS kdb-eco_a: 30 passed; not applicable: antenna, rebuilt, levels, faults
-   PASS  equiv        6 of 6 items passed, 563 s
-   PASS  frozen       9 of 9 items passed, 724 s
-   PASS  power        4 of 4 items passed, 2523 s
-   PASS  drc          3 of 3 items passed, 2559 s
-   PASS  parasitics   3 of 3 items passed, 3251 s
-   PASS  slack        36 of 36 items passed, 3257 s
-   PASS  ir           2 of 2 items passed, 3432 s
-   PASS  goals        3 of 3 items passed, 0 s
-   PASS  record       17 of 17 items passed, 0 s
-   SIGNOFF PASS kdb-eco_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
    signoff: kdb-eco_b with 8 jobs, from 21:36:05
    PASS  equiv        6 of 6 items passed, 563 s
    PASS  frozen       9 of 9 items passed, 724 s
