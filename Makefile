@@ -353,7 +353,7 @@ port-arcs:
 	      sta -no_splash -exit scripts/port_arcs.tcl > $${out}_$$source.log 2>&1 \
 	      || { status=1; grep ERROR $${out}_$$source.log; }; \
 	  done; \
-	  sed -n '/^port /,$$p' $${out}_routed.log; \
+	  sed -n '/^port  *dir /,$$p' $${out}_routed.log; \
 	done; \
 	exit $$status
 
@@ -409,7 +409,7 @@ signoff: finish eco_a eco_b
 	  fi; \
 	done; \
 	wait $$checks || { status=1; echo "signoff: views checks failed"; }; \
-	grep -E '^(readback|port|ERROR)' $(BUILD)/signoff/views-checks.log || true; \
+	grep -E '^(readback|port-arcs:|port arcs: the|ERROR)' $(BUILD)/signoff/views-checks.log || true; \
 	echo "signoff: done at $$(date +%T)"; \
 	exit $$status
 
