@@ -172,3 +172,14 @@ record of their own, linked in the first column.
      - 0 (all three)
      - 105,608 placed (base)
      - frozen outline
+   * - :doc:`r02 <r02-release>`
+     - bf0df78
+     - release 1.0: clean checkout to GDS and views for all three revisions,
+       ``make signoff SIGNOFF_FLAGS=--release``
+     - +19.6 (base), +20.9 (ECO a), +19.9 (ECO b)
+     - 0
+     - +6.9 (all three)
+     - 0
+     - 0 (all three)
+     - 105,608 placed (base)
+     - frozen outline
