@@ -6,8 +6,8 @@ are the same flat hard macro of 343.98 x 174.15 um. The ports, stream formats
 and registers are given in the Lemur-KDB interface, and the derivation of the
 outline in the floorplan notes. Each figure below names the section of the
 Lemur-KDB specification or interface, or the run of the runs table, that it
-comes from. Build figures come from the f05 build, a clean checkout of commit
-67f9249.
+comes from. Build and sign-off figures come from the release run r02, one
+``make signoff`` of release 1.0 (commit bf0df78) from a clean checkout.
 
 Placement and pins
 ------------------
@@ -19,8 +19,8 @@ row. APB, scan, the clocks and the resets are on the north edge, with the two
 clocks at its middle. The south edge has no pins (specification, Floorplan).
 
 The positions in the table are measured from the die's south-west corner in
-the f05 build. The ECO revisions keep every pin, its layer and the pin order,
-as their frozen checks show (e01, e03).
+r02. The ECO revisions keep every pin, its layer and the pin order, as their
+frozen checks and the pin order check show (r02).
 
 .. list-table::
    :header-rows: 1
@@ -56,9 +56,8 @@ as their frozen checks show (e01, e03).
      - M9
      - see Supply
 
-The floorplan stage writes the pin placement to
-``build/floorplan/kdb_pins.tcl``, and ``make views`` lists the pin order edge
-by edge for the hand-off.
+The pin order of all 703 signal pins, edge by edge with each pin's centre and
+layer, is in ``doc/kdb_pin_order.txt`` (see Views).
 
 The block routes its signals on M2 to M7. M8 and M9 hold its power mesh, and
 its supply pins are the M9 straps, so your grid joins it from above. Keep chip
@@ -70,7 +69,7 @@ Supply
 The M9 straps run north-south over the full core height and alternate
 between VSS and VDD. They are laid by the power grid script
 (``flow/pdn.tcl``), and the table gives them as they stand in the final
-layout of the f05 build.
+layout of r02.
 
 .. list-table::
    :header-rows: 1
@@ -110,25 +109,18 @@ cells, so the drop in your grid up to the straps adds to the block's own. At
      - 2% (14 mV)
      - 2% (14 mV)
      - specification, Floorplan
-   * - drop in the block's own grid, base revision
+   * - drop in the block's own grid, each revision
      - 0.92% (6.45 mV)
      - 0.69% (4.84 mV)
-     - f04, f05
-   * - drop in the block's own grid, ECO a
-     - 0.92% (6.45 mV)
-     - 0.69% (4.84 mV)
-     - e01
+     - r02
    * - left to the chip's grid at the straps
      - 1.08% (7.55 mV)
      - 1.31% (9.16 mV)
      - limit less the block's drop
    * - power on the workload, TT
-     - 107.9 mW
+     - 107.91, 107.92 and 107.93 mW
      -
-     - f04, e01
-
-ECO b's drop and power have not been measured, because its sign-off run (e03)
-stopped before the power and IR checks.
+     - r02, base, ECO a and ECO b
 
 Clocks
 ------
@@ -163,9 +155,9 @@ Clocks and resets), so the block needs no phase relation between them.
 
 The port budgets below count from the mean arrival of the clock at the
 block's registers, not from the clock pin. The table gives that arrival, and
-the port registers are clocked within 14.2 ps of it (f04). The ECO revisions
-keep the base revision's clock tree, and e01 found the same arrivals within
-0.1 ps.
+the port registers are clocked within 14.2 ps of it (r02). The ECO revisions
+keep the base revision's clock tree, and their port registers are clocked
+within 14.1 and 14.0 ps of the same mean (r02).
 
 .. list-table::
    :header-rows: 1
@@ -183,7 +175,7 @@ keep the base revision's clock tree, and e01 found the same arrivals within
      - 46 ps
      - 36 ps
 
-These are the base revision's sign-off figures in f05.
+These are the base revision's sign-off figures in r02.
 
 Resets
 ------
@@ -288,7 +280,7 @@ shift constraints every port takes 4.0 ns (40% of the period) outside the
 block.
 
 The lengths come from the chain lists that placement and each ECO write
-(``place/scan_chains.txt``) in the f05 build.
+(``place/scan_chains.txt``) in r02.
 
 .. list-table::
    :header-rows: 1
@@ -333,7 +325,7 @@ A full load takes 1,273 shift cycles. Each ECO puts a new flip-flop into the
 chain of a neighbour on the same clock, so no chain end moves. The ASAP7 scan
 flip-flop has only an inverted output, so a chain of odd length returns the
 inverse of the data shifted in. ``make scan-shift`` on ECO b's final netlist
-of f05 reported chains 0 to 4, 7, 9 and 15 as inverting.
+in r02 reported chains 0 to 4, 7, 9 and 15 as inverting.
 
 Estimates
 ---------
@@ -343,7 +335,8 @@ derate, twice the standard one (specification, Timing budgets), so these
 figures are estimates:
 
 - the slack of every path that starts or ends at an SRAM, at SS and FF, and
-  the timing model arcs that pass through one,
+  the timing model arcs that pass through one (no port path of the block
+  does),
 - the power on the workload (107.9 mW), whose SRAM share is only what the
   views and the sign-off settings give, and which leaves out glitches because
   its activity comes from a simulation without cell delays (e01),
@@ -352,17 +345,65 @@ figures are estimates:
 Views
 -----
 
-``make views`` writes the hand-off views of the base revision to
-``build/views``: the GDS, the LEF abstract, the netlist, the SPEF of the
-routed wires, the SDC, a timing model for each of the SS, TT and FF corners
-and the pin order (``kdb_pin_order.txt``, edge by edge). Each timing model is
-written in a session with that corner alone, so that the fast model never
-takes the slow clock-to-output, and from constraints without the port
-driving cell, which the top gives itself.
+``make views`` writes the hand-off views of every revision to
+``build/views/REVISION``, and ``make signoff`` builds them beside its first
+sign-off run. The LEF abstract, the constraints and the pin order are the
+base revision's, since the ECO revisions keep its outline, pins and clock
+tree.
 
-The ECO revisions are delivered as their routed databases
-(``build/eco_a/layout/final`` and ``build/eco_b/layout/final``), built by
-``make eco_a`` and ``make eco_b``. They keep the base revision's outline,
-pins and clock tree, so the base views serve for floorplanning the chip. The
-ECO revisions, their changes and their status are described in ECO
-revisions.
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - ``kdb``
+     - ``kdb-eco_a``, ``kdb-eco_b``
+   * - GDS, netlist, SPEF
+     - yes
+     - yes
+   * - routed database and DEF
+     - (``build/final``)
+     - yes
+   * - timing model
+     - SS, TT, FF
+     - SS, FF
+   * - LEF abstract
+     - yes
+     - the base revision's
+   * - constraints, functional and scan shift
+     - ``kdb_func.sdc``, ``kdb_shift.sdc``
+     - the base revision's
+   * - pin order
+     - ``kdb_pin_order.txt``
+     - the base revision's
+
+The pin order lists every signal pin edge by edge, with its position, centre
+and layer. The finishing stage writes it, and its committed copy,
+``doc/kdb_pin_order.txt``, is held equal to the one just built by each
+revision's sign-off.
+
+The SPEF comes from the open extraction with the kit's via resistances,
+which gives the same parasitics as sign-off. Each timing model is written in
+a session with that corner alone, so that the fast model never takes the
+slow clock-to-output, and from constraints without the port driving cell,
+which you give yourself. The models hold no derate: apply your own 5% OCV to
+them as to any cell.
+
+The constraints stand alone. Each holds values and object names only, with
+no variable, procedure or sourced file, and the port budgets are referred to
+a register clock pin whose arrival lies near the mean at both SS and FF.
+``make readback`` times each mode at SS and FF in a fresh OpenSTA session
+from the netlist, SPEF and constraints of the views, and holds the worst
+setup and hold slack within 2 ps of the sign-off run. OpenSTA passes no
+clock edge through a clock gate whose test enable is held at 1, so in scan
+shift the read-back holds ``scan_en`` at its loads instead of the port; do
+the same in your own shift-mode timing, or the gated registers go untimed.
+
+``make port-arcs`` compares each timing model with its routed netlist at
+13 ports (the first and last data bits, valid and ready of each stream, and
+five APB ports), under the same clocks, 8 fF loads, derates and zero
+external delays. It fails where a model gives more than 2 ps more slack than
+the routed netlist. A model that gives less is pessimistic and is listed.
+The model writer leaves out exceptions that name an endpoint, which here are
+the bounds between the two clocks' registers. A port path that crossed the
+clocks would therefore stand in a model without its bound; none of the
+compared ports has one.
