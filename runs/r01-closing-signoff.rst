@@ -1,5 +1,5 @@
 r01: all three revisions from a clean checkout, one ``make signoff``
-===================================================================
+====================================================================
 
 ``make signoff THREADS=4`` ran at commit 6ef2434 on a clean working tree
 with an empty build folder, from 18:30:34. It builds all three revisions to

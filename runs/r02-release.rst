@@ -1,5 +1,5 @@
 r02: release 1.0, all three revisions and their views from a clean checkout
-==========================================================================
+===========================================================================
 
 Release 1.0 is commit bf0df78. ``make signoff THREADS=4
 SIGNOFF_FLAGS=--release`` ran at that commit on a clean working tree with an
