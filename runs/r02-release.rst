@@ -212,7 +212,40 @@ fresh OpenSTA sessions:
 
 ``make port-arcs`` compared each of the seven timing models with its routed
 netlist at 13 ports, under the same clocks, 8 fF loads, 5% derates and zero
-external delays. No model was more than 2 ps optimistic at any of the 182
+external delays. The base revision's SS model, in ps:
+
+.. code-block:: text
+
+   port               dir    check     model    routed      diff
+   s_axis_tdata[0]    input  setup     944.0     944.0      +0.0
+   s_axis_tdata[0]    input  hold     -105.9    -105.1      -0.8
+   s_axis_tdata[255]  input  setup     928.7     928.7      +0.0
+   s_axis_tdata[255]  input  hold      -95.4     -94.9      -0.5
+   s_axis_tvalid      input  setup     726.6     727.0      -0.4
+   s_axis_tvalid      input  hold      -98.7     -93.1      -5.6 pessimistic
+   s_axis_tready      output setup     334.7     334.9      -0.2
+   s_axis_tready      output hold      501.7     501.8      -0.1
+   m_axis_tdata[0]    output setup     487.3     487.8      -0.5
+   m_axis_tdata[0]    output hold      345.1     345.3      -0.2
+   m_axis_tdata[255]  output setup     475.4     476.1      -0.7
+   m_axis_tdata[255]  output hold      350.4     355.1      -4.7 pessimistic
+   m_axis_tvalid      output setup     475.1     475.6      -0.5
+   m_axis_tvalid      output hold      350.3     350.4      -0.1
+   m_axis_tready      input  setup     901.4     901.7      -0.3
+   m_axis_tready      input  hold     -124.3    -116.1      -8.2 pessimistic
+   apb_paddr[2]       input  setup    4646.0    4646.2      -0.2
+   apb_paddr[2]       input  hold       58.7      58.7      +0.0
+   apb_psel           input  setup    4589.4    4589.4      +0.0
+   apb_psel           input  hold       49.8      49.9      -0.1
+   apb_pwdata[0]      input  setup    4912.3    4912.4      -0.1
+   apb_pwdata[0]      input  hold       13.4      13.8      -0.4
+   apb_prdata[0]      output setup    4771.0    4771.1      -0.1
+   apb_prdata[0]      output hold      187.1     187.1      +0.0
+   apb_pready         output setup    4641.5    4641.8      -0.3
+   apb_pready         output hold      285.2     285.3      -0.1
+   port arcs: the SS model is within 2 ps of the routed design or below it at 26 port checks
+
+Over all seven models, no model was more than 2 ps optimistic at any of the 182
 port checks. Where a model differed by more than 2 ps it was pessimistic, on
 hold only:
 
