@@ -5,7 +5,8 @@ SIM_COMMAND = poppy sim -nospecify --timescale 1ns/1ps --threads $(THREADS)
 SIM_DIR = $(BUILD)/sim
 SIM_CELLS = $(SIM_DIR)/cells/cells.f
 STDCELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-SCAN_CHAINS ?= $(PLACE_DIR)/scan_chains.txt
+SCAN_CHAINS ?= $(CTS_DIR)/scan_chains.txt
+XCHECK_SOURCE ?= .
 
 .PHONY: scan-shift xcheck
 
@@ -36,8 +37,8 @@ scan-shift: $(SIM_CELLS) $(NETLIST)
 	SIM_COMMAND="$(SIM_COMMAND)" SIM_CELLS=$(SIM_CELLS) \
 	  scripts/scan_shift.sh $(NETLIST) $(SCAN_CHAINS) $(BUILD)/scan
 
-# Check the control outputs after reset, in the RTL and in a netlist
+# Check the control outputs after reset, in the RTL of XCHECK_SOURCE and in a netlist
 xcheck: $(SIM_CELLS) $(NETLIST)
 	@command -v poppy >/dev/null || { echo "poppy not found on PATH" >&2; exit 1; }
-	SIM_COMMAND="$(SIM_COMMAND)" SIM_CELLS=$(SIM_CELLS) \
+	SIM_COMMAND="$(SIM_COMMAND)" SIM_CELLS=$(SIM_CELLS) XCHECK_SOURCE=$(XCHECK_SOURCE) \
 	  scripts/xcheck.sh $(BUILD)/xcheck rtl $(NETLIST)

@@ -58,6 +58,11 @@ read_sdc -read_dir /opt/signoff $sdc
 # Keep the clock gates that the source places
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
+# Gate the clock of each register group that shares a load enable
+# Groups of 8 to 32 flops share one gate, placed by layout beside its group. The test enable of
+# every gate is scan_en, as in the source's own gates.
+set_clock_gating -cells ICGx2_ASAP7_75t_R -min_bits 8 -max_bits 32
+
 # Build
 synthesize -stages $out/stages
 
