@@ -33,7 +33,7 @@ CHECK_FLOORPLAN ?= scripts/check_floorplan.tcl
 include tools/tools.mk
 include tools/sim.mk
 
-.PHONY: all synth floorplan place cts route fix finish eco_a eco_b views readback port-arcs equiv early check-floorplan check-targets hold-cells ci-source ci-flow ci own-checks signoff clean FORCE
+.PHONY: all synth floorplan place cts route fix finish eco_a eco_b views readback port-arcs equiv early check-floorplan check-targets hold-cells power-split buffer-trace ci-source ci-flow ci own-checks signoff clean FORCE
 
 all: place
 
@@ -88,7 +88,7 @@ place: $(PLACE_DIR)/kdb.odb
 $(CTS_DIR)/inputs.sha: FORCE $(PLACE_DIR)/kdb.odb
 	$(call stamp,$(PLACE_DIR)/kdb.odb $(FLOW_COMMON) flow/cts.tcl,$(LAYOUT_VERSION))
 
-$(CTS_DIR)/kdb.odb &: $(CTS_DIR)/inputs.sha
+$(CTS_DIR)/kdb.odb $(CTS_DIR)/scan_chains.txt &: $(CTS_DIR)/inputs.sha
 	$(call run_layout,cts)
 
 cts: $(CTS_DIR)/kdb.odb
@@ -163,6 +163,21 @@ hold-cells: export HOLD_TIMING := $(HOLD_TIMING)
 hold-cells:
 	$(call run_layout_check,scripts/hold_cells.tcl)
 
+# Power of a finished sign-off run in parts
+# POWER_RUN names the run's folder, and POWER_NETLIST the netlist that it judged, so that the
+# inverters on flip-flop outputs count apart from the logic.
+POWER_RUN ?= $(BUILD)/signoff/kdb
+POWER_NETLIST ?= $(FINAL_DIR)/kdb.v
+
+power-split:
+	python3 scripts/power_split.py $(POWER_RUN) --netlist $(POWER_NETLIST) --out $(POWER_RUN)/power_split.tsv
+
+# Setup buffers of a finished layout by driver, fan-out and span
+TRACE_DEF ?= $(FINAL_DIR)/kdb.def
+
+buffer-trace:
+	TRACE_DEF=$(TRACE_DEF) openroad -no_splash -exit -threads $(THREADS) scripts/buffer_trace.tcl
+
 # Source checks of each landing
 ci-source:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/ci
@@ -222,7 +237,7 @@ $$($(1)_DIR)/edits.tcl: $$($(1)_DIR)/build/synth/kdb.v $(3)/fix/kdb.odb scripts/
 	python3 scripts/eco_netlist.py --base $(3)/fix/kdb.v --new $$< $$(addprefix --lef ,$$(ECO_LEFS)) \
 		$$(addprefix --lib ,$$(ECO_LIBS)) --prefix $(1) --inserted-port 'scan_out*' $(5) --out $$@
 
-$$($(1)_DIR)/layout/route/kdb.odb $$($(1)_DIR)/layout/place/scan_chains.txt &: $$($(1)_DIR)/edits.tcl \
+$$($(1)_DIR)/layout/route/kdb.odb $$($(1)_DIR)/layout/cts/scan_chains.txt &: $$($(1)_DIR)/edits.tcl \
 		$(3)/fix/kdb.odb $(4) flow/eco.tcl flow/routed.tcl
 	rm -rf $$($(1)_DIR)/layout
 	mkdir -p $$($(1)_DIR)/layout/start
@@ -256,8 +271,8 @@ endef
 # slot count, which read a net driven anew. The first is copied whole and the second built alone.
 ECO_B_OPTIONS := --exact 'u_apb_regs.ctrl_leaf_size*' --rebuild 'u_sequencer.next_slot*'
 
-$(eval $(call eco_revision,eco_a,eco/eco_a.patch,$(BUILD),$(PLACE_DIR)/scan_chains.txt,))
-$(eval $(call eco_revision,eco_b,eco/eco_a.patch eco/eco_b.patch,$(BUILD)/eco_a/layout,$(BUILD)/eco_a/layout/place/scan_chains.txt,$(ECO_B_OPTIONS)))
+$(eval $(call eco_revision,eco_a,eco/eco_a.patch,$(BUILD),$(CTS_DIR)/scan_chains.txt,))
+$(eval $(call eco_revision,eco_b,eco/eco_a.patch eco/eco_b.patch,$(BUILD)/eco_a/layout,$(BUILD)/eco_a/layout/cts/scan_chains.txt,$(ECO_B_OPTIONS)))
 
 # Hand-off views of every revision
 # The open extraction writes each revision's parasitics, which every view session then reads. Each
@@ -374,6 +389,7 @@ SIGNOFF_FLAGS ?=
 revision_final = $(if $(filter kdb,$(1)),$(BUILD),$(BUILD)/$(subst kdb-,,$(1))/layout)
 revision_synth = $(if $(filter kdb,$(1)),$(SYNTH_DIR)/kdb.v,$(BUILD)/$(subst kdb-,,$(1))/build/synth/kdb.v)
 revision_stages = $(if $(filter kdb,$(1)),place route final,final)
+revision_source = $(if $(filter kdb,$(1)),.,$(BUILD)/$(subst kdb-,,$(1))/source)
 
 # Own checks of every revision
 own-checks: finish eco_a eco_b
@@ -381,8 +397,9 @@ own-checks: finish eco_a eco_b
 	$(foreach revision,$(REVISIONS),\
 	  echo "own-checks: $(revision)"; \
 	  $(MAKE) scan-shift NETLIST=$(call revision_final,$(revision))/final/kdb.v \
-	    SCAN_CHAINS=$(call revision_final,$(revision))/place/scan_chains.txt || status=1; \
-	  $(MAKE) xcheck NETLIST=$(call revision_final,$(revision))/final/kdb.v || status=1; \
+	    SCAN_CHAINS=$(call revision_final,$(revision))/cts/scan_chains.txt || status=1; \
+	  $(MAKE) xcheck NETLIST=$(call revision_final,$(revision))/final/kdb.v \
+	    XCHECK_SOURCE=$(call revision_source,$(revision)) || status=1; \
 	  tclsh scripts/check_targets.tcl $(call revision_final,$(revision)) "$(call revision_stages,$(revision))" \
 	    $(call revision_synth,$(revision)) || status=1;) \
 	exit $$status

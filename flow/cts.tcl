@@ -97,8 +97,11 @@ proc iterm_center {iterm} {
 }
 
 # Hang each SRAM on the register tree
-# Each SRAM gets a buffer like the nearest leaf buffer, fed from that buffer's input net, so that
-# its clock arrives with the registers'. The buffer stands next to the SRAM's clock pin.
+# Each SRAM gets a buffer like the one that drives the nearest leaf buffer, fed from that buffer's
+# input net, so that its clock arrives about one buffer ahead of the registers'. The SRAM inputs
+# need 50 ps of hold against a register's 27 ps clock-to-output at the fast corner, and the earlier
+# clock takes part of that from hold cells, while the read data, registered on arrival, has several
+# hundred ps of setup to spare. The buffer stands next to the SRAM's clock pin.
 set dbu [$block getDbUnitsPerMicron]
 set leaves_by_port {}
 foreach entry $sram_clocks {
@@ -124,11 +127,17 @@ foreach entry $sram_clocks {
     }
   }
   set feed [[$best findITerm A] getNet]
+  set copy [$best getMaster]
+  set feed_driver [net_driver $feed]
+  if {$feed_driver != "NULL" && [regexp {^BUF} [[[$feed_driver getInst] getMaster] getName]]} {
+    set copy [[$feed_driver getInst] getMaster]
+    set feed [[[$feed_driver getInst] findITerm A] getNet]
+  }
   $pin connect $feed
   set side [expr {[$inst getOrient] == "MY" ? 1 : -1}]
   set location [list [expr {($pin_x + $side * 2 * $dbu) / double($dbu)}] [expr {$pin_y / double($dbu)}]]
   set name [string map {. _} [$inst getName]]
-  insert_buffer -buffer_cell [[$best getMaster] getName] -load_pins [list [$inst getName]/clk] \
+  insert_buffer -buffer_cell [$copy getName] -load_pins [list [$inst getName]/clk] \
     -location $location -buffer_name ${name}_clock_buffer -net_name ${name}_clock
   puts [format "cts: %s hung on the tree beside leaf %s, %.1f um away" [$inst getName] [$best getName] \
     [expr {$best_distance / double($dbu)}]]
@@ -142,12 +151,17 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_corners "cts: after the tree"
 
+# Stitch the chains again by clock leaf
+scan_restitch $result_dir/scan_chains.txt
+estimate_parasitics -placement
+report_corners "cts: after stitching"
+
 # Repair setup at the slow corner and hold at the fast one
 # Hold repair gets a small margin over the estimate. The SRAM inputs' 50 ps hold comes from the
 # macro view and needs about five buffers an input, which the channels were sized for.
 repair_timing -setup
 puts "cts: setup repaired after [elapsed]"
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 puts "cts: hold repaired after [elapsed]"
 
 # Legalize

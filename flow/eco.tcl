@@ -345,8 +345,8 @@ foreach register $eco_registers {
 }
 
 # Write the chain list with the new flip-flops
-file mkdir $build_dir/place
-set out [open $build_dir/place/scan_chains.txt w]
+file mkdir $build_dir/cts
+set out [open $build_dir/cts/scan_chains.txt w]
 foreach line $chain_lines {
   if {[lindex $line 0] == "chain"} {
     lassign $line word chain clock scan_in scan_out length
@@ -363,7 +363,7 @@ dict for {chain cells} $chains {
   }
 }
 close $out
-set ::scan_chain_file $build_dir/place/scan_chains.txt
+set ::scan_chain_file $build_dir/cts/scan_chains.txt
 
 # Remove the logic that no longer drives anything
 set removed 0

@@ -15,8 +15,10 @@ proc elapsed {} {
 
 # Place globally
 # The cells fill about 40% of the free rows. A density of 0.6 keeps related logic together, and
-# routability-driven spreading keeps the crossbar wires routable.
-global_placement -timing_driven -routability_driven -density 0.6
+# routability-driven spreading keeps the crossbar wires routable. Timing weights the nets but keeps
+# none of the placer's own buffering, which it does at an overflow of 0.3 to 0.5 and which made
+# nearly all of the 11,714 setup buffers of release 1.0. Repair below works on the settled places.
+global_placement -timing_driven -routability_driven -density 0.6 -keep_resize_below_overflow 0
 puts "place: global placement done after [elapsed]"
 
 # Stitch the scan chains by location and gate their outputs

@@ -53,7 +53,7 @@ proc repair_routed {result_dir route_time_limit} {
     repair_timing -setup
   }
   if {[worst FF min] < 0.0} {
-    repair_timing -hold -hold_margin -0.01
+    repair_hold -hold_margin -0.01
   }
   set locked [lock_placed_cells]
   detailed_placement

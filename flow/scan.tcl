@@ -2,6 +2,9 @@
 
 set scan_clock_chains {clk 15 pclk 1}
 set scan_chain_file $build_dir/place/scan_chains.txt
+if {[info exists input_stage] && $input_stage ni {floorplan place}} {
+  set scan_chain_file $build_dir/cts/scan_chains.txt
+}
 set scan_gate_cell AND2x2_ASAP7_75t_R
 
 # Give each flip-flop kind its scan twin
@@ -86,6 +89,47 @@ proc scan_swap {} {
     exit 1
   }
   puts "scan: swapped $swapped flip-flops to scan flip-flops"
+  scan_gate_enables
+}
+
+# Put the test enable of every clock gate on scan_en
+# Synthesis ties the test enable of the gates that it infers low. In shift every gate must pass the
+# clock, as the source's own gates do, so each tie is cut off and removed once it drives nothing.
+proc scan_gate_enables {} {
+  set block [ord::get_db_block]
+  set scan_enable [$block findNet scan_en]
+  set moved 0
+  set ties {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set se [$inst findITerm SE]
+    set net [$se getNet]
+    if {$net == $scan_enable} {
+      continue
+    }
+    if {$net != "NULL"} {
+      set driver [net_driver $net]
+      if {$driver == "NULL" || ![regexp {^TIELO} [[[$driver getInst] getMaster] getName]]} {
+        puts "ERROR: [$inst getName]/SE is driven by neither scan_en nor a low tie"
+        exit 1
+      }
+      dict set ties [$driver getInst] $net
+      $se disconnect
+    }
+    $se connect $scan_enable
+    incr moved
+  }
+  set removed 0
+  dict for {tie net} $ties {
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+  puts "scan: $moved clock gate test enables moved to scan_en, $removed ties removed"
 }
 
 # Trace a clock pin back to its port
@@ -542,4 +586,180 @@ proc scan_verify {} {
     exit 1
   }
   puts "scan: every chain and enable checked against the netlist"
+}
+
+# Read a chain list into chain, clock and member names
+proc read_chain_file {file_name} {
+  set chains {}
+  set handle [open $file_name]
+  foreach line [split [read $handle] "\n"] {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] == 0 || [string index $line 0] == "#"} {
+      continue
+    }
+    if {[lindex $fields 0] == "chain" && [llength $fields] == 6} {
+      dict set chains [lindex $fields 1] clock [lindex $fields 2]
+      dict set chains [lindex $fields 1] members {}
+    } elseif {[lindex $fields 0] == "cell" && [llength $fields] == 4} {
+      dict with chains [lindex $fields 1] {
+        lappend members [lindex $fields 3]
+      }
+    } else {
+      puts "ERROR: unread line in $file_name: $line"
+      exit 1
+    }
+  }
+  close $handle
+  return $chains
+}
+
+# Remove buffers and inverters that drive nothing, back along their inputs
+proc remove_dead_buffers {nets} {
+  set removed 0
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      if {[llength [$net getBTerms]] > 0} {
+        continue
+      }
+      set loads 0
+      set driver "NULL"
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads > 0 || $driver == "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      if {$input != "NULL"} {
+        lappend next $input
+      }
+    }
+    set nets $next
+  }
+  return $removed
+}
+
+# Stitch each chain again in the order of its clock leaves
+# Each chain keeps its flip-flops, which the placement stitch chose by location. Within a chain the
+# flip-flops of one leaf (the buffer or clock gate that drives their clock pins) follow each other,
+# and the leaves follow in falling order of their earliest clock arrival at the fast corner, so that
+# every shift path is launched from the same leaf or a later one and needs no hold cells.
+proc scan_restitch {chain_file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set chains [read_chain_file $::scan_chain_file]
+  set dead {}
+  set joins 0
+
+  dict for {chain entry} $chains {
+    set clock [dict get $entry clock]
+    set members [dict get $entry members]
+    if {[llength $members] == 0} {
+      puts "ERROR: chain $chain has no flip-flops"
+      exit 1
+    }
+
+    # Note the chain's input net and its scan output gate
+    set first [find_plain_inst [lindex $members 0]]
+    set input_net [[$first findITerm SI] getNet]
+    set gate [$block findInst scan_out_gate_$chain]
+    if {$input_net == "NULL" || $gate == "NULL"} {
+      puts "ERROR: chain $chain has no input net or no scan output gate"
+      exit 1
+    }
+    set gate_input [$gate findITerm A]
+    if {[logical_driver [$gate_input getNet]] != "[lindex $members end]/QN"} {
+      set gate_input [$gate findITerm B]
+    }
+
+    # Group the flip-flops by leaf
+    set leaves {}
+    foreach name $members {
+      set inst [find_plain_inst $name]
+      if {$inst == "NULL"} {
+        puts "ERROR: chain $chain lists $name, which is not in the design"
+        exit 1
+      }
+      set clock_net [[$inst findITerm CLK] getNet]
+      set driver [net_driver $clock_net]
+      if {$driver == "NULL"} {
+        puts "ERROR: $name has no driven clock"
+        exit 1
+      }
+      set leaf [[$driver getInst] getName]
+      set arrival [get_property [sta::find_pin $name/CLK] arrival_min_rise]
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      dict lappend leaves $leaf [list $inst $x $y $arrival]
+    }
+
+    # Order the leaves by arrival, latest first, and each leaf's flip-flops through its area
+    set ranked {}
+    dict for {leaf flops} $leaves {
+      set earliest [tcl::mathfunc::min {*}[lmap flop $flops {lindex $flop 3}]]
+      lappend ranked [list $leaf $earliest]
+    }
+    set order {}
+    foreach entry [lsort -real -decreasing -index 1 $ranked] {
+      lappend order {*}[strip_order [dict get $leaves [lindex $entry 0]]]
+    }
+    set order [move_sync_from_end $order]
+    incr joins [expr {[dict size $leaves] - 1}]
+
+    # Connect the chain anew
+    set net $input_net
+    foreach inst $order {
+      set si [$inst findITerm SI]
+      set old [$si getNet]
+      if {$old != "NULL" && $old != $net} {
+        lappend dead $old
+      }
+      $si disconnect
+      $si connect $net
+      set net [[$inst findITerm QN] getNet]
+    }
+    set old [$gate_input getNet]
+    if {$old != $net} {
+      lappend dead $old
+    }
+    $gate_input disconnect
+    $gate_input connect $net
+    dict set chains $chain members [lmap inst $order {plain_name [$inst getName]}]
+    puts [format "scan: chain %2d on %-4s %5d flip-flops on %4d leaves" $chain $clock [llength $order] \
+      [dict size $leaves]]
+  }
+  set removed [remove_dead_buffers $dead]
+  puts "scan: chains stitched again with $joins joins between leaves, $removed unused buffers removed"
+
+  # Write the new chain list
+  file mkdir [file dirname $chain_file]
+  set out [open $chain_file w]
+  puts $out "# chain clock scan_in scan_out length"
+  dict for {chain entry} $chains {
+    puts $out "chain $chain [dict get $entry clock] scan_in\[$chain\] scan_out\[$chain\] [llength [dict get $entry members]]"
+  }
+  puts $out "# chain position instance"
+  dict for {chain entry} $chains {
+    set position 0
+    foreach name [dict get $entry members] {
+      puts $out "cell $chain $position $name"
+      incr position
+    }
+  }
+  close $out
+  set ::scan_chain_file $chain_file
+  puts "scan: wrote $chain_file"
 }

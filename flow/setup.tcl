@@ -91,6 +91,16 @@ if {[info exists input_stage]} {
 # Bar the kit's weak cells
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 
+# Repair hold with the kit's delay cells
+# The HB delay cells give several times a buffer's delay in the same area, so hold repair alone may
+# use them. Every other step keeps them barred with the other weak cells.
+proc repair_hold {args} {
+  set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+  unset_dont_use $delay_cells
+  repair_timing -hold {*}$args
+  set_dont_use $delay_cells
+}
+
 # Check that every supply pin is on its net and both grids are whole
 proc check_supplies {args} {
   global_connect

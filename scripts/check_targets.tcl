@@ -24,6 +24,27 @@ set largest_slvt_pct 32.0
 set estimated_cells 50000
 set target_utilization_pct 46.0
 set utilization_tolerance 0.5
+set largest_placed_cells 95000
+
+# Outline and macros as frozen with the RTL
+# The outline was derived at 46.07% starting utilization from the frozen RTL's first synthesis.
+# Later syntheses of the same RTL keep it, with its pins, macros and power grid.
+set frozen_utilization_pct 46.07
+set frozen_die {0 0 343980 174150}
+set frozen_core {339.660 169.830}
+set frozen_macros {
+  u_bank_a0.u_macro 48168 2160 FN
+  u_bank_b0.u_macro 78408 2160 N
+  u_bank_a1.u_macro 98388 2160 FN
+  u_bank_b1.u_macro 128628 2160 N
+  u_bounds_table.u_macro 148608 2160 FN
+  u_leaf_table.u_macro 178848 2160 N
+  u_node_table.u_macro 178848 45360 N
+  u_bank_a2.u_macro 198828 2160 FN
+  u_bank_b2.u_macro 229068 2160 N
+  u_bank_a3.u_macro 249048 2160 FN
+  u_bank_b3.u_macro 279288 2160 N
+}
 set target_aspect 2.0
 set aspect_tolerance 0.005
 set top_signal_layer 7
@@ -153,10 +174,44 @@ foreach stage $stages {
     puts [format "check: %s: SLVT is %.1f%% of the cells, within %.0f%%" $stage $slvt_pct $largest_slvt_pct]
   }
 
-  # Report the count against the estimate, which is no limit
+  # Report the count against the estimate, which is no limit, and hold the final count
   if {$stage eq "place"} {
     puts [format "check: place: %d cells as placed, %.2f times the estimate of %d" $cells \
       [expr {double($cells) / $estimated_cells}] $estimated_cells]
+  }
+  if {$stage eq "final"} {
+    if {$cells > $largest_placed_cells} {
+      fail [format "final: %d cells, over %d" $cells $largest_placed_cells]
+    } else {
+      puts [format "check: final: %d cells, within %d" $cells $largest_placed_cells]
+    }
+  }
+
+  # Hold the macros where the outline froze them
+  set placed {}
+  set handle [open $def_file]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*-\s+(\S+)\s+(fakeram\S*)\s+\+\s+(FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} $line -> name master status x y orient]} {
+      dict set placed [string map {\\ {}} $name] [list $x $y $orient]
+    } elseif {[regexp {^END COMPONENTS} $line]} {
+      break
+    }
+  }
+  close $handle
+  set moved 0
+  foreach {name x y orient} $frozen_macros {
+    if {![dict exists $placed $name]} {
+      fail "$stage: macro $name is not placed"
+      incr moved
+    } elseif {[dict get $placed $name] ne [list $x $y $orient]} {
+      fail "$stage: macro $name at [dict get $placed $name], frozen at $x $y $orient"
+      incr moved
+    }
+  }
+  if {[dict size $placed] != [expr {[llength $frozen_macros] / 4}]} {
+    fail "$stage: [dict size $placed] macros placed, [expr {[llength $frozen_macros] / 4}] frozen"
+  } elseif {$moved == 0} {
+    puts "check: $stage: the [dict size $placed] macros stand where the outline froze them"
   }
 }
 
@@ -195,6 +250,15 @@ set core_height [expr {double($core_y1 - $core_y0) / $dbu}]
 lassign $die die_x0 die_y0 die_x1 die_y1
 set die_width [expr {double($die_x1 - $die_x0) / $dbu}]
 set die_height [expr {double($die_y1 - $die_y0) / $dbu}]
+
+# Check the outline against the frozen one
+if {$die ne $frozen_die} {
+  fail "die area ($die) differs from the frozen outline ($frozen_die)"
+} elseif {[format "%.3f %.3f" $core_width $core_height] ne [format "%.3f %.3f" {*}$frozen_core]} {
+  fail [format "core %.3f x %.3f um differs from the frozen %.3f x %.3f um" $core_width $core_height {*}$frozen_core]
+} else {
+  puts "check: die and core equal the outline frozen with the RTL"
+}
 
 # Check the 2:1 core
 set aspect [expr {$core_width / $core_height}]
@@ -240,11 +304,15 @@ if {$synthesized == 0} {
   set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
   puts [format "check: %d synthesized cells and macros, %.1f um2 of cells and %.1f um2 of macros" \
     $synthesized $cell_area $macro_area]
-  if {abs($utilization - $target_utilization_pct) > $utilization_tolerance} {
-    fail [format "starting utilization is %.2f%%, not %.0f%% within %.1f points" $utilization \
-      $target_utilization_pct $utilization_tolerance]
+  if {abs($frozen_utilization_pct - $target_utilization_pct) > $utilization_tolerance} {
+    fail [format "the frozen outline's starting utilization %.2f%% is not %.0f%% within %.1f points" \
+      $frozen_utilization_pct $target_utilization_pct $utilization_tolerance]
+  } elseif {$utilization > $frozen_utilization_pct + $utilization_tolerance} {
+    fail [format "starting utilization is %.2f%%, over the %.2f%% at which the outline was frozen" \
+      $utilization $frozen_utilization_pct]
   } else {
-    puts [format "check: starting utilization %.2f%%, target %.0f%%" $utilization $target_utilization_pct]
+    puts [format "check: starting utilization %.2f%% in the outline frozen at %.2f%% (target %.0f%%)" \
+      $utilization $frozen_utilization_pct $target_utilization_pct]
   }
 }
 

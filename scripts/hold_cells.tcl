@@ -13,7 +13,7 @@ if {[info exists ::env(HOLD_STAGE)] && $::env(HOLD_STAGE) != ""} {
   set stage $::env(HOLD_STAGE)
 }
 set db_file $layout_dir/$stage/kdb.odb
-set chain_file $layout_dir/place/scan_chains.txt
+set chain_file $layout_dir/cts/scan_chains.txt
 
 proc fail {message} {
   puts "ERROR: hold cells: $message"
@@ -89,8 +89,8 @@ foreach inst [$block getInsts] {
     fail "$name starts like a hold cell but does not follow hold<N>"
   }
   set master [[$inst getMaster] getName]
-  if {![regexp {^BUF} $master]} {
-    fail "$name is a $master, not a buffer"
+  if {![regexp {^(BUF|HB)} $master]} {
+    fail "$name is a $master, neither a buffer nor a delay cell"
   }
   lappend hold_cells $inst
 }
@@ -166,7 +166,7 @@ proc cell_sinks {cell} {
         incr loads
         set load [$iterm getInst]
         set load_master [[$load getMaster] getName]
-        if {[regexp {^(BUF|INV)} $load_master]} {
+        if {[regexp {^(BUF|INV|HB)} $load_master]} {
           if {[string match INV* $load_master]} {
             set inverted 1
           }
@@ -282,8 +282,24 @@ foreach kind {sram scan_in scan_out data port logic} {
 }
 puts "hold cells: $chained of $total reach their sinks through other buffers or inverters, at most $deepest in a row"
 puts "hold cells: $through_inverter pass an inverter, $gates_only reach gate inputs alone"
+
+# Hold the counts to the release targets
+# Cells with mixed endpoints count off the SRAM inputs.
+set sram_limit 2350
+set other_limit 1000
+set at_sram [dict get $counts sram]
+set off_sram [expr {$total - $at_sram}]
+set over 0
+foreach {label count limit} [list "at the SRAM inputs" $at_sram $sram_limit "off the SRAM inputs" $off_sram $other_limit] {
+  if {$count > $limit} {
+    puts "ERROR: hold cells: $count $label, over the target of $limit"
+    incr over
+  } else {
+    puts "hold cells: $count $label, within the target of $limit"
+  }
+}
 if {!$timing} {
-  exit 0
+  exit [expr {$over > 0}]
 }
 
 # Compare with the endpoint of the worst fast-corner hold path through each cell
@@ -331,4 +347,4 @@ foreach line [lrange $disagreements 0 9] {
   puts "differs: $line"
 }
 puts "hold cells: [llength $disagreements] of $total classified otherwise by the timer"
-exit 0
+exit [expr {$over > 0}]
