@@ -12,7 +12,8 @@ fail() {
 work_dir=$1
 shift
 limit_s=${SIM_TIMEOUT_S:-600}
-rtl_dir=${XCHECK_RTL_DIR:-rtl}
+source_dir=${XCHECK_SOURCE:-.}
+rtl_dir=${XCHECK_RTL_DIR:-$source_dir/rtl}
 bench=tests/xcheck/kdb_xcheck_tb.sv
 macro_models=(sim/fakeram_256x128.v sim/fakeram_256x64.v sim/fakeram7_256x32.v)
 
@@ -21,9 +22,11 @@ macro_models=(sim/fakeram_256x128.v sim/fakeram_256x64.v sim/fakeram7_256x32.v)
 read -r -a simulator <<< "$SIM_COMMAND"
 command -v "${simulator[0]}" >/dev/null || fail "${simulator[0]} not found"
 command -v python3 >/dev/null || fail "python3 not found"
-for file in "$bench" "${macro_models[@]}" sim/ICGx1_ASAP7_75t_R.v design.json; do
+for file in "$bench" "${macro_models[@]}" sim/ICGx1_ASAP7_75t_R.v; do
     [ -f "$file" ] || fail "$file not found"
 done
+[ -d "$source_dir" ] || fail "source folder $source_dir not found"
+[ -f "$source_dir/design.json" ] || fail "$source_dir/design.json not found"
 for design in "$@"; do
     if [ "$design" != rtl ]; then
         [ -f "$design" ] || fail "$design not found"
@@ -31,15 +34,19 @@ for design in "$@"; do
     fi
 done
 
-# Another RTL copy can be given, to try a fix before it is committed
-rtl_files=$(python3 - "$rtl_dir" <<'EOF'
+# List the RTL of the revision's source copy
+# XCHECK_RTL_DIR can still point at another rtl folder, to try a fix before it is committed.
+rtl_files=$(python3 - "$source_dir" "$rtl_dir" <<'EOF'
 import json
+import os
 import sys
 
-for name in json.load(open("design.json"))["files"]:
-    print(sys.argv[1] + name[3:] if name.startswith("rtl/") else name)
+source_dir, rtl_dir = sys.argv[1:]
+for name in json.load(open(os.path.join(source_dir, "design.json")))["files"]:
+    path = rtl_dir + name[3:] if name.startswith("rtl/") else os.path.join(source_dir, name)
+    print(os.path.normpath(path))
 EOF
-) || fail "cannot read design.json"
+) || fail "cannot read $source_dir/design.json"
 while read -r file; do
     [ -f "$file" ] || fail "$file not found"
 done <<< "$rtl_files"
@@ -50,8 +57,10 @@ failed=0
 for design in "$@"; do
     if [ "$design" = rtl ]; then
         name=rtl
+        shown="RTL in $rtl_dir"
     else
         name=$(basename "$(dirname "$design")")_$(basename "$design" .v)
+        shown=$design
     fi
     log=$work_dir/$name.log
     rm -f "$work_dir/$name.f" "$log"
@@ -70,7 +79,7 @@ for design in "$@"; do
     } > "$work_dir/$name.f"
 
     # Simulate from unknown values through both resets
-    echo "xcheck: $design from unknown values, limit ${limit_s} s"
+    echo "xcheck: $shown from unknown values, limit ${limit_s} s"
     start_s=$SECONDS
     status=0
     timeout "$limit_s" "${simulator[@]}" -f "$work_dir/$name.f" --top kdb_xcheck_tb > "$log" 2>&1 || status=$?
