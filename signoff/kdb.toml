@@ -17,3 +17,14 @@ gds = "$build/final/kdb.gds"
 [[rebuilt]]
 committed = "doc/kdb_pin_order.txt"
 built = "$build/final/kdb_pin_order.txt"
+
+# release 1.1 targets of the base revision
+# standard-cell power at the sustained workload: the run's power less the SRAMs' own and the
+# full-activity figures that the limits add to each SRAM
+[[goal]]
+figure = "power_mw - macro_power_mw"
+max = 26.9
+
+[[goal]]
+figure = "placed_cells"
+max = 95000
