@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviews that had no part in it
 and were given only the requirements and the plan. A second reading of the
-plan followed. Each finding below was worked as a concrete case. The table
+plan followed, and the recovery plan of release 1.1 had a review of its own
+(DR-10 to DR-12). Each finding below was worked as a concrete case. The table
 gives the case, its severity, what was done, and the test or run that covers
 it. Test names are runs of the testbench (``+test=NAME``) and cases in
 ``tests/cases``.
@@ -101,3 +102,28 @@ it. Test names are runs of the testbench (``+test=NAME``) and cases in
      - The tile starts at the first accepted beat, the pull starts there,
        and the root's leaf decision waits for it.
      - The ECO b bench (a 20-point tile after the change).
+   * - DR-10
+     - One cap of 3,000 hold cells cannot hold with the 1,358 SRAM inputs
+       keeping their 2,350, and each ECO adds its own.
+     - serious
+     - Two caps: at most 1,000 hold cells off the SRAM inputs and 2,350 at
+       them, held by ``make hold-cells``.
+     - Hold cells by cause in runs l01 and r03. Off the SRAM inputs the cap
+       is missed (1,236) and listed as open.
+   * - DR-11
+     - Re-deriving the outline at 46% from the smaller synthesis shrinks the
+       core to about 327 x 163 um and moves the east pins by 14 um, with no
+       RTL change to justify it.
+     - serious
+     - The outline, pins, pin order, macros and grid stay frozen. The
+       floorplan places every pin from the committed pin order, and the
+       targets check reports the new starting utilization beside 46.07%.
+     - The targets check and the ``rebuilt`` pin order check of run r03.
+   * - DR-12
+     - Release 1.0's ECO edit lists name cells that gating and the new
+       synthesis rename or remove.
+     - minor
+     - Both patches stay, and both edit lists are made again against the
+       1.1 base and ECO a's 1.1 database.
+     - Open: the ECO synthesis groups some clock gates differently, so the
+       edit lists are not yet made (ECO notes).

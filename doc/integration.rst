@@ -122,6 +122,30 @@ cells, so the drop in your grid up to the straps adds to the block's own. At
      -
      - r02, base, ECO a and ECO b
 
+The power that sign-off reports is three parts, and only the last is the
+logic's. For the IR analysis the specification's limits add each SRAM's
+full-activity power (4.0, 2.5 or 1.8 mW) to the power of its view, so read the
+total as a supply budget, not as the block's dissipation on the workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the power on the workload, TT
+     - r02 base (release 1.0)
+     - source
+   * - SRAM full-activity figures that sign-off adds
+     - 40.30 mW
+     - specification, Floorplan
+   * - SRAM views
+     - 34.01 mW
+     - a01
+   * - standard cells
+     - 33.61 mW
+     - a01
+   * - total
+     - 107.91 mW
+     - r02
+
 Clocks
 ------
 
@@ -385,8 +409,13 @@ The SPEF comes from the open extraction with the kit's via resistances,
 which gives the same parasitics as sign-off. Each timing model is written in
 a session with that corner alone, so that the fast model never takes the
 slow clock-to-output, and from constraints without the port driving cell,
-which you give yourself. The models hold no derate: apply your own 5% OCV to
-them as to any cell.
+which you give yourself. The delay arcs hold no derate, so apply your own 5%
+OCV to them as to any cell. The setup and hold constraint arcs already carry
+the writing session's 5% OCV (the ``m_axis_tready`` rising hold arc of the
+r02 SS model is 113.66 ps, against 113.62 ps with the derate and 96.57 ps without it
+on the routed netlist). OpenSTA derates check arcs only under
+``set_timing_derate -cell_check``, so leave that out, or the derate counts
+twice.
 
 The constraints stand alone. Each holds values and object names only, with
 no variable, procedure or sourced file, and the port budgets are referred to
@@ -403,6 +432,64 @@ the same in your own shift-mode timing, or the gated registers go untimed.
 five APB ports), under the same clocks, 8 fF loads, derates and zero
 external delays. It fails where a model gives more than 2 ps more slack than
 the routed netlist. A model that gives less is pessimistic and is listed.
+The models can give a worse hold slack than the routed netlist, and never a
+better one by more than 0.3 ps. The model writer treats two inputs of one
+gate that carry the same signal as switching together, which makes their
+early delays shorter than OpenSTA's separate arcs. Synthesis leaves such
+inputs on many AO and OA gates, and on the output multiplexers of the result
+stream, whose select and its inverse both reach one gate. Every output behind
+such a gate has ``behind_joint_inputs : true`` in the model, 243 of them,
+among them most of ``m_axis_tdata`` and all of ``m_axis_tkeep``,
+``m_axis_tlast`` and ``m_axis_tuser[0]``. Only early times are affected, so
+setup from the models agrees with the netlist within 1 ps. The worst cases
+over every port and each edge of the r02 base models, at zero external delay
+and 8 fF loads, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - port
+     - check
+     - model (ps)
+     - routed netlist (ps)
+     - difference (ps)
+   * - SS
+     - ``s_axis_tlast``
+     - hold, rising input
+     - -130.2
+     - -109.9
+     - -20.3
+   * - SS
+     - ``m_axis_tdata[143]``
+     - hold, rising output
+     - 341.4
+     - 352.4
+     - -11.0
+   * - SS
+     - ``m_axis_tready``
+     - hold, falling input
+     - 124.3 (arc)
+     - 116.1 (requirement)
+     - -8.2
+   * - FF
+     - ``s_axis_tlast``
+     - hold, rising input
+     - -86.8
+     - -75.6
+     - -11.3
+   * - FF
+     - ``m_axis_tdata[143]``
+     - hold, rising output
+     - 197.8
+     - 203.2
+     - -5.4
+
+``make port-arcs`` keeps the worse edge of each of its 13 ports, so it shows
+8.2 ps at ``m_axis_tready`` and misses the two larger cases. If a hold check
+at the chip fails by no more than these figures at one of these ports, time
+it flat with the views' netlist and SPEF before you add delay.
+
 The model writer leaves out exceptions that name an endpoint, which here are
 the bounds between the two clocks' registers. A port path that crossed the
 clocks would therefore stand in a model without its bound; none of the

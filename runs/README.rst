@@ -183,3 +183,23 @@ record of their own, linked in the first column.
      - 0 (all three)
      - 105,608 placed (base)
      - frozen outline
+   * - :doc:`a01 <a01-power-area>`
+     - 60b7d08
+     - r02's power, setup buffers and hold cells by cause, read only
+     -
+     -
+     - 6,042 hold cells
+     -
+     -
+     - 105,608 placed, 33.61 mW of standard cells
+     - frozen outline
+   * - :doc:`l01 <l01-release-1.1-layouts>`
+     - working tree of baf2c70
+     - release 1.1 trials, synthesis to the repaired routed database
+     - 0 (flow's own timing)
+     - 0
+     - 0 (flow's own timing)
+     - 0
+     - 0 router markers
+     - 74,489 synthesized, about 88,000 placed
+     - frozen outline, 43.94% starting utilization
