@@ -68,7 +68,7 @@ synth: $(SYNTH_DIR)/kdb.v
 FLOW_COMMON := flow/setup.tcl flow/scan.tcl $(FUNC_SDC)
 
 $(FLOORPLAN_DIR)/inputs.sha: FORCE $(SYNTH_DIR)/kdb.v
-	$(call stamp,$(SYNTH_DIR)/kdb.v $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl,$(LAYOUT_VERSION))
+	$(call stamp,$(SYNTH_DIR)/kdb.v $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl doc/kdb_pin_order.txt,$(LAYOUT_VERSION))
 
 $(FLOORPLAN_DIR)/kdb.odb $(FLOORPLAN_DIR)/kdb.def &: $(FLOORPLAN_DIR)/inputs.sha
 	$(call run_layout,floorplan)

@@ -33,7 +33,11 @@ standard cells after synthesis and the macros, over the core area.
 The margin is a multiple of 2.16 um, the common step of the rows and of the
 M4 tracks, so that the macros, flush with the core's south edge, lie on both.
 The outline followed the synthesized area until RTL freeze. It is now
-frozen, and ``flow/floorplan.tcl`` gives it as fixed numbers.
+frozen, and ``flow/floorplan.tcl`` gives it as fixed numbers. Release 1.1
+synthesizes the same RTL with clock gates into 11,653 um2 of cells, which
+fill the frozen core to 43.94% at the start. The outline, pins, macros and
+grid stay, because the block's views fix its place in the chip, and the
+targets check holds them to the frozen ones.
 
 Macro row
 ---------
@@ -77,8 +81,12 @@ Pins
 
 The input stream enters on the west edge and the result stream leaves on the
 east edge, both within the band above the macros. APB, scan, the clocks and
-the resets are on the north edge, the clocks at its middle. The flow writes
-the pin order to ``build/floorplan/kdb_pins.tcl``.
+the resets are on the north edge, the clocks at its middle. Until the freeze
+the pin placer spread each group over its edge region by the netlist's
+connections. Its result is frozen with the outline in
+``doc/kdb_pin_order.txt``, and the floorplan now places every pin from that
+file, since a new synthesis of the same RTL would move pins within their
+regions. The flow writes the placement to ``build/floorplan/kdb_pins.tcl``.
 
 Power grid
 ----------

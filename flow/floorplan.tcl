@@ -162,34 +162,37 @@ foreach box $hard_boxes {
 }
 
 # Place the pins
-# Both streams enter in the band north of the macros, the input stream from the west and the result
-# stream from the east. APB, scan, clocks and resets are on the north edge, with the clocks at its middle.
-set band_y0 [expr {$core_y0 + [master_height $bank_a(0)] + $macro_halo}]
-set band_y1 $core_y1
-set stream_in {s_axis_tvalid s_axis_tready s_axis_tdata* s_axis_tkeep* s_axis_tlast}
-set stream_out {m_axis_tvalid m_axis_tready m_axis_tdata* m_axis_tkeep* m_axis_tuser* m_axis_tlast}
-set north {apb_* scan_* rst_n presetn}
-
-proc port_names {patterns} {
-  set names {}
-  foreach bterm [$::block getBTerms] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend names [$bterm getName]
-        break
-      }
-    }
+# The pins stand where the outline froze them with the RTL, so that the block keeps its place in the
+# chip: both streams in the band north of the macros, the input stream on the west edge and the
+# result stream on the east, APB, scan, clocks and resets on the north edge with the clocks at its
+# middle. The committed pin order gives each pin's centre and layer, and sign-off checks that the
+# finished layout writes the same order again.
+set pin_order_file $project_dir/doc/kdb_pin_order.txt
+set pin_sizes {M4 {0.084 0.024} M5 {0.024 0.084}}
+set placed_pins 0
+set handle [open $pin_order_file]
+foreach line [split [read $handle] "\n"] {
+  if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+    continue
   }
-  return $names
+  if {[llength $line] != 6 || ![dict exists $pin_sizes [lindex $line 5]]} {
+    puts "ERROR: unread line in $pin_order_file: $line"
+    exit 1
+  }
+  lassign $line edge position name x y layer
+  if {[$block findBTerm $name] == "NULL"} {
+    puts "ERROR: $pin_order_file names $name, which is no port"
+    exit 1
+  }
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [dict get $pin_sizes $layer]
+  incr placed_pins
 }
-
-set middle [expr {($core_x0 + $core_x1) / 2.0}]
-place_pin -pin_name clk -layer M5 -location [list [expr {$middle - 1.2}] $die_y1] -force_to_die_boundary
-place_pin -pin_name pclk -layer M5 -location [list [expr {$middle + 1.2}] $die_y1] -force_to_die_boundary
-set_io_pin_constraint -pin_names [port_names $stream_in] -region [format "left:%.3f-%.3f" $band_y0 $band_y1]
-set_io_pin_constraint -pin_names [port_names $stream_out] -region [format "right:%.3f-%.3f" $band_y0 $band_y1]
-set_io_pin_constraint -pin_names [port_names $north] -region "top:*"
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 5
+close $handle
+if {$placed_pins != [llength [$block getBTerms]]} {
+  puts "ERROR: $placed_pins pins placed of [llength [$block getBTerms]] ports"
+  exit 1
+}
+puts "floorplan: $placed_pins pins placed from $pin_order_file"
 write_pin_placement $result_dir/kdb_pins.tcl
 
 # Swap in the scan flip-flops
