@@ -61,7 +61,22 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 # Gate the clock of each register group that shares a load enable
 # Groups of 8 to 32 flops share one gate, placed by layout beside its group. The test enable of
 # every gate is scan_en, as in the source's own gates.
-set_clock_gating -cells ICGx2_ASAP7_75t_R -min_bits 8 -max_bits 32
+set gating_options {-cells ICGx2_ASAP7_75t_R -min_bits 8 -max_bits 32}
+
+# Leave ungated the registers that the revision before this one had no gate for
+# An ECO synthesis reads the list, so that its gates clock the same register groups as those of the
+# layout that it changes. Without it the patched RTL regroups some registers and the netlist
+# comparison finds clock gates that the layout lacks.
+if {[info exists env(SYNTH_UNGATED)] && $env(SYNTH_UNGATED) ne ""} {
+  set handle [open $env(SYNTH_UNGATED)]
+  set ungated [split [string trim [read $handle]] "\n"]
+  close $handle
+  if {[llength $ungated] > 0} {
+    lappend gating_options -except $ungated
+  }
+  puts "synth: [llength $ungated] registers kept ungated as listed in $env(SYNTH_UNGATED)"
+}
+set_clock_gating {*}$gating_options
 
 # Build
 synthesize -stages $out/stages

@@ -28,7 +28,7 @@ define run_synth
 	mkdir -p $(SYNTH_DIR)/source
 	cp --parents $(RTL) $(SYNTH_DIR)/source/
 	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_SDC=$(FUNC_SDC) SYNTH_SOURCES="$(SYNTH_RTL)" \
-	SYNTH_BINS=$(BINS) SYNTH_THREADS=$(THREADS) \
+	SYNTH_BINS=$(BINS) SYNTH_THREADS=$(THREADS) SYNTH_UNGATED=$(SYNTH_UNGATED) \
 	gatesyn --run-record $(SYNTH_DIR)/run_record.json tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
 endef
 
@@ -116,7 +116,9 @@ endef
 # run_equiv_paired FOLDER, SYNTHESIZED NETLIST, NETLIST
 # Registers are paired by name, which the ECO edit keeps, so a wrong edit ends as a difference at a
 # named register within seconds. Against the RTL the registers must stay free, and there a wrong
-# netlist can run to the budget without an answer.
+# netlist can run to the budget without an answer. The clock gates count as enables of their
+# flip-flops, because the layout keeps its own gates where the ECO synthesis numbers and groups
+# them anew, and no gate could be paired by name.
 define run_equiv_paired
 	$(call need_tool,eqcheck)
 	@echo "eqcheck: $(3) against $(2), register by register"
@@ -129,6 +131,7 @@ define run_equiv_paired
 	  echo "verilog_design2_top: $(TOP)"; \
 	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(CELL_LIBS) $(MACRO_LIBS)))]"; \
 	  echo "registers: paired"; \
+	  echo "clock_gates: as_enables"; \
 	  echo "clock: [clk, pclk]"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
