@@ -27,6 +27,7 @@ EQUIV_DIR := $(BUILD)/equiv
 EARLY_DIR := $(BUILD)/early
 
 NETLIST ?= $(PLACE_DIR)/kdb.v
+SYNTH_UNGATED ?=
 EQUIV_BUDGET_S ?= 600
 CHECK_FLOORPLAN ?= scripts/check_floorplan.tcl
 
@@ -49,7 +50,7 @@ define stamp
 endef
 
 # Synthesis
-SYNTH_INPUTS := $(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+SYNTH_INPUTS := $(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(SYNTH_UNGATED)
 SYNTH_SETTINGS := BINS=$(BINS) $(SYNTH_VERSION)
 
 $(SYNTH_DIR)/inputs.sha: FORCE
@@ -214,8 +215,9 @@ ECO_LIBS := $(foreach vt,R L SL,$(foreach group,AO OA SIMPLE INVBUF,\
 	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib.gz)))
 ECO_SOURCES = $(shell git ls-files $(ECO_TREE) 2>/dev/null || find $(ECO_TREE) -type f)
 
-# eco_revision NAME, PATCHES, LAYOUT, CHAINS, OPTIONS: the ECO, its patches in order, the build folder
-# and chain list of the revision that it changes, and options of the netlist comparison
+# eco_revision NAME, PATCHES, LAYOUT, CHAINS, OPTIONS, SYNTHESIS: the ECO, its patches in order, the
+# build folder and chain list of the revision that it changes, options of the netlist comparison, and
+# the synthesized netlist of that revision, whose ungated registers the ECO synthesis leaves ungated
 define eco_revision
 $(1)_DIR := $(BUILD)/$(1)
 
@@ -230,8 +232,12 @@ $$($(1)_DIR)/design.json: $$($(1)_DIR)/source.sha
 	python3 $$($(1)_DIR)/source/model/gen_cases.py --out $$($(1)_DIR)/cases
 	python3 scripts/eco_design.py $$($(1)_DIR)/source $$($(1)_DIR)/cases $$@
 
-$$($(1)_DIR)/build/synth/kdb.v: $$($(1)_DIR)/design.json
-	$(MAKE) -C $$($(1)_DIR)/source synth BUILD=$$(abspath $$($(1)_DIR))/build THREADS=$(THREADS)
+$$($(1)_DIR)/ungated.txt: $(6) scripts/ungated_registers.py
+	python3 scripts/ungated_registers.py $(6) > $$@
+
+$$($(1)_DIR)/build/synth/kdb.v: $$($(1)_DIR)/design.json $$($(1)_DIR)/ungated.txt
+	$(MAKE) -C $$($(1)_DIR)/source synth BUILD=$$(abspath $$($(1)_DIR))/build THREADS=$(THREADS) \
+		SYNTH_UNGATED=$$(abspath $$($(1)_DIR)/ungated.txt)
 
 $$($(1)_DIR)/edits.tcl: $$($(1)_DIR)/build/synth/kdb.v $(3)/fix/kdb.odb scripts/eco_netlist.py
 	python3 scripts/eco_netlist.py --base $(3)/fix/kdb.v --new $$< $$(addprefix --lef ,$$(ECO_LEFS)) \
@@ -271,8 +277,8 @@ endef
 # slot count, which read a net driven anew. The first is copied whole and the second built alone.
 ECO_B_OPTIONS := --exact 'u_apb_regs.ctrl_leaf_size*' --rebuild 'u_sequencer.next_slot*'
 
-$(eval $(call eco_revision,eco_a,eco/eco_a.patch,$(BUILD),$(CTS_DIR)/scan_chains.txt,))
-$(eval $(call eco_revision,eco_b,eco/eco_a.patch eco/eco_b.patch,$(BUILD)/eco_a/layout,$(BUILD)/eco_a/layout/cts/scan_chains.txt,$(ECO_B_OPTIONS)))
+$(eval $(call eco_revision,eco_a,eco/eco_a.patch,$(BUILD),$(CTS_DIR)/scan_chains.txt,,$(SYNTH_DIR)/kdb.v))
+$(eval $(call eco_revision,eco_b,eco/eco_a.patch eco/eco_b.patch,$(BUILD)/eco_a/layout,$(BUILD)/eco_a/layout/cts/scan_chains.txt,$(ECO_B_OPTIONS),$(BUILD)/eco_a/build/synth/kdb.v))
 
 # Hand-off views of every revision
 # The open extraction writes each revision's parasitics, which every view session then reads. Each

@@ -132,6 +132,55 @@ def function_of(master):
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ASYNC_DFF|DHL|DLL)")
 BOUNDARY = re.compile(r"^(DFF|SDF|ASYNC_DFF|DHL|DLL|ICG|fakeram)")
+CLOCK_GATE = re.compile(r"^ICG")
+CLOCK_PATH = ("BUF", "HB1", "HB2", "HB3", "HB4", "INV", "CKINVDC")
+INFERRED_GATE = "clockgate$"
+
+
+# Find the nearest clock gate above each register and clock gate
+def clock_parents(netlist):
+    parents = {}
+    for name, (master, pins) in netlist.cells.items():
+        if not (SEQUENTIAL.match(master) or CLOCK_GATE.match(master)) or "CLK" not in pins:
+            continue
+        net = pins["CLK"]
+        parent = None
+        for _ in range(64):
+            if net not in netlist.driver:
+                if net not in netlist.inputs:
+                    raise EcoError(f"{netlist.path}: the clock of {name} has no driver")
+                break
+            driver = netlist.driver[net][0]
+            driver_master, driver_pins = netlist.cells[driver]
+            if CLOCK_GATE.match(driver_master):
+                parent = driver
+                break
+            if function_of(driver_master) not in CLOCK_PATH or "A" not in driver_pins:
+                raise EcoError(f"{netlist.path}: the clock of {name} passes {driver_master} {driver}")
+            net = driver_pins["A"]
+        else:
+            raise EcoError(f"{netlist.path}: the clock of {name} passes over 64 cells")
+        parents[name] = parent
+    return parents
+
+
+# Collect the registers below each clock gate, through nested gates
+def gate_groups(netlist, parents, skipped=()):
+    groups = {name: set() for name, (master, _) in netlist.cells.items() if CLOCK_GATE.match(master)}
+    for name, parent in parents.items():
+        if name in groups or name in skipped:
+            continue
+        while parent is not None:
+            groups[parent].add(name)
+            parent = parents[parent]
+    return {gate: frozenset(flops) for gate, flops in groups.items()}
+
+
+def rename_cells(netlist, mapping):
+    netlist.cells = {mapping.get(name, name): cell for name, cell in netlist.cells.items()}
+    netlist.driver = {net: (mapping.get(name, name), pin) for net, (name, pin) in netlist.driver.items()}
+    for net, loads in netlist.loads.items():
+        netlist.loads[net] = [(mapping.get(name, name), pin) for name, pin in loads]
 
 
 def read_functions(lib_paths):
@@ -304,6 +353,51 @@ def main():
         for netlist in (base, new):
             attach_inputs(netlist, directions)
 
+        # Match the clock gates by the registers that they clock
+        # Synthesis numbers its inferred gates anew on every run, so names say nothing. A new gate
+        # takes the name of the base gate that clocks the same kept registers. One that matches
+        # none is left out of the edit, and its registers keep their base clock and are compared
+        # by next state below. A base gate whose registers lost their gate stays in the layout.
+        base_parents = clock_parents(base)
+        new_parents = clock_parents(new)
+        added_flops = {name for name in new_parents
+                       if not CLOCK_GATE.match(new.cells[name][0]) and name not in base.cells}
+        base_groups = gate_groups(base, base_parents)
+        new_groups = gate_groups(new, new_parents, added_flops)
+        base_by_group = {flops: gate for gate, flops in base_groups.items() if flops}
+        gate_names = {}
+        for gate, flops in sorted(new_groups.items()):
+            match = base_by_group.get(flops)
+            if match is not None:
+                gate_names[gate] = match
+        by_name = 0
+        taken = set(gate_names.values())
+        for gate in sorted(new_groups):
+            if gate not in gate_names and not gate.startswith(INFERRED_GATE) and gate in base_groups \
+                    and gate not in taken:
+                gate_names[gate] = gate
+                taken.add(gate)
+                by_name += 1
+        unmatched = sorted(gate for gate in new_groups if gate not in gate_names)
+        for gate in unmatched:
+            if not new_groups[gate]:
+                raise EcoError(f"the change adds clock gate {gate} for new flip-flops alone, "
+                               "and a new flip-flop must join a clock leaf of the layout")
+            gate_names[gate] = f"{args.prefix}:unmatched:{gate}"
+        for name in sorted(added_flops):
+            parent = new_parents[name]
+            if parent is not None and parent in unmatched:
+                raise EcoError(f"new flip-flop {name} is clocked by {parent}, which matches no gate of the layout")
+        renamed = sum(1 for gate, base_gate in gate_names.items() if gate != base_gate)
+        print(f"eco: {len(new_groups) - len(unmatched)} of {len(new_groups)} new clock gates match a base gate "
+              f"({by_name} by name alone, {renamed} renamed), {len(unmatched)} left out, "
+              f"{len(base_groups) - len(taken)} base gates kept without a counterpart")
+        rename_cells(new, gate_names)
+        new_parents = {gate_names.get(name, name): gate_names.get(parent, parent)
+                       for name, parent in new_parents.items()}
+        unmatched_gates = {gate_names[gate] for gate in unmatched}
+        attach_inputs(new, directions)
+
         # Simulate both netlists on the same leaf values
         # Nets are matched by function rather than by structure, since synthesis of the changed RTL
         # restructures logic that did not change. A net of the new netlist is taken from the layout
@@ -326,8 +420,8 @@ def main():
         # Registers, macros and clock gates that the change adds or removes
         base_boundary = {name for name, (master, _) in base.cells.items() if BOUNDARY.match(master)}
         new_boundary = {name for name, (master, _) in new.cells.items() if BOUNDARY.match(master)}
-        removed = sorted(base_boundary - new_boundary)
-        added = sorted(new_boundary - base_boundary)
+        removed = sorted(name for name in base_boundary - new_boundary if not CLOCK_GATE.match(base.cells[name][0]))
+        added = sorted(new_boundary - base_boundary - unmatched_gates)
         for name in added:
             master = new.cells[name][0]
             if not SEQUENTIAL.match(master):
@@ -369,18 +463,65 @@ def main():
         def is_rebuilt(name):
             return is_exact(name) or any(fnmatch.fnmatchcase(name, pattern) for pattern in args.rebuild)
 
+        # Work out the next state of every register
+        # A register behind clock gates takes D only while every gate on its clock path is open,
+        # and holds Q otherwise. Registers are compared by that next state, so that a gate in one
+        # netlist and a multiplexer in the other compare equal where the function is the same. The
+        # test enable of the gates is left out, since scan_en is low in operation.
+        mask = simulator.mask
+
+        def chain_enable(netlist, parents, values, gate):
+            result = mask
+            while gate is not None:
+                result &= value(netlist.cells[gate][1]["ENA"], values)
+                gate = parents[gate]
+            return result
+
+        def q_value(name):
+            master = new.cells[name][0] if name in new.cells else base.cells[name][0]
+            if directions[master].get("QN") == "OUTPUT":
+                return ~simulator.leaf(("cell", name, "QN")) & mask
+            return simulator.leaf(("cell", name, "Q"))
+
+        def is_register(netlist, name):
+            return name in netlist.cells and SEQUENTIAL.match(netlist.cells[name][0]) is not None
+
+        base_enable = {}
+        new_next = {}
+        for name, parent in new_parents.items():
+            if CLOCK_GATE.match(new.cells[name][0]) or "D" not in new.cells[name][1]:
+                continue
+            join = base_parents.get(name) if name in base_parents else parent
+            base_enable[name] = chain_enable(base, base_parents, base_values, join)
+            enable = chain_enable(new, new_parents, new_values, parent)
+            d_value = value(new.cells[name][1]["D"], new_values)
+            new_next[name] = ((enable & d_value) | (~enable & q_value(name))) & mask
+
+        def base_next(name, d_value):
+            enable = base_enable[name]
+            return ((enable & d_value) | (~enable & q_value(name))) & mask
+
         base_ends = endpoints(base)
         new_ends = endpoints(new)
         changed = []
         for key, net in sorted(new_ends.items()):
-            if key[0] == "port" and any(fnmatch.fnmatchcase(key[1], pattern) for pattern in args.inserted_port):
+            name, pin = key
+            if name == "port" and any(fnmatch.fnmatchcase(pin, pattern) for pattern in args.inserted_port):
                 continue
-            if key[0] in added or (is_rebuilt(key[0]) and key[1] == "D"):
+            if name != "port" and (CLOCK_GATE.match(new.cells[name][0]) or (is_register(new, name) and pin == "CLK")):
+                continue
+            if name in added or (is_rebuilt(name) and pin == "D"):
                 changed.append(key)
             elif key not in base_ends:
-                raise EcoError(f"endpoint {key[0]}/{key[1]} is new on a kept cell")
-            elif net in tainted or value(base_ends[key], base_values) != value(net, new_values):
+                raise EcoError(f"endpoint {name}/{pin} is new on a kept cell")
+            elif net in tainted:
                 changed.append(key)
+            elif is_register(new, name) and pin == "D":
+                if base_next(name, value(base_ends[key], base_values)) != new_next[name]:
+                    changed.append(key)
+            elif value(base_ends[key], base_values) != value(net, new_values):
+                changed.append(key)
+        print(f"eco: {len(changed)} endpoints differ, registers compared by next state")
 
         # Look for base nets that the change only modifies
         # With the added flip-flops at 0, a net that reads them has the function that it had
@@ -416,8 +557,24 @@ def main():
         ends_by_net = defaultdict(list)
         for key, net in base_ends.items():
             ends_by_net[net].append(key)
-        wanted = {key: value(net, new_values) for key, net in new_ends.items() if key in base_ends}
+        # Hold the inputs of the base clock gates, which the edit leaves alone
+        wanted = {}
+        for key, net in base_ends.items():
+            name, pin = key
+            if name != "port" and CLOCK_GATE.match(base.cells[name][0]):
+                wanted[key] = value(net, base_values)
+            elif name != "port" and is_register(base, name) and pin == "CLK":
+                continue
+            elif name in new_next and pin == "D":
+                wanted[key] = new_next[name]
+            elif key in new_ends:
+                wanted[key] = value(new_ends[key], new_values)
         changed_set = set(changed)
+
+        def observed(key, overlay_value):
+            if key[0] in new_next and key[1] == "D":
+                return base_next(key[0], overlay_value)
+            return overlay_value
 
         def propagate(overrides):
             overlay = dict(overrides)
@@ -443,9 +600,10 @@ def main():
                 for key in ends_by_net.get(net, []):
                     if key not in wanted:
                         continue
-                    if key in changed_set and overlay_value == wanted[key]:
+                    seen_value = observed(key, overlay_value)
+                    if key in changed_set and seen_value == wanted[key]:
                         mended.add(key)
-                    elif key not in changed_set and overlay_value != wanted[key]:
+                    elif key not in changed_set and seen_value != wanted[key]:
                         spoiled.add(key)
             return mended, spoiled
 
@@ -610,6 +768,41 @@ def main():
                 order.append((gate, master, inputs))
             return ["new", new_gates[(name, exact)], pin]
 
+        # Build the D input of a register whose next state changes
+        # The register keeps its base clock, so it must take the new next state whenever that
+        # clock is open and may never need it while the clock is closed. Where the new netlist
+        # gates the register where the base does not, its new D alone is not enough, and the
+        # new enable and the register's own output are put in front as a multiplexer.
+        def add_gate(key, master, inputs):
+            gate = f"{args.prefix}_{len(new_gates)}"
+            new_gates[key] = gate
+            order.append((gate, master, inputs))
+            return ["new", gate, "Y"]
+
+        def register_input(name, exact):
+            d_net = new.cells[name][1]["D"]
+            enable = base_enable[name]
+            next_value = new_next[name]
+            own = q_value(name)
+            if (next_value ^ own) & ~enable & mask:
+                raise EcoError(f"{name}: the next state changes while the layout's clock gate of this register "
+                               "is closed, so that the gate's enable would have to change too")
+            if not (value(d_net, new_values) ^ next_value) & enable & mask:
+                return source(d_net, exact)
+            enables = []
+            gate = new_parents[name]
+            while gate is not None:
+                enables.append(source(new.cells[gate][1]["ENA"], exact))
+                gate = new_parents[gate]
+            joined = enables[0]
+            for other in enables[1:]:
+                joined = add_gate(("enable", name, len(order)), "AND2x2_ASAP7_75t_R", [("A", joined), ("B", other)])
+            output = ["new", name, "QN"] if name in added else ["old", name, "QN"]
+            held = add_gate(("held", name), "INVx1_ASAP7_75t_R", [("A", output)])
+            closed = add_gate(("closed", name), "INVx1_ASAP7_75t_R", [("A", joined)])
+            return add_gate(("multiplexer", name), "AO22x1_ASAP7_75t_R",
+                            [("A1", joined), ("A2", source(d_net, exact)), ("B1", closed), ("B2", held)])
+
         redrives = []
         for base_net, net in sorted(substitutions.items()):
             redrives.append((["old", *base.driver[base_net]], source(net)))
@@ -624,7 +817,10 @@ def main():
                 continue
             if name == "port":
                 raise EcoError(f"output port {pin} changed, which the layout edit does not handle")
-            connections.append((["pin", name, pin], source(new.cells[name][1][pin], is_exact(name))))
+            if name in new_next and pin == "D":
+                connections.append((["pin", name, pin], register_input(name, is_exact(name))))
+            else:
+                connections.append((["pin", name, pin], source(new.cells[name][1][pin], is_exact(name))))
     except EcoError as error:
         print(f"eco: ERROR: {error}", file=sys.stderr)
         return 1
