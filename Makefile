@@ -275,7 +275,10 @@ endef
 # The equivalence proof of ECO b's first layout found two registers whose logic the value match got
 # wrong: the write enable of CTRL.LEAF_SIZE, which took another register's decode, and the frontier
 # slot count, which read a net driven anew. The first is copied whole and the second built alone.
-ECO_B_OPTIONS := --exact 'u_apb_regs.ctrl_leaf_size*' --rebuild 'u_sequencer.next_slot*'
+# On the gated base of release 1.1 the paired proof found the inner-node flag of the sequencer wrong
+# the same way, so it is built alone too.
+ECO_B_OPTIONS := --exact 'u_apb_regs.ctrl_leaf_size*' --rebuild 'u_sequencer.next_slot*' \
+	--rebuild 'u_sequencer.any_inner*'
 
 $(eval $(call eco_revision,eco_a,eco/eco_a.patch,$(BUILD),$(CTS_DIR)/scan_chains.txt,,$(SYNTH_DIR)/kdb.v))
 $(eval $(call eco_revision,eco_b,eco/eco_a.patch eco/eco_b.patch,$(BUILD)/eco_a/layout,$(BUILD)/eco_a/layout/cts/scan_chains.txt,$(ECO_B_OPTIONS),$(BUILD)/eco_a/build/synth/kdb.v))
