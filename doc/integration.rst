@@ -132,19 +132,23 @@ total as a supply budget, not as the block's dissipation on the workload.
 
    * - part of the power on the workload, TT
      - r02 base (release 1.0)
-     - source
-   * - SRAM full-activity figures that sign-off adds
+     - r03 base (release 1.1)
+   * - SRAM full-activity figures that sign-off adds (specification,
+       Floorplan)
      - 40.30 mW
-     - specification, Floorplan
+     - 40.30 mW
    * - SRAM views
      - 34.01 mW
-     - a01
+     - 33.93 mW
    * - standard cells
      - 33.61 mW
-     - a01
+     - 26.50 mW
    * - total
      - 107.91 mW
-     - r02
+     - 100.72 mW
+
+The release 1.0 split is from run a01 and the release 1.1 split from run r03,
+both by ``make power-split``.
 
 Clocks
 ------

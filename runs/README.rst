@@ -203,3 +203,13 @@ record of their own, linked in the first column.
      - 0 router markers
      - 74,489 synthesized, about 88,000 placed
      - frozen outline, 43.94% starting utilization
+   * - :doc:`r03 <r03-release-1.1-base>`
+     - working tree of a48a4a1
+     - release 1.1 base, GDS and full sign-off; ECO builds
+     - +40.0
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 87,768 placed, 26.50 mW of standard cells
+     - frozen outline, 43.94%

@@ -22,7 +22,8 @@ built = "$build/final/kdb_pin_order.txt"
 # standard-cell power at the sustained workload: the run's power less the SRAMs' own and the
 # full-activity figures that the limits add to each SRAM
 [[goal]]
-figure = "power_mw - macro_power_mw"
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
 max = 26.9
 
 [[goal]]
