@@ -171,6 +171,24 @@ run's report:
 All eight read-backs agree within 0.1 ps, and none of the seven models is
 optimistic at any of its 26 port checks.
 
-Not run in this session before this record was written: the full sign-off
-of the ECO revisions, and one ``make signoff`` from a clean checkout. The models' hold pessimism,
+ECO a sign-off
+--------------
+
+The full run of ``signoff/kdb-eco_a.toml`` (51 minutes) followed:
+
+.. code-block:: text
+
+   SIGNOFF FAIL kdb-eco_a (not signed off): 30 passed; failed: record; not applicable: antenna, levels, faults
+   FAIL  record       16 of 17 items passed, 0 s
+           fail setup_slack_ns: 0.013427, recorded as 0.040006 (within 0.0187)
+
+Every check of the design passed, the frozen layout included, with setup
++13.4 ps, hold +6.1 ps, 114 cells added, resized or moved, 100.73 mW in all
+and 26.50 mW of standard cells. ECO a's rows of the runs table had been
+filled with the base's figures ahead of the run, and the setup slack lay
+outside 2% of them. They now hold this run's figures, and the run is not yet
+repeated.
+
+Not run in this session before this record was written: one ``make signoff``
+from a clean checkout. The models' hold pessimism,
 traced on release 1.0's views (integration notes), was not mended.

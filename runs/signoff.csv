@@ -14,20 +14,20 @@ kdb,synth_cells,74489
 kdb,timed_endpoints,80922
 kdb,wire_length_um,1.11083e+06
 kdb-eco_a,bench_tile_cycles,5438
-kdb-eco_a,cell_area_um2,14577.7
+kdb-eco_a,cell_area_um2,14579.6
 kdb-eco_a,core_area_um2,57684.5
 kdb-eco_a,die_area_um2,59904.1
 kdb-eco_a,eco_cells,114
 kdb-eco_a,excepted_endpoints,256
 kdb-eco_a,exceptions,10
-kdb-eco_a,hold_slack_ns,0.006496
+kdb-eco_a,hold_slack_ns,0.006129
 kdb-eco_a,max_delays_ns,10.937
 kdb-eco_a,period_ns,0.937
-kdb-eco_a,power_mw,100.724
-kdb-eco_a,setup_slack_ns,0.040006
+kdb-eco_a,power_mw,100.727
+kdb-eco_a,setup_slack_ns,0.013427
 kdb-eco_a,synth_cells,74505
-kdb-eco_a,timed_endpoints,80922
-kdb-eco_a,wire_length_um,1.11083e+06
+kdb-eco_a,timed_endpoints,80926
+kdb-eco_a,wire_length_um,1.11132e+06
 kdb-eco_b,bench_tile_cycles,5438
 kdb-eco_b,cell_area_um2,14577.7
 kdb-eco_b,core_area_um2,57684.5
