@@ -26,17 +26,20 @@ extract_routed
 report_corners "fix: routed"
 set setup_slack [worst SS max]
 set hold_slack [worst FF min]
+set slew_misses [sta::max_slew_violation_count]
 
 # Repair what the routing left
 # The router's detours can cost a few ps after the global-route repair. Only a miss is repaired, so
 # a clean routed design passes through unchanged.
 set markers 0
-if {$setup_slack < 0.0 || $hold_slack < 0.0} {
-  puts [format "fix: repairing %.1f ps setup and %.1f ps hold" $setup_slack $hold_slack]
+if {$setup_slack < 0.0 || $hold_slack < 0.0 || $slew_misses > 0} {
+  puts [format "fix: repairing %.1f ps setup, %.1f ps hold and %d slew misses" $setup_slack $hold_slack \
+    $slew_misses]
   set markers [repair_routed $result_dir $route_time_limit]
   puts "fix: repaired and routed after [elapsed], $markers router markers left"
   extract_routed
   report_corners "fix: repaired"
+  puts "fix: [sta::max_slew_violation_count] slew misses left"
 } else {
   puts "fix: nothing to repair"
 }

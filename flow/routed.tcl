@@ -42,13 +42,17 @@ proc release_cells {cells} {
 }
 
 # Repair timing on the routed database and route the changes
-# Only a side that misses is repaired. Hold is repaired to zero slack with a margin just under zero,
+# Slew is repaired first where a pin misses its limit, as where an ECO drives a wide net from a new
+# gate. Only a side that misses is repaired. Hold is repaired to zero slack with a margin just under zero,
 # since any margin above it pads hundreds of endpoints that already meet. Cells that were placed
 # before the repair stay where they are: new and resized cells are legalized around them. Nets whose
 # pins moved lose their wires and are routed again by the incremental global route and the detailed
 # router.
 proc repair_routed {result_dir route_time_limit} {
   global_route -start_incremental
+  if {[sta::max_slew_violation_count] > 0} {
+    repair_design
+  }
   if {[worst SS max] < 0.0} {
     repair_timing -setup
   }
