@@ -189,6 +189,29 @@ filled with the base's figures ahead of the run, and the setup slack lay
 outside 2% of them. They now hold this run's figures, and the run is not yet
 repeated.
 
+ECO b sign-off
+--------------
+
+ECO b's first full run failed ``electrical`` and passed every check that had
+ended before it was stopped (lock, rebuilt, size, bench, structure, design,
+coverage, placement, crossings, equiv, frozen, lvs, gatesim, grid, mutants,
+rtl, drc, parasitics, slack, corners and power):
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 1616 s
+           fail slew/func/SS: 158 pins over; worst eco_b_25/A3 0.3992 ns (at most 0.32), eco_b_25/A2 0.3992 ns (at most 0.32)
+
+The edit drives a net of 38 loads anew from a new gate, and the fix stage
+repaired only setup and hold. It now counts the pins over their slew limit
+and repairs them first. ECO b was rebuilt with it (188 misses in the flow's
+own timing, none left) and proved equal to its synthesis and its patched
+RTL again, and the run was stopped and started again on the new layout. The
+base and ECO a layouts of this record were built before that change. Their
+fix stages either passed through (base) or repaired setup alone (ECO a), and
+sign-off found no slew miss in either, but neither was rebuilt to show that
+it comes out the same.
+
 Not run in this session before this record was written: one ``make signoff``
 from a clean checkout. The models' hold pessimism,
 traced on release 1.0's views (integration notes), was not mended.
