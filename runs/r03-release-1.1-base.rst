@@ -212,6 +212,22 @@ fix stages either passed through (base) or repaired setup alone (ECO a), and
 sign-off found no slew miss in either, but neither was rebuilt to show that
 it comes out the same.
 
-Not run in this session before this record was written: one ``make signoff``
-from a clean checkout. The models' hold pessimism,
+The second run, on the rebuilt layout (48 minutes at 12 jobs):
+
+.. code-block:: text
+
+   SIGNOFF FAIL kdb-eco_b (not signed off): 30 passed; failed: record; not applicable: antenna, levels, faults
+   FAIL  record       14 of 17 items passed, 0 s
+           fail eco_cells: 249, recorded as 242 (within 4.84)
+           fail excepted_endpoints: 260, recorded as 256 (within 0.02)
+           fail setup_slack_ns: 0.017016, recorded as 0.040006 (within 0.0187)
+
+Every check of the design passed, electrical and frozen included, with
+setup +17.0 ps, hold +6.1 ps, 249 cells added, resized or moved (the slew
+repair added 7), 100.73 mW in all and 26.51 mW of standard cells. As for
+ECO a, the runs table had held figures filled in ahead of the run. It now
+holds this run's, and the run is not yet repeated.
+
+Not run in this session: repeats of the three runs with the mended goal and
+runs table, and one ``make signoff`` from a clean checkout. The models' hold pessimism,
 traced on release 1.0's views (integration notes), was not mended.

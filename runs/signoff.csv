@@ -29,17 +29,17 @@ kdb-eco_a,synth_cells,74505
 kdb-eco_a,timed_endpoints,80926
 kdb-eco_a,wire_length_um,1.11132e+06
 kdb-eco_b,bench_tile_cycles,5438
-kdb-eco_b,cell_area_um2,14577.7
+kdb-eco_b,cell_area_um2,14602
 kdb-eco_b,core_area_um2,57684.5
 kdb-eco_b,die_area_um2,59904.1
-kdb-eco_b,eco_cells,242
-kdb-eco_b,excepted_endpoints,256
+kdb-eco_b,eco_cells,249
+kdb-eco_b,excepted_endpoints,260
 kdb-eco_b,exceptions,10
-kdb-eco_b,hold_slack_ns,0.006496
+kdb-eco_b,hold_slack_ns,0.006146
 kdb-eco_b,max_delays_ns,10.937
 kdb-eco_b,period_ns,0.937
-kdb-eco_b,power_mw,100.724
-kdb-eco_b,setup_slack_ns,0.040006
+kdb-eco_b,power_mw,100.733
+kdb-eco_b,setup_slack_ns,0.017016
 kdb-eco_b,synth_cells,74156
-kdb-eco_b,timed_endpoints,80922
-kdb-eco_b,wire_length_um,1.11083e+06
+kdb-eco_b,timed_endpoints,80938
+kdb-eco_b,wire_length_um,1.11474e+06
