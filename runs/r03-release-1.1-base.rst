@@ -151,7 +151,7 @@ patched RTL.
      - -2.7 ps (flow's own extraction)
    * - ECO b
      - 222 gates, 3 flip-flops
-     - 232 + 8 + 2 = 242 of 400
+     - 232 + 8 + 2 = 242 of 400 before the slew repair, 249 after it
      - 0
 
 Views
