@@ -4,11 +4,21 @@
 import argparse
 import fnmatch
 import gzip
+import os
 import random
 import re
 import sys
 from collections import defaultdict
 from pathlib import Path
+
+# Run under a fixed string-hash seed
+# Python seeds the hashes of strings anew in each process, and the matching walks sets of net
+# names, whose order follows those hashes. Two runs on the same netlists then wrote different,
+# equally valid edit lists, and so different layouts. Under a fixed seed a rebuild repeats its edit
+# list exactly.
+if os.environ.get("PYTHONHASHSEED") != "0":
+    os.environ["PYTHONHASHSEED"] = "0"
+    os.execv(sys.executable, [sys.executable, *sys.argv])
 
 
 class EcoError(Exception):
