@@ -10,6 +10,7 @@ kdb,max_delays_ns,10.937
 kdb,period_ns,0.937
 kdb,power_mw,100.724
 kdb,setup_slack_ns,0.040006
+kdb,standard_cell_power_mw,26.4976
 kdb,synth_cells,74489
 kdb,timed_endpoints,80922
 kdb,wire_length_um,1.11083e+06
