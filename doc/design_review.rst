@@ -108,8 +108,10 @@ it. Test names are runs of the testbench (``+test=NAME``) and cases in
      - serious
      - Two caps: at most 1,000 hold cells off the SRAM inputs and 2,350 at
        them, held by ``make hold-cells``.
-     - Hold cells by cause in runs l01 and r03. Off the SRAM inputs the cap
-       is missed (1,236) and listed as open.
+     - Hold cells by cause in runs l01 and h02. Off the SRAM inputs the cap
+       is missed in release 1.1 (1,746; 1,665 at them) and listed as open.
+       Run h02 traced the excess to hold repair that pads endpoints already
+       meeting its margin; a trial without that padding met both caps.
    * - DR-11
      - Re-deriving the outline at 46% from the smaller synthesis shrinks the
        core to about 327 x 163 um and moves the east pins by 14 um, with no

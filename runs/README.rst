@@ -213,3 +213,14 @@ record of their own, linked in the first column.
      - 0
      - 87,768 placed, 26.50 mW of standard cells
      - frozen outline, 43.94%
+   * - :doc:`h02 <h02-hold-padding>`
+     - 87caf60, trials in a worktree of it
+     - hold cells of release 1.1 counted again, traced, and four trials of
+       hold repair; sign-off slack and electrical of trials C and D
+     - +38.1 (C), +57.9 (D)
+     - 0
+     - +3.7 (C), +1.2 (D)
+     - 0
+     - 0 router markers
+     - 3,411 hold cells in release 1.1; 1,472 (C), 999 (D)
+     - frozen outline

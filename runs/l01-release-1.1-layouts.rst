@@ -135,6 +135,12 @@ of the tree stage's 5 ps, and padded 1,289 endpoints that met hold. At 2 ps
 it still padded 1,271, so those endpoints lost 3 ps or more between the
 placement estimate and the global routes. The margin stays at 2 ps.
 
+Note added with run h02: the hold cell figures of this table's last two
+columns are not reproduced by ``make hold-cells`` on the final layout of
+the last trial, which counts 1,665 at the SRAM inputs and 1,746 elsewhere;
+h02 withdraws them, and finds the route stage's padding of endpoints that
+meet hold, not its margin, behind most of the cells.
+
 Hold cells off the SRAM inputs stay at 1,236, over the target of 1,000:
 416 on scan paths (329 scan-in pins, mostly chain joins and flip-flop pairs
 whose own clock-to-output misses the 8 ps uncertainty) and 819 on functional

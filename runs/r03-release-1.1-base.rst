@@ -34,6 +34,11 @@ release 1.1 is not yet signed off.
 Figures
 -------
 
+Note added with run h02: the two hold cell figures below (1,380 and 1,236)
+and the own-check lines that give them are not reproduced by ``make
+hold-cells`` on this run's layout, which counts 1,665 at the SRAM inputs
+and 1,746 elsewhere, 3,411 in all; h02 withdraws them.
+
 .. list-table::
    :header-rows: 1
 
