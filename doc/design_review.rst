@@ -120,12 +120,14 @@ it. Test names are runs of the testbench (``+test=NAME``) and cases in
      - The outline, pins, pin order, macros and grid stay frozen. The
        floorplan places every pin from the committed pin order, and the
        targets check reports the new starting utilization beside 46.07%.
-     - The targets check and the ``rebuilt`` pin order check of run r03.
+     - The targets check and the ``rebuilt`` pin order check of runs r03
+       and r04.
    * - DR-12
      - Release 1.0's ECO edit lists name cells that gating and the new
        synthesis rename or remove.
      - minor
      - Both patches stay, and both edit lists are made again against the
        1.1 base and ECO a's 1.1 database.
-     - Open: the ECO synthesis groups some clock gates differently, so the
-       edit lists are not yet made (ECO notes).
+     - Edit lists made again on the 1.1 base by gate matching (ECO notes):
+       ECO a 114 and ECO b 249 cells added, resized or moved, each proved
+       equal to its patched RTL and signed off in the release run r04.

@@ -224,3 +224,14 @@ record of their own, linked in the first column.
      - 0 router markers
      - 3,411 hold cells in release 1.1; 1,472 (C), 999 (D)
      - frozen outline
+   * - :doc:`r04 <r04-release-1.1>`
+     - 8ffdbf2
+     - release 1.1: clean checkout to GDS and views for all three revisions,
+       ``make signoff SIGNOFF_FLAGS=--release``
+     - +40.0 (base), +13.4 (ECO a), +17.0 (ECO b)
+     - 0
+     - +6.5 (base), +6.1 (ECO a, ECO b)
+     - 0
+     - 0 (all three)
+     - 87,768 placed, 26.50 mW of standard cells (base)
+     - frozen outline, 43.94%

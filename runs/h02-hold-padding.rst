@@ -1,5 +1,5 @@
 h02: hold cells of release 1.1, counted again and traced to padding at endpoints that meet
-=========================================================================================
+==========================================================================================
 
 Count on the release 1.1 layouts
 --------------------------------
