@@ -32,12 +32,17 @@ define run_synth
 	gatesyn --run-record $(SYNTH_DIR)/run_record.json tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
 endef
 
+# Options of the route stage's hold repair
+# By default the repair also pads endpoints that already meet its margin, and this option limits it
+# to the endpoints that miss.
+ROUTE_HOLD_OPTIONS := -hold_missed_only
+
 # Place and route steps, each a flow script run from the project root
 define run_layout
 	$(call need_tool,laypnr)
 	@echo "$(1): running flow/$(1).tcl on $(THREADS) threads"
 	@mkdir -p $(BUILD)/$(1)
-	BUILD_DIR=$(BUILD) FUNC_SDC=$(FUNC_SDC) \
+	BUILD_DIR=$(BUILD) FUNC_SDC=$(FUNC_SDC) ROUTE_HOLD_OPTIONS="$(ROUTE_HOLD_OPTIONS)" \
 	laypnr -exit -no_splash -threads $(THREADS) -log $(BUILD)/$(1)/$(1).log flow/$(1).tcl
 endef
 
@@ -46,7 +51,7 @@ define run_layout_in
 	$(call need_tool,laypnr)
 	@echo "$(2): running flow/$(2).tcl in $(1) on $(THREADS) threads"
 	@mkdir -p $(1)/$(2)
-	$(3) BUILD_DIR=$(1) FUNC_SDC=$(FUNC_SDC) \
+	$(3) BUILD_DIR=$(1) FUNC_SDC=$(FUNC_SDC) ROUTE_HOLD_OPTIONS="$(ROUTE_HOLD_OPTIONS)" \
 	laypnr -exit -no_splash -threads $(THREADS) -log $(1)/$(2)/$(2).log flow/$(2).tcl
 endef
 
