@@ -96,7 +96,7 @@ cts: $(CTS_DIR)/kdb.odb
 
 # Routing
 $(ROUTE_DIR)/inputs.sha: FORCE $(CTS_DIR)/kdb.odb
-	$(call stamp,$(CTS_DIR)/kdb.odb $(FLOW_COMMON) flow/routed.tcl flow/route.tcl,$(LAYOUT_VERSION))
+	$(call stamp,$(CTS_DIR)/kdb.odb $(FLOW_COMMON) flow/routed.tcl flow/route.tcl,$(LAYOUT_VERSION) $(ROUTE_HOLD_OPTIONS))
 
 $(ROUTE_DIR)/kdb.odb &: $(ROUTE_DIR)/inputs.sha
 	$(call run_layout,route)

@@ -19,8 +19,7 @@ proc elapsed {} {
 # Route settings
 # Detailed routing starts only from a global route without overflow whose setup misses by at most
 # 2% of the period. The time limit stops a detailed route that does not converge. The tree stage
-# has already padded hold to 5 ps on placement estimates, and a second 5 ps on the global routes
-# padded about 1,300 endpoints that met hold, so this stage keeps 2 ps.
+# has already padded hold to 5 ps on placement estimates, so this stage keeps 2 ps.
 set hold_margin 2
 set slew_margin 10
 set setup_limit -19.0
@@ -61,7 +60,11 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
-repair_hold -hold_margin $hold_margin
+
+# Pad hold only at endpoints that miss the margin
+# Left to itself the repair also pads endpoints that already meet it, and took 1,953 cells for 12
+# endpoints that missed by under 0.1 ps. The build passes the options that prevent that.
+repair_hold -hold_margin $hold_margin {*}$::env(ROUTE_HOLD_OPTIONS)
 detailed_placement
 check_placement
 global_route -end_incremental
