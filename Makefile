@@ -410,7 +410,8 @@ own-checks: finish eco_a eco_b
 	  $(MAKE) xcheck NETLIST=$(call revision_final,$(revision))/final/kdb.v \
 	    XCHECK_SOURCE=$(call revision_source,$(revision)) || status=1; \
 	  tclsh scripts/check_targets.tcl $(call revision_final,$(revision)) "$(call revision_stages,$(revision))" \
-	    $(call revision_synth,$(revision)) || status=1;) \
+	    $(call revision_synth,$(revision)) || status=1; \
+	  $(MAKE) hold-cells LAYOUT=$(call revision_final,$(revision)) || status=1;) \
 	exit $$status
 
 signoff: finish eco_a eco_b

@@ -1,46 +1,46 @@
 name,figure,value
 kdb,bench_tile_cycles,5438
-kdb,cell_area_um2,14577.7
+kdb,cell_area_um2,14464.1
 kdb,core_area_um2,57684.5
 kdb,die_area_um2,59904.1
 kdb,excepted_endpoints,256
 kdb,exceptions,10
-kdb,hold_slack_ns,0.006496
+kdb,hold_slack_ns,0.003685
 kdb,max_delays_ns,10.937
 kdb,period_ns,0.937
-kdb,power_mw,100.724
-kdb,setup_slack_ns,0.040006
-kdb,standard_cell_power_mw,26.4976
+kdb,power_mw,100.67
+kdb,setup_slack_ns,0.038091
+kdb,standard_cell_power_mw,26.4439
 kdb,synth_cells,74489
 kdb,timed_endpoints,80922
 kdb,wire_length_um,1.11083e+06
 kdb-eco_a,bench_tile_cycles,5438
-kdb-eco_a,cell_area_um2,14579.6
+kdb-eco_a,cell_area_um2,14467.1
 kdb-eco_a,core_area_um2,57684.5
 kdb-eco_a,die_area_um2,59904.1
-kdb-eco_a,eco_cells,114
+kdb-eco_a,eco_cells,116
 kdb-eco_a,excepted_endpoints,256
 kdb-eco_a,exceptions,10
-kdb-eco_a,hold_slack_ns,0.006129
+kdb-eco_a,hold_slack_ns,0.002459
 kdb-eco_a,max_delays_ns,10.937
 kdb-eco_a,period_ns,0.937
-kdb-eco_a,power_mw,100.727
-kdb-eco_a,setup_slack_ns,0.013427
+kdb-eco_a,power_mw,100.672
+kdb-eco_a,setup_slack_ns,0.016773
 kdb-eco_a,synth_cells,74505
 kdb-eco_a,timed_endpoints,80926
 kdb-eco_a,wire_length_um,1.11132e+06
 kdb-eco_b,bench_tile_cycles,5438
-kdb-eco_b,cell_area_um2,14602
+kdb-eco_b,cell_area_um2,14489
 kdb-eco_b,core_area_um2,57684.5
 kdb-eco_b,die_area_um2,59904.1
-kdb-eco_b,eco_cells,249
+kdb-eco_b,eco_cells,235
 kdb-eco_b,excepted_endpoints,260
 kdb-eco_b,exceptions,10
-kdb-eco_b,hold_slack_ns,0.006146
+kdb-eco_b,hold_slack_ns,0.003685
 kdb-eco_b,max_delays_ns,10.937
 kdb-eco_b,period_ns,0.937
-kdb-eco_b,power_mw,100.733
-kdb-eco_b,setup_slack_ns,0.017016
+kdb-eco_b,power_mw,100.678
+kdb-eco_b,setup_slack_ns,0.020226
 kdb-eco_b,synth_cells,74156
 kdb-eco_b,timed_endpoints,80938
 kdb-eco_b,wire_length_um,1.11474e+06
