@@ -235,3 +235,14 @@ record of their own, linked in the first column.
      - 0 (all three)
      - 87,768 placed, 26.50 mW of standard cells (base)
      - frozen outline, 43.94%
+   * - :doc:`h03 <h03-hold-missed-only>`
+     - b03a4d9, recorded at 08ae0f5
+     - route stage pads hold only where it misses: three revisions to GDS,
+       sign-off placement, slack, power (and frozen) with ``--record``
+     - +38.1 (base), +16.8 (ECO a), +20.2 (ECO b)
+     - 0
+     - +3.7 (base), +2.5 (ECO a), +3.7 (ECO b)
+     - 0
+     - 0 router markers
+     - 85,829 placed, 977 + 495 hold cells (base)
+     - frozen outline
