@@ -360,19 +360,22 @@ readback:
 
 # Port slacks of each timing model beside those of its routed design
 # Both sides take the same clocks, loads and zero external delays, at a few ports of each stream and
-# of APB. The views are read as they stand, never rebuilt.
+# of APB, or with ARCS_PORTS=all at every stream and APB port. The views are read as they stand,
+# never rebuilt.
 ARCS_TOLERANCE_PS ?= 2
 ARCS_VIEWS := kdb:SS kdb:TT kdb:FF kdb-eco_a:SS kdb-eco_a:FF kdb-eco_b:SS kdb-eco_b:FF
+ARCS_PORTS ?=
+ARCS_DIR := $(VIEWS_DIR)/arcs$(if $(ARCS_PORTS),_$(ARCS_PORTS))
 
 port-arcs:
-	@mkdir -p $(VIEWS_DIR)/arcs
+	@mkdir -p $(ARCS_DIR)
 	status=0; \
 	for view in $(ARCS_VIEWS); do \
 	  revision=$${view%%:*}; corner=$${view##*:}; \
-	  out=$(VIEWS_DIR)/arcs/$${revision}_$$corner; \
+	  out=$(ARCS_DIR)/$${revision}_$$corner; \
 	  echo "port-arcs: $$revision at $$corner"; \
 	  for source in model routed; do \
-	    VIEW_DIR=$(VIEWS_DIR)/$$revision ARCS_CORNER=$$corner ARCS_SOURCE=$$source ARCS_OUT=$${out}_$$source.txt \
+	    ARCS_PORTS=$(ARCS_PORTS) VIEW_DIR=$(VIEWS_DIR)/$$revision ARCS_CORNER=$$corner ARCS_SOURCE=$$source ARCS_OUT=$${out}_$$source.txt \
 	      ARCS_MODEL=$${out}_model.txt ARCS_TOLERANCE_PS=$(ARCS_TOLERANCE_PS) \
 	      sta -no_splash -exit scripts/port_arcs.tcl > $${out}_$$source.log 2>&1 \
 	      || { status=1; grep ERROR $${out}_$$source.log; }; \

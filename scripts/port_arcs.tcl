@@ -11,6 +11,29 @@ set ports {
   apb_paddr[2] apb_psel apb_pwdata[0] apb_prdata[0] apb_pready
 }
 
+# Take every stream and APB port when asked
+# The clocks, resets and scan ports are left out, since they have no budget of their own here.
+set all_ports [expr {[info exists ::env(ARCS_PORTS)] && $::env(ARCS_PORTS) == "all"}]
+if {$all_ports} {
+  set handle [open $view_dir/kdb.v]
+  set netlist [read $handle]
+  close $handle
+  set ports {}
+  foreach {match direction range name} [regexp -all -inline -line {^\s*(input|output)\s+(\[[0-9]+:[0-9]+\]\s+)?(\S+);} $netlist] {
+    if {![regexp {^(s_axis_|m_axis_|apb_)} $name]} {
+      continue
+    }
+    if {[regexp {\[([0-9]+):([0-9]+)\]} $range -> high low]} {
+      for {set bit $low} {$bit <= $high} {incr bit} {
+        lappend ports "$name\[$bit\]"
+      }
+    } else {
+      lappend ports $name
+    }
+  }
+  puts "port arcs: [llength $ports] stream and APB ports"
+}
+
 # Read the corner's cells and the SRAM views
 foreach vt {R L SL} {
   foreach group {AO OA SIMPLE} {
@@ -80,24 +103,33 @@ if {$source == "routed"} {
   set_timing_derate -late 1.10 -cell_delay $sram_cells
 }
 
-# Write the worst setup and hold slack at each port
+# Write the worst setup and hold slack at each port, for each edge at the port
 set handle [open $out_file w]
 foreach port $ports {
   set object [get_ports $port]
   set direction [get_property $object direction]
   foreach {side check} {max setup min hold} {
-    if {$direction == "input"} {
-      set paths [find_timing_paths -from $object -path_delay $side -group_path_count 1]
-    } else {
-      set paths [find_timing_paths -to $object -path_delay $side -group_path_count 1]
+    foreach edge {rise fall} {
+      if {$direction == "input"} {
+        set paths [find_timing_paths -${edge}_from $object -path_delay $side -group_path_count 1]
+      } else {
+        set paths [find_timing_paths -${edge}_to $object -path_delay $side -group_path_count 1]
+      }
+      # Note a port without a path when every port is taken
+      # An input bit that no register reads has none, and the other side must agree.
+      if {[llength $paths] == 0} {
+        if {$all_ports} {
+          puts $handle "$port $direction $check $edge none"
+          puts "port arcs: $source $corner $port $check $edge has no path"
+          continue
+        }
+        puts "ERROR: no $check path at $port, $edge"
+        exit 1
+      }
+      set slack [get_property [lindex $paths 0] slack]
+      puts $handle [format "%s %s %s %s %.1f" $port $direction $check $edge $slack]
+      puts [format "port arcs: %s %s %s %s %s slack %.1f ps" $source $corner $port $check $edge $slack]
     }
-    if {[llength $paths] == 0} {
-      puts "ERROR: no $check path at $port"
-      exit 1
-    }
-    set slack [get_property [lindex $paths 0] slack]
-    puts $handle [format "%s %s %s %.1f" $port $direction $check $slack]
-    puts [format "port arcs: %s %s %s %s slack %.1f ps" $source $corner $port $check $slack]
   }
 }
 close $handle
@@ -116,13 +148,22 @@ if {$source == "routed"} {
     exit 1
   }
   set failures 0
-  puts [format "%-18s %-6s %-5s %9s %9s %9s" port dir check model routed diff]
+  set unloaded 0
+  puts [format "%-18s %-6s %-5s %-4s %9s %9s %9s" port dir check edge model routed diff]
   foreach model_line $model_lines routed_line $routed_lines {
-    lassign $model_line port direction check model_slack
-    lassign $routed_line routed_port routed_direction routed_check routed_slack
-    if {$port != $routed_port || $check != $routed_check} {
+    lassign $model_line port direction check edge model_slack
+    lassign $routed_line routed_port routed_direction routed_check routed_edge routed_slack
+    if {$port != $routed_port || $check != $routed_check || $edge != $routed_edge} {
       puts "ERROR: model line '$model_line' and routed line '$routed_line' do not match"
       exit 1
+    }
+    if {$model_slack == "none" || $routed_slack == "none"} {
+      if {$model_slack != $routed_slack} {
+        puts "ERROR: at $port $check $edge the model gives $model_slack and the routed design $routed_slack"
+        exit 1
+      }
+      incr unloaded
+      continue
     }
     set difference [expr {$model_slack - $routed_slack}]
     set mark ""
@@ -132,7 +173,7 @@ if {$source == "routed"} {
     } elseif {$difference < -$tolerance_ps} {
       set mark " pessimistic"
     }
-    puts [format "%-18s %-6s %-5s %9.1f %9.1f %+9.1f%s" $port $direction $check $model_slack $routed_slack $difference $mark]
+    puts [format "%-18s %-6s %-5s %-4s %9.1f %9.1f %+9.1f%s" $port $direction $check $edge $model_slack $routed_slack $difference $mark]
   }
 
   # Fail on a model that promises more slack than the routed design has
@@ -141,5 +182,8 @@ if {$source == "routed"} {
     puts "ERROR: at $failures port checks the $corner model gives more than $tolerance_ps ps of slack beyond the routed design"
     exit 1
   }
-  puts "port arcs: the $corner model is within $tolerance_ps ps of the routed design or below it at [llength $model_lines] port checks"
+  if {$unloaded > 0} {
+    puts "port arcs: $unloaded port checks have no path in the model and none in the routed design"
+  }
+  puts "port arcs: the $corner model is within $tolerance_ps ps of the routed design or below it at [expr {[llength $model_lines] - $unloaded}] port checks"
 }
