@@ -108,10 +108,12 @@ it. Test names are runs of the testbench (``+test=NAME``) and cases in
      - serious
      - Two caps: at most 1,000 hold cells off the SRAM inputs and 2,350 at
        them, held by ``make hold-cells``.
-     - Hold cells by cause in runs l01 and h02. Off the SRAM inputs the cap
-       is missed in release 1.1 (1,746; 1,665 at them) and listed as open.
-       Run h02 traced the excess to hold repair that pads endpoints already
-       meeting its margin; a trial without that padding met both caps.
+     - Hold cells by cause in runs l01, h02, h03 and r05. Release 1.1
+       missed the cap off the SRAM inputs (1,746; 1,665 at them), because
+       the route stage padded endpoints that already met its margin (h02).
+       With that padding removed, release 1.1.1 counts 495 off the SRAM
+       inputs and 977 at them in the base, and 481 and 977 in each ECO
+       (r05).
    * - DR-11
      - Re-deriving the outline at 46% from the smaller synthesis shrinks the
        core to about 327 x 163 um and moves the east pins by 14 um, with no
@@ -120,8 +122,8 @@ it. Test names are runs of the testbench (``+test=NAME``) and cases in
      - The outline, pins, pin order, macros and grid stay frozen. The
        floorplan places every pin from the committed pin order, and the
        targets check reports the new starting utilization beside 46.07%.
-     - The targets check and the ``rebuilt`` pin order check of runs r03
-       and r04.
+     - The targets check and the ``rebuilt`` pin order check of runs r03,
+       r04 and r05.
    * - DR-12
      - Release 1.0's ECO edit lists name cells that gating and the new
        synthesis rename or remove.
@@ -129,5 +131,6 @@ it. Test names are runs of the testbench (``+test=NAME``) and cases in
      - Both patches stay, and both edit lists are made again against the
        1.1 base and ECO a's 1.1 database.
      - Edit lists made again on the 1.1 base by gate matching (ECO notes):
-       ECO a 114 and ECO b 249 cells added, resized or moved, each proved
-       equal to its patched RTL and signed off in the release run r04.
+       ECO a 114 and ECO b 249 cells added, resized or moved in release 1.1
+       (r04), 116 and 235 in release 1.1.1 (r05), each proved equal to its
+       patched RTL and signed off in those release runs.

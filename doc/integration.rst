@@ -6,8 +6,10 @@ are the same flat hard macro of 343.98 x 174.15 um. The ports, stream formats
 and registers are given in the Lemur-KDB interface, and the derivation of the
 outline in the floorplan notes. Each figure below names the section of the
 Lemur-KDB specification or interface, or the run of the runs table, that it
-comes from. Build and sign-off figures come from the release run r02, one
-``make signoff`` of release 1.0 (commit bf0df78) from a clean checkout.
+comes from. Build and sign-off figures come from the release run r05, one
+``make signoff`` of release 1.1.1 (commit 08ae0f5) from a clean checkout.
+The outline, pins, pin order, macros and power grid are those frozen with
+the RTL, so the figures on them equal release 1.0's (run r02).
 
 Placement and pins
 ------------------
@@ -18,9 +20,9 @@ the result stream leaves on the east edge, both in the band above the macro
 row. APB, scan, the clocks and the resets are on the north edge, with the two
 clocks at its middle. The south edge has no pins (specification, Floorplan).
 
-The positions in the table are measured from the die's south-west corner in
-r02. The ECO revisions keep every pin, its layer and the pin order, as their
-frozen checks and the pin order check show (r02).
+The positions in the table are measured from the die's south-west corner.
+The ECO revisions keep every pin, its layer and the pin order, as their
+frozen checks and the pin order check show (r05).
 
 .. list-table::
    :header-rows: 1
@@ -69,7 +71,7 @@ Supply
 The M9 straps run north-south over the full core height and alternate
 between VSS and VDD. They are laid by the power grid script
 (``flow/pdn.tcl``), and the table gives them as they stand in the final
-layout of r02.
+layout of r05.
 
 .. list-table::
    :header-rows: 1
@@ -110,17 +112,17 @@ cells, so the drop in your grid up to the straps adds to the block's own. At
      - 2% (14 mV)
      - specification, Floorplan
    * - drop in the block's own grid, each revision
-     - 0.92% (6.45 mV)
-     - 0.69% (4.84 mV)
-     - r02
+     - 0.92% (6.42 mV)
+     - 0.66% (4.63 mV)
+     - r05
    * - left to the chip's grid at the straps
-     - 1.08% (7.55 mV)
-     - 1.31% (9.16 mV)
+     - 1.08% (7.58 mV)
+     - 1.34% (9.37 mV)
      - limit less the block's drop
    * - power on the workload, TT
-     - 107.91, 107.92 and 107.93 mW
+     - 100.67, 100.67 and 100.68 mW
      -
-     - r02, base, ECO a and ECO b
+     - r05, base, ECO a and ECO b
 
 The power that sign-off reports is three parts, and only the last is the
 logic's. For the IR analysis the specification's limits add each SRAM's
@@ -132,7 +134,7 @@ total as a supply budget, not as the block's dissipation on the workload.
 
    * - part of the power on the workload, TT
      - r02 base (release 1.0)
-     - r03 base (release 1.1)
+     - r05 base (release 1.1.1)
    * - SRAM full-activity figures that sign-off adds (specification,
        Floorplan)
      - 40.30 mW
@@ -142,13 +144,13 @@ total as a supply budget, not as the block's dissipation on the workload.
      - 33.93 mW
    * - standard cells
      - 33.61 mW
-     - 26.50 mW
+     - 26.44 mW
    * - total
      - 107.91 mW
-     - 100.72 mW
+     - 100.67 mW
 
-The release 1.0 split is from run a01 and the release 1.1 split from run r03,
-both by ``make power-split``.
+The release 1.0 split is from run a01 and the release 1.1.1 split from run
+r05, both by ``make power-split``.
 
 Clocks
 ------
@@ -183,9 +185,12 @@ Clocks and resets), so the block needs no phase relation between them.
 
 The port budgets below count from the mean arrival of the clock at the
 block's registers, not from the clock pin. The table gives that arrival, and
-the port registers are clocked within 14.2 ps of it (r02). The ECO revisions
-keep the base revision's clock tree, and their port registers are clocked
-within 14.1 and 14.0 ps of the same mean (r02).
+the port registers of ``clk`` are clocked within 34.4 ps of it at SS, within
+the limit of 46.9 ps (5% of the period), and those of ``pclk`` within 1.5 ps
+(r05). The ECO revisions keep the base revision's clock tree, and their
+``clk`` port registers are clocked within 34.5 and 34.5 ps of the same
+mean (r05). Release 1.0, without clock gates, held them within 14.2 ps
+(r02).
 
 .. list-table::
    :header-rows: 1
@@ -195,15 +200,15 @@ within 14.1 and 14.0 ps of the same mean (r02).
      - TT
      - FF
    * - ``clk``
-     - 239 ps
-     - 175 ps
-     - 141 ps
+     - 262 ps
+     - 192 ps
+     - 154 ps
    * - ``pclk``
-     - 63 ps
-     - 46 ps
-     - 36 ps
+     - 72 ps
+     - 52 ps
+     - 41 ps
 
-These are the base revision's sign-off figures in r02.
+These are the base revision's sign-off figures in r05.
 
 Resets
 ------
@@ -281,7 +286,10 @@ The constraints apply each budget as the maximum input or output delay of
 the port's clock, referred to the register whose clock arrives nearest the
 mean, and take 0 as the minimum delay. Hold was therefore checked with
 nothing added outside the block, so the chip's side must not be faster than
-0 ps from that same arrival. Every input was timed driven by a
+0 ps from that same arrival. Inside the block the worst hold slack at FF is
+3.7 ps in the base, 2.5 ps in ECO a and 3.7 ps in ECO b (r05), found with
+the block alone, so time hold inside the block again in your flat timing.
+Every input was timed driven by a
 ``BUFx4_ASAP7_75t_R`` and every output loaded with 8 fF. The timing models
 of ``make views`` leave the driving cell out, so your own drivers are timed
 in its place.
@@ -307,8 +315,9 @@ the functional constraints hold it at 0 and ``scan_out`` reads 0. In the
 shift constraints every port takes 4.0 ns (40% of the period) outside the
 block.
 
-The lengths come from the chain lists that placement and each ECO write
-(``place/scan_chains.txt``) in r02.
+The chains are stitched again after the clock tree in the order of their
+clock leaves, and the lengths come from the chain lists that the tree stage
+and each ECO write (``cts/scan_chains.txt``) in r05.
 
 .. list-table::
    :header-rows: 1
@@ -323,12 +332,12 @@ The lengths come from the chain lists that placement and each ECO write
      - 1,273
      - 1,273
      - 1,273
-   * - 5, 6, 8, 10 to 14
+   * - 5, 7, 8, 10 to 14
      - ``clk``
      - 1,272
      - 1,272
      - 1,272
-   * - 7
+   * - 6
      - ``clk``
      - 1,272
      - 1,273
@@ -353,7 +362,7 @@ A full load takes 1,273 shift cycles. Each ECO puts a new flip-flop into the
 chain of a neighbour on the same clock, so no chain end moves. The ASAP7 scan
 flip-flop has only an inverted output, so a chain of odd length returns the
 inverse of the data shifted in. ``make scan-shift`` on ECO b's final netlist
-in r02 reported chains 0 to 4, 7, 9 and 15 as inverting.
+in r05 reported chains 0 to 4, 6, 9 and 15 as inverting.
 
 Estimates
 ---------
@@ -365,7 +374,7 @@ figures are estimates:
 - the slack of every path that starts or ends at an SRAM, at SS and FF, and
   the timing model arcs that pass through one (no port path of the block
   does),
-- the power on the workload (107.9 mW), whose SRAM share is only what the
+- the power on the workload (100.7 mW), whose SRAM share is only what the
   views and the sign-off settings give, and which leaves out glitches because
   its activity comes from a simulation without cell delays (e01),
 - the IR drop (0.92% on VDD), which rests on that power.
@@ -433,21 +442,28 @@ the same in your own shift-mode timing, or the gated registers go untimed.
 
 ``make port-arcs`` compares each timing model with its routed netlist at
 13 ports (the first and last data bits, valid and ready of each stream, and
-five APB ports), under the same clocks, 8 fF loads, derates and zero
-external delays. It fails where a model gives more than 2 ps more slack than
-the routed netlist. A model that gives less is pessimistic and is listed.
-The models can give a worse hold slack than the routed netlist, and never a
-better one by more than 0.3 ps. The model writer treats two inputs of one
-gate that carry the same signal as switching together, which makes their
-early delays shorter than OpenSTA's separate arcs. Synthesis leaves such
-inputs on many AO and OA gates, and on the output multiplexers of the result
-stream, whose select and its inverse both reach one gate. Every output behind
-such a gate has ``behind_joint_inputs : true`` in the model, 243 of them,
-among them most of ``m_axis_tdata`` and all of ``m_axis_tkeep``,
-``m_axis_tlast`` and ``m_axis_tuser[0]``. Only early times are affected, so
-setup from the models agrees with the netlist within 1 ps. The worst cases
-over every port and each edge of the r02 base models, at zero external delay
-and 8 fF loads, are:
+five APB ports), and ``make port-arcs ARCS_PORTS=all`` at all 666 stream and
+APB ports, each edge apart, under the same clocks, 8 fF loads, derates and
+zero external delays. It fails where a model gives more than 2 ps more
+slack than the routed netlist. A model that gives less is pessimistic and is
+listed. Run on the seven models of r05 at every stream and APB port, no
+model gave more than 0.1 ps more slack than its routed netlist. The 28 bits
+of ``s_axis_tkeep`` other than each point's first and ``apb_pwdata[31:2]``
+reach no register, and have no path in the model or the netlist.
+
+The models can give a worse hold slack than the routed netlist. The model
+writer treats two inputs of one gate that carry the same signal as switching
+together, which makes their early delays shorter than OpenSTA's separate
+arcs. Synthesis leaves such inputs on many AO and OA gates, and on the
+output multiplexers of the result stream, whose select and its inverse both
+reach one gate. Every output behind such a gate has
+``behind_joint_inputs : true`` in the model, 62 of them in the r05 models
+(54 bits of ``m_axis_tdata`` and 8 of ``m_axis_tkeep``). Only early times
+are affected, so setup from the models agrees with the netlist within
+1 ps. The APB inputs at TT and FF in the table below are also pessimistic,
+and their cause was not traced. The worst cases over every stream and APB
+port and each edge of the r05 base models, at zero external delay and 8 fF
+loads, are:
 
 .. list-table::
    :header-rows: 1
@@ -459,40 +475,46 @@ and 8 fF loads, are:
      - routed netlist (ps)
      - difference (ps)
    * - SS
-     - ``s_axis_tlast``
-     - hold, rising input
-     - -130.2
-     - -109.9
-     - -20.3
-   * - SS
-     - ``m_axis_tdata[143]``
+     - ``m_axis_tdata[252]``
      - hold, rising output
-     - 341.4
-     - 352.4
-     - -11.0
+     - 346.3
+     - 356.8
+     - -10.5
    * - SS
-     - ``m_axis_tready``
+     - ``m_axis_tdata[200]``
+     - hold, rising output
+     - 347.2
+     - 357.0
+     - -9.8
+   * - TT
+     - ``apb_pwrite``
      - hold, falling input
-     - 124.3 (arc)
-     - 116.1 (requirement)
-     - -8.2
-   * - FF
-     - ``s_axis_tlast``
-     - hold, rising input
-     - -86.8
-     - -75.6
-     - -11.3
-   * - FF
-     - ``m_axis_tdata[143]``
+     - 26.7
+     - 31.9
+     - -5.2
+   * - TT
+     - ``m_axis_tdata[252]``
      - hold, rising output
-     - 197.8
-     - 203.2
-     - -5.4
+     - 254.0
+     - 259.1
+     - -5.1
+   * - FF
+     - ``apb_penable``
+     - hold, falling input
+     - 17.0
+     - 20.7
+     - -3.7
+   * - FF
+     - ``m_axis_tdata[132]``
+     - hold, falling output
+     - 210.2
+     - 212.5
+     - -2.3
 
-``make port-arcs`` keeps the worse edge of each of its 13 ports, so it shows
-8.2 ps at ``m_axis_tready`` and misses the two larger cases. If a hold check
-at the chip fails by no more than these figures at one of these ports, time
-it flat with the views' netlist and SPEF before you add delay.
+The ECO models give the same differences at these checks within 0.1 ps,
+and ECO b's FF model also 3.7 ps at ``apb_paddr[5]``. If a hold check at the
+chip fails by no more than these figures at one of these ports, time it
+flat with the views' netlist and SPEF before you add delay.
 
 The model writer leaves out exceptions that name an endpoint, which here are
 the bounds between the two clocks' registers. A port path that crossed the

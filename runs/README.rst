@@ -246,3 +246,14 @@ record of their own, linked in the first column.
      - 0 router markers
      - 85,829 placed, 977 + 495 hold cells (base)
      - frozen outline
+   * - :doc:`r05 <r05-release-1.1.1>`
+     - 08ae0f5
+     - release 1.1.1: clean checkout to GDS and views for all three
+       revisions, ``make signoff SIGNOFF_FLAGS=--release``
+     - +38.1 (base), +16.8 (ECO a), +20.2 (ECO b)
+     - 0
+     - +3.7 (base), +2.5 (ECO a), +3.7 (ECO b)
+     - 0
+     - 0 (all three)
+     - 85,829 placed, 26.44 mW of standard cells, 977 + 495 hold cells (base)
+     - frozen outline, 43.94%
