@@ -188,8 +188,7 @@ block's registers, not from the clock pin. The table gives that arrival, and
 the port registers of ``clk`` are clocked within 34.4 ps of it at SS, within
 the limit of 46.9 ps (5% of the period), and those of ``pclk`` within 1.5 ps
 (r05). The ECO revisions keep the base revision's clock tree, and their
-``clk`` port registers are clocked within 34.5 and 34.5 ps of the same
-mean (r05). Release 1.0, without clock gates, held them within 14.2 ps
+``clk`` port registers are clocked within 34.5 ps of the same mean (r05). Release 1.0, without clock gates, held them within 14.2 ps
 (r02).
 
 .. list-table::
