@@ -123,14 +123,15 @@ endef
 # named register within seconds. Against the RTL the registers must stay free, and there a wrong
 # netlist can run to the budget without an answer. The clock gates count as enables of their
 # flip-flops, because the layout keeps its own gates where the ECO synthesis numbers and groups
-# them anew, and no gate could be paired by name.
+# them anew, and no gate could be paired by name. Spare cells that the layout carries unused have no
+# partner in the synthesized netlist, so they are left out of the layout's side.
 define run_equiv_paired
 	$(call need_tool,eqcheck)
 	@echo "eqcheck: $(3) against $(2), register by register"
 	rm -rf $(1)/in $(1)/eqcheck.log $(1)/report.json
 	mkdir -p $(1)/in
 	python3 tools/drop_ports.py --top $(TOP) --port scan_out $(2) $(1)/in/synth.v
-	python3 tools/drop_ports.py --top $(TOP) --port scan_out $(3) $(1)/in/net.v
+	python3 tools/drop_ports.py --top $(TOP) --port scan_out --carry spare_ $(3) $(1)/in/net.v
 	{ echo "input_paths: [in/synth.v, in/net.v]"; \
 	  echo "verilog_design1_top: $(TOP)"; \
 	  echo "verilog_design2_top: $(TOP)"; \
