@@ -78,7 +78,7 @@ floorplan: $(FLOORPLAN_DIR)/kdb.odb
 
 # Global placement, scan stitching and legalization
 $(PLACE_DIR)/inputs.sha: FORCE $(FLOORPLAN_DIR)/kdb.odb
-	$(call stamp,$(FLOORPLAN_DIR)/kdb.odb $(FLOW_COMMON) flow/place.tcl,$(LAYOUT_VERSION))
+	$(call stamp,$(FLOORPLAN_DIR)/kdb.odb $(FLOW_COMMON) flow/place.tcl flow/spares.tcl,$(LAYOUT_VERSION))
 
 $(PLACE_DIR)/kdb.odb $(PLACE_DIR)/kdb.def $(PLACE_DIR)/kdb.v $(PLACE_DIR)/scan_chains.txt &: $(PLACE_DIR)/inputs.sha
 	$(call run_layout,place)

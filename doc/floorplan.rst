@@ -88,6 +88,85 @@ connections. Its result is frozen with the outline in
 file, since a new synthesis of the same RTL would move pins within their
 regions. The flow writes the placement to ``build/floorplan/kdb_pins.tcl``.
 
+Spare cells
+-----------
+
+From release 1.2 the base carries clusters of unused cells, so that a late
+fix can be made in the metal and via layers alone. ``flow/spares.tcl``
+places them after global placement, before the scan stitch. Every instance
+is named ``spare_REGION_NN_KIND``, and the flow writes the names, so the ECO
+scripts and the checks find them by that prefix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - per cluster
+   * - scan flip-flop (not at the ends of the macro row)
+     - ``SDFHx1_ASAP7_75t_R``
+     - 1
+   * - buffer
+     - ``BUFx2_ASAP7_75t_R``
+     - 2
+   * - hold delay cell
+     - ``HB1xp67_ASAP7_75t_R``
+     - 1
+   * - inverter
+     - ``INVx1_ASAP7_75t_R``
+     - 4
+   * - NAND2, NOR2
+     - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - 3 each
+   * - AOI22, OAI22, AO22, XOR2
+     - ``AOI22x1``, ``OAI22x1``, ``AO22x1``, ``XOR2x1`` (RVT)
+     - 1 each
+   * - tie high, tie low
+     - ``TIEHIx1_ASAP7_75t_R``, ``TIELOx1_ASAP7_75t_R``
+     - 1 each
+
+A cluster is 20 cells and 1.95 um2 (19 cells and 1.59 um2 without the
+flip-flop), on two rows around its grid point. The spares are RVT, the
+flavor with the least leakage. The NAND, AOI22, OAI22 and AO22 inputs are
+tied high and the others low, and the gates, ties and tie nets are
+``dont_touch``. The flip-flop is not, because the clock tree builder must
+move its clock pin to a leaf. Its clock joins ``clk`` before the tree, its
+D is tied low, and the stitch takes it into a chain.
+
+Every standard cell must lie within 30 um (Manhattan) of a cluster. The
+farthest point of a grid cell of width w and height h lies w/2 + h/2 from
+its centre, so the script picks, for each region, the grid with the fewest
+points that keeps w/2 + h/2 within 28 um, which leaves 2 um for the
+cluster's own width and for legalization. It finds the regions by query:
+the full-width rows above the tallest macro form the band, and the rows
+below are grouped by their extent into the strips west and east of every
+macro and the channels between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - size
+     - grid
+     - clusters
+   * - band
+     - 339.7 x 84.5 um
+     - 13 x 3 (w/2 + h/2 = 27.1 um)
+     - 39
+   * - channel, each of 5
+     - 11.3 x 85.3 um
+     - 1 x 2 (27.0 um)
+     - 2
+   * - west and east strips
+     - 44.9 x 85.3 um
+     - 2 x 3 (25.4 um)
+     - 6 each, without flip-flops
+
+The 61 clusters hold 1,208 cells, 49 of them flip-flops, and 115 um2, which
+is 0.8% of the standard-cell area, against a cap of 2%. The strips hold
+little logic, so their clusters leave out the flip-flop, whose clock costs
+power at every edge.
+
 Power grid
 ----------
 

@@ -423,15 +423,55 @@ Test
 ----
 
 Every flip-flop is on a scan chain: 15 chains on ``clk`` of about equal
-length, and one on ``pclk``. Flip-flops are swapped to scan flip-flops after
-the floorplan and stitched by location after global placement. No chain ends
-on the first stage of a synchronizer. ``scan_out`` is tied low in the RTL and
-driven by the chains in the netlist.
+length, and one on ``pclk``. Synthesis maps plain flip-flops, and the flow
+swaps each for its scan twin after the floorplan. No chain ends on the first
+stage of a synchronizer. ``scan_out`` is tied low in the RTL. In the
+netlist each ``scan_out`` is driven by the end of its chain through an AND
+gate with ``scan_en``, so it reads 0 in functional use.
 
-Clock gates are ``kdb_clock_gate`` instances of the ICG cell, with their test
-enable on ``scan_en``, one for each register group that is idle for long
-stretches: histograms, staging buffers, loader and drain registers, and bounds
-accumulators.
+Clock gates
+~~~~~~~~~~~
+
+The RTL places seven ``kdb_clock_gate`` instances of the ICG cell, one for
+each register group that is idle for long stretches: histograms, the
+partition pipeline, staging buffers, the boundary row, loader and drain
+registers, and bounds accumulators. Synthesis infers further gates of the
+same cell, one for each group of 8 to 32 flip-flops that share a load
+enable, and layout places each beside its group. Synthesis ties the test
+enable of an inferred gate low. After the scan swap the flow moves it to
+``scan_en`` and removes the tie, so in shift every gate passes the clock and
+the gated flip-flops shift with the rest.
+
+Stitching
+~~~~~~~~~
+
+The chains are first stitched by location after global placement. The
+flip-flops of each clock are cut, west to east, into strips of equal count,
+one strip per chain. A chain runs north to south through the west half of
+its strip and back north through the east half, so both of its ends lie
+near the scan pins.
+
+After the clock tree the chains are stitched again by clock leaf
+(``scan_restitch``). Each chain keeps its flip-flops. Within a chain the
+flip-flops of one leaf, the buffer or clock gate that drives their clock
+pins, follow each other, and the leaves follow in falling order of their
+earliest clock arrival at FF. Every shift path is then launched from the
+leaf of its capturing flip-flop or from a leaf whose clock arrives later,
+so the shift paths need few hold cells. The tree stage writes the chain
+list that the scan shift check and the ECOs read. An ECO puts each new
+flip-flop on the clock leaf and into the chain of its nearest neighbour of
+the same kind.
+
+Spare flip-flops
+~~~~~~~~~~~~~~~~
+
+From release 1.2 the base carries spare cell clusters, named ``spare_*``.
+Each cluster holds one spare scan flip-flop, except the clusters at both
+ends of the macro row. The clock pins of the spare flip-flops join ``clk``
+before the clock tree is built, and their D inputs are tied low. The stitch
+takes them into the chains like any other flip-flop, so the chain lengths
+include them. Count them when you compare a chain's length with the
+flip-flops of the RTL.
 
 Timing budgets
 --------------

@@ -162,6 +162,6 @@ if {[catch {exec $::env(PYTHON_EXE) $merge_file $platform_dir/KLayout/asap7.lyt 
 }
 puts "finish: wrote $result_dir/kdb.gds after [elapsed]"
 
-# Draw the layout
-exec python3 $project_dir/scripts/picture.py $result_dir/kdb.def $result_dir/kdb.png >@ stdout
+# Draw the layout, with the spare cells highlighted
+exec python3 $project_dir/scripts/picture.py $result_dir/kdb.def $result_dir/kdb.png --mark {spare_*} >@ stdout
 puts "finish: wrote $result_dir after [elapsed]"

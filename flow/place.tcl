@@ -21,6 +21,13 @@ proc elapsed {} {
 global_placement -timing_driven -routability_driven -density 0.6 -keep_resize_below_overflow 0
 puts "place: global placement done after [elapsed]"
 
+# Place the spare clusters
+# They go in once the logic has its places, so that the grid over each region stands among it, and
+# ahead of the stitch, which takes their flip-flops into the chains.
+source $flow_dir/spares.tcl
+place_spare_clusters
+puts "place: spare clusters placed after [elapsed]"
+
 # Stitch the scan chains by location and gate their outputs
 scan_stitch
 puts "place: scan stitched after [elapsed]"

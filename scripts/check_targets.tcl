@@ -424,6 +424,9 @@ if {$routed == 0} {
   puts "check: no routed layout yet, so the signal layers are not checked"
 }
 
+# Check the spare pool of the last layout
+source [file join [file dirname [info script]] check_spares.tcl]
+
 # Report
 if {$failures > 0} {
   puts "check: $failures targets missed"

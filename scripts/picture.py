@@ -17,6 +17,7 @@ def main():
     parser.add_argument("def_file", type=Path)
     parser.add_argument("png_file", type=Path)
     parser.add_argument("--width", type=int, default=1600, help="picture width in pixels")
+    parser.add_argument("--mark", help="name pattern of instances to highlight, such as spare_*")
     options = parser.parse_args()
 
     # Find the kit's views
@@ -50,8 +51,10 @@ def main():
         "gui::set_heatmap Placement GridX 4",
         "gui::set_heatmap Placement GridY 4",
         "gui::set_heatmap Placement Alpha 90",
-        f"save_image -width {options.width} {png}",
     ]
+    if options.mark:
+        view.append(f'select -type Inst -name "{options.mark}" -highlight 0')
+    view.append(f"save_image -width {options.width} {png}")
     print(f"picture: drawing {options.def_file} to {png}", flush=True)
     png.unlink(missing_ok=True)
     with tempfile.TemporaryDirectory() as folder:

@@ -14,13 +14,15 @@ from pathlib import Path
 COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 FIGURES = ["power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw",
            "macro_power_mw", "clock_power_mw", "sequential_power_mw"]
-PARTS = ["flip-flops", "clock gates", "clock buffers", "setup buffers", "hold buffers",
+PARTS = ["spare cells", "flip-flops", "clock gates", "clock buffers", "setup buffers", "hold buffers",
          "port and slew buffers", "flip-flop output inverters", "logic", "tie/fill/tap"]
 TOLERANCE_MW = 0.01
+SPARE_LIMIT_MW = 0.2
 
 FLIP_FLOP = re.compile(r"(ASYNC_)?DFF|SDF")
 INVERTER = re.compile(r"(CK)?INV")
 PHYSICAL = re.compile(r"TIE|FILLER|TAPCELL|DECAP")
+SPARE = re.compile(r"spare_")
 CLOCK_BUFFER = re.compile(r"clkbuf|clkload|.*_clock_buffer\d*$")
 SETUP_BUFFER = re.compile(r"(rebuffer|split)\d")
 HOLD_BUFFER = re.compile(r"hold\d")
@@ -171,6 +173,8 @@ def read_output_inverters(path, instances):
 
 # Sort a standard cell into its part
 def part_of(name, master, output_inverters):
+    if SPARE.match(name):
+        return "spare cells"
     if PHYSICAL.match(master):
         return "tie/fill/tap"
     if master.startswith("ICG"):
@@ -224,6 +228,7 @@ def main():
         # Add up each part
         sums = defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
         sram_copies = defaultdict(int)
+        spare_flops = 0
         logic_inverters = [0, 0.0]
         other_inverters = defaultdict(int)
         for name, master, milliwatts in instances:
@@ -232,6 +237,8 @@ def main():
             else:
                 key = "SRAM views"
                 sram_copies[master] += 1
+            if key == "spare cells" and FLIP_FLOP.match(master):
+                spare_flops += 1
             entry = sums[key]
             entry[0] += 1
             for position, value in enumerate(milliwatts, 1):
@@ -320,6 +327,19 @@ def main():
         progress(f"flip-flops {sums['flip-flops'][4]:.3f}, sequential_power_mw {figures['sequential_power_mw']:.3f} (not checked)")
         if failed:
             raise SplitError(f"the split does not add up to report.json within {TOLERANCE_MW} mW: {', '.join(failed)}")
+
+        # Hold the spare cells to their cap
+        # Their flip-flops are clock sinks, so they take a share of the clock buffers by their count.
+        spares = sums.get("spare cells", [0, 0.0, 0.0, 0.0, 0.0])
+        if spares[0] > 0:
+            flops = sums["flip-flops"][0] + spare_flops
+            share = sums["clock buffers"][4] * spare_flops / flops if flops else 0.0
+            spare_mw = spares[4] + share
+            progress(f"spare cells {spares[4]:.3f} mW, with {share:.3f} mW of clock buffers for their "
+                     f"{spare_flops} of {flops} flip-flops {spare_mw:.3f} mW, "
+                     f"{'within' if spare_mw <= SPARE_LIMIT_MW else 'OVER'} {SPARE_LIMIT_MW} mW")
+            if spare_mw > SPARE_LIMIT_MW:
+                raise SplitError(f"the spare cells take {spare_mw:.3f} mW, over {SPARE_LIMIT_MW} mW")
     except SplitError as error:
         print(f"power split: error: {error}", file=sys.stderr)
         return 1
