@@ -34,7 +34,7 @@ CHECK_FLOORPLAN ?= scripts/check_floorplan.tcl
 include tools/tools.mk
 include tools/sim.mk
 
-.PHONY: all synth floorplan place cts route fix finish eco_a eco_b views readback port-arcs equiv early check-floorplan check-targets hold-cells power-split buffer-trace ci-source ci-flow ci own-checks signoff clean FORCE
+.PHONY: all synth floorplan place cts route fix finish eco_a eco_b eco_c views readback port-arcs equiv early check-floorplan check-targets hold-cells power-split buffer-trace ci-source ci-flow ci own-checks signoff clean FORCE
 
 all: place
 
@@ -215,10 +215,10 @@ ECO_LIBS := $(foreach vt,R L SL,$(foreach group,AO OA SIMPLE INVBUF,\
 	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib.gz)))
 ECO_SOURCES = $(shell git ls-files $(ECO_TREE) 2>/dev/null || find $(ECO_TREE) -type f)
 
-# eco_revision NAME, PATCHES, LAYOUT, CHAINS, OPTIONS, SYNTHESIS: the ECO, its patches in order, the
-# build folder and chain list of the revision that it changes, options of the netlist comparison, and
-# the synthesized netlist of that revision, whose ungated registers the ECO synthesis leaves ungated
-define eco_revision
+# eco_source NAME, PATCHES, SYNTHESIS: the ECO, its patches in order, and the synthesized netlist of
+# the revision that it changes, whose ungated registers the ECO synthesis leaves ungated. The rules
+# build the patched copy and its synthesis, finish the ECO's fixed layout and prove it.
+define eco_source
 $(1)_DIR := $(BUILD)/$(1)
 
 $$($(1)_DIR)/source.sha: FORCE
@@ -232,26 +232,12 @@ $$($(1)_DIR)/design.json: $$($(1)_DIR)/source.sha
 	python3 $$($(1)_DIR)/source/model/gen_cases.py --out $$($(1)_DIR)/cases
 	python3 scripts/eco_design.py $$($(1)_DIR)/source $$($(1)_DIR)/cases $$@
 
-$$($(1)_DIR)/ungated.txt: $(6) scripts/ungated_registers.py
-	python3 scripts/ungated_registers.py $(6) > $$@
+$$($(1)_DIR)/ungated.txt: $(3) scripts/ungated_registers.py
+	python3 scripts/ungated_registers.py $(3) > $$@
 
 $$($(1)_DIR)/build/synth/kdb.v: $$($(1)_DIR)/design.json $$($(1)_DIR)/ungated.txt
 	$(MAKE) -C $$($(1)_DIR)/source synth BUILD=$$(abspath $$($(1)_DIR))/build THREADS=$(THREADS) \
 		SYNTH_UNGATED=$$(abspath $$($(1)_DIR)/ungated.txt)
-
-$$($(1)_DIR)/edits.tcl: $$($(1)_DIR)/build/synth/kdb.v $(3)/fix/kdb.odb scripts/eco_netlist.py
-	python3 scripts/eco_netlist.py --base $(3)/fix/kdb.v --new $$< $$(addprefix --lef ,$$(ECO_LEFS)) \
-		$$(addprefix --lib ,$$(ECO_LIBS)) --prefix $(1) --inserted-port 'scan_out*' $(5) --out $$@
-
-$$($(1)_DIR)/layout/route/kdb.odb $$($(1)_DIR)/layout/cts/scan_chains.txt &: $$($(1)_DIR)/edits.tcl \
-		$(3)/fix/kdb.odb $(4) flow/eco.tcl flow/routed.tcl
-	rm -rf $$($(1)_DIR)/layout
-	mkdir -p $$($(1)_DIR)/layout/start
-	cp $(3)/fix/kdb.odb $$($(1)_DIR)/layout/start/kdb.odb
-	$$(call run_layout_in,$$($(1)_DIR)/layout,eco,ECO_EDITS=$$($(1)_DIR)/edits.tcl ECO_CHAINS=$(4) ECO_PREFIX=$(1))
-
-$$($(1)_DIR)/layout/fix/kdb.odb: $$($(1)_DIR)/layout/route/kdb.odb flow/fix.tcl
-	$$(call run_layout_in,$$($(1)_DIR)/layout,fix,)
 
 $$($(1)_DIR)/layout/final/kdb.def: $$($(1)_DIR)/layout/fix/kdb.odb flow/finish.tcl
 	$$(call run_layout_in,$$($(1)_DIR)/layout,finish,)
@@ -260,7 +246,7 @@ $$($(1)_DIR)/layout/final/kdb.def: $$($(1)_DIR)/layout/fix/kdb.odb flow/finish.t
 $(1)_EQUIV_INPUTS = $$($(1)_DIR)/layout/final/kdb.v $$($(1)_DIR)/build/synth/kdb.v \
 	$$(addprefix $$($(1)_DIR)/build/synth/source/,$$(RTL)) tools/drop_ports.py tools/tools.mk
 
-$$($(1)_DIR)/equiv/inputs.sha: FORCE $$($(1)_DIR)/layout/final/kdb.def
+$$($(1)_DIR)/equiv/inputs.sha: FORCE $$($(1)_DIR)/layout/final/kdb.def $$($(1)_DIR)/build/synth/kdb.v
 	$$(call stamp,$$($(1)_EQUIV_INPUTS),BINS=$$(BINS) $$(SYNTH_VERSION) $$(EQUIV_VERSION))
 
 $$($(1)_DIR)/equiv/pass: $$($(1)_DIR)/equiv/inputs.sha
@@ -272,6 +258,25 @@ $(1): $$($(1)_DIR)/equiv/pass
 	@echo "$(1): $$($(1)_DIR)/layout/final/kdb.v is equivalent to the patched RTL"
 endef
 
+# eco_edit NAME, LAYOUT, CHAINS, OPTIONS: an ECO in all layers, from the build folder and chain list
+# of the revision that it changes, with options of the netlist comparison. The spare cells are left
+# out of the comparison and stay in the layout as they are.
+define eco_edit
+$$($(1)_DIR)/edits.tcl: $$($(1)_DIR)/build/synth/kdb.v $(2)/fix/kdb.odb scripts/eco_netlist.py
+	python3 scripts/eco_netlist.py --base $(2)/fix/kdb.v --new $$< $$(addprefix --lef ,$$(ECO_LEFS)) \
+		$$(addprefix --lib ,$$(ECO_LIBS)) --prefix $(1) --inserted-port 'scan_out*' --carry spare_ $(4) --out $$@
+
+$$($(1)_DIR)/layout/route/kdb.odb $$($(1)_DIR)/layout/cts/scan_chains.txt &: $$($(1)_DIR)/edits.tcl \
+		$(2)/fix/kdb.odb $(3) flow/eco.tcl flow/routed.tcl
+	rm -rf $$($(1)_DIR)/layout
+	mkdir -p $$($(1)_DIR)/layout/start
+	cp $(2)/fix/kdb.odb $$($(1)_DIR)/layout/start/kdb.odb
+	$$(call run_layout_in,$$($(1)_DIR)/layout,eco,ECO_EDITS=$$($(1)_DIR)/edits.tcl ECO_CHAINS=$(3) ECO_PREFIX=$(1))
+
+$$($(1)_DIR)/layout/fix/kdb.odb: $$($(1)_DIR)/layout/route/kdb.odb flow/fix.tcl
+	$$(call run_layout_in,$$($(1)_DIR)/layout,fix,)
+endef
+
 # The equivalence proof of ECO b's first layout found two registers whose logic the value match got
 # wrong: the write enable of CTRL.LEAF_SIZE, which took another register's decode, and the frontier
 # slot count, which read a net driven anew. The first is copied whole and the second built alone.
@@ -280,8 +285,24 @@ endef
 ECO_B_OPTIONS := --exact 'u_apb_regs.ctrl_leaf_size*' --rebuild 'u_sequencer.next_slot*' \
 	--rebuild 'u_sequencer.any_inner*'
 
-$(eval $(call eco_revision,eco_a,eco/eco_a.patch,$(BUILD),$(CTS_DIR)/scan_chains.txt,,$(SYNTH_DIR)/kdb.v))
-$(eval $(call eco_revision,eco_b,eco/eco_a.patch eco/eco_b.patch,$(BUILD)/eco_a/layout,$(BUILD)/eco_a/layout/cts/scan_chains.txt,$(ECO_B_OPTIONS),$(BUILD)/eco_a/build/synth/kdb.v))
+$(eval $(call eco_source,eco_a,eco/eco_a.patch,$(SYNTH_DIR)/kdb.v))
+$(eval $(call eco_edit,eco_a,$(BUILD),$(CTS_DIR)/scan_chains.txt,))
+$(eval $(call eco_source,eco_b,eco/eco_a.patch eco/eco_b.patch,$(BUILD)/eco_a/build/synth/kdb.v))
+$(eval $(call eco_edit,eco_b,$(BUILD)/eco_a/layout,$(BUILD)/eco_a/layout/cts/scan_chains.txt,$(ECO_B_OPTIONS)))
+
+# ECO c, in the metal and via layers alone
+# The edit list wires spare cells on ECO b's finished database, fill included, so the layout starts
+# from its final stage and keeps its chains. The finishing step then finds no gap to fill.
+ECO_C_PATCHES := eco/eco_a.patch eco/eco_b.patch eco/eco_c.patch
+$(eval $(call eco_source,eco_c,$(ECO_C_PATCHES),$(BUILD)/eco_b/build/synth/kdb.v))
+
+$(eco_c_DIR)/layout/fix/kdb.odb $(eco_c_DIR)/layout/cts/scan_chains.txt &: $(eco_b_DIR)/layout/final/kdb.def \
+		$(eco_b_DIR)/layout/cts/scan_chains.txt eco/eco_c.tcl flow/eco_metal.tcl flow/routed.tcl
+	rm -rf $(eco_c_DIR)/layout
+	mkdir -p $(eco_c_DIR)/layout/start $(eco_c_DIR)/layout/cts
+	cp $(eco_b_DIR)/layout/final/kdb.odb $(eco_c_DIR)/layout/start/kdb.odb
+	cp $(eco_b_DIR)/layout/cts/scan_chains.txt $(eco_c_DIR)/layout/cts/scan_chains.txt
+	$(call run_layout_in,$(eco_c_DIR)/layout,eco_metal,ECO_EDITS=eco/eco_c.tcl ECO_PREFIX=eco_c)
 
 # Hand-off views of every revision
 # The open extraction writes each revision's parasitics, which every view session then reads. Each
@@ -337,8 +358,9 @@ endef
 
 $(eval $(call eco_views,eco_a))
 $(eval $(call eco_views,eco_b))
+$(eval $(call eco_views,eco_c))
 
-views: $(BASE_VIEWS) $(call ECO_VIEWS,eco_a) $(call ECO_VIEWS,eco_b)
+views: $(BASE_VIEWS) $(call ECO_VIEWS,eco_a) $(call ECO_VIEWS,eco_b) $(call ECO_VIEWS,eco_c)
 	@echo "views: written to $(VIEWS_DIR)"
 
 # Hand-off constraints read back beside the sign-off run
@@ -363,7 +385,7 @@ readback:
 # of APB, or with ARCS_PORTS=all at every stream and APB port. The views are read as they stand,
 # never rebuilt.
 ARCS_TOLERANCE_PS ?= 2
-ARCS_VIEWS := kdb:SS kdb:TT kdb:FF kdb-eco_a:SS kdb-eco_a:FF kdb-eco_b:SS kdb-eco_b:FF
+ARCS_VIEWS := kdb:SS kdb:TT kdb:FF kdb-eco_a:SS kdb-eco_a:FF kdb-eco_b:SS kdb-eco_b:FF kdb-eco_c:SS kdb-eco_c:FF
 ARCS_PORTS ?=
 ARCS_DIR := $(VIEWS_DIR)/arcs$(if $(ARCS_PORTS),_$(ARCS_PORTS))
 
@@ -395,16 +417,17 @@ check-targets: $(FINAL_DIR)/kdb.def
 # run beside the first, and the checks of the views, which read the first run's report, beside the
 # second. Every revision is judged even when one before it fails, and the target fails if any did.
 # SIGNOFF_FLAGS passes more options to each run, such as --release.
-REVISIONS := kdb kdb-eco_a kdb-eco_b
+REVISIONS := kdb kdb-eco_a kdb-eco_b kdb-eco_c
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 revision_final = $(if $(filter kdb,$(1)),$(BUILD),$(BUILD)/$(subst kdb-,,$(1))/layout)
 revision_synth = $(if $(filter kdb,$(1)),$(SYNTH_DIR)/kdb.v,$(BUILD)/$(subst kdb-,,$(1))/build/synth/kdb.v)
 revision_stages = $(if $(filter kdb,$(1)),place route final,final)
 revision_source = $(if $(filter kdb,$(1)),.,$(BUILD)/$(subst kdb-,,$(1))/source)
+revision_spares = $(if $(filter kdb-eco_c,$(1)),$$(sed -n 's/^spares_used //p' $(eco_c_DIR)/layout/fix/kdb_eco.txt),0)
 
 # Own checks of every revision
-own-checks: finish eco_a eco_b
+own-checks: finish eco_a eco_b eco_c
 	status=0; \
 	$(foreach revision,$(REVISIONS),\
 	  echo "own-checks: $(revision)"; \
@@ -413,16 +436,16 @@ own-checks: finish eco_a eco_b
 	  $(MAKE) xcheck NETLIST=$(call revision_final,$(revision))/final/kdb.v \
 	    XCHECK_SOURCE=$(call revision_source,$(revision)) || status=1; \
 	  tclsh scripts/check_targets.tcl $(call revision_final,$(revision)) "$(call revision_stages,$(revision))" \
-	    $(call revision_synth,$(revision)) || status=1; \
+	    $(call revision_synth,$(revision)) $(call revision_spares,$(revision)) || status=1; \
 	  $(MAKE) hold-cells LAYOUT=$(call revision_final,$(revision)) || status=1;) \
 	exit $$status
 
-signoff: finish eco_a eco_b
+signoff: finish eco_a eco_b eco_c
 	@mkdir -p $(BUILD)/signoff
 	@echo "signoff: own checks and views run beside the first sign-off run, logs in $(BUILD)/signoff"
 	$(MAKE) own-checks > $(BUILD)/signoff/own-checks.log 2>&1 & own=$$!; \
 	$(MAKE) -j 2 views $(addprefix -o ,$(FINAL_DIR)/kdb.def $(eco_a_DIR)/layout/final/kdb.def \
-	  $(eco_b_DIR)/layout/final/kdb.def) > $(BUILD)/signoff/views.log 2>&1 & views=$$!; \
+	  $(eco_b_DIR)/layout/final/kdb.def $(eco_c_DIR)/layout/final/kdb.def) > $(BUILD)/signoff/views.log 2>&1 & views=$$!; \
 	status=0; \
 	for revision in $(REVISIONS); do \
 	  echo "signoff: $$revision with $(SIGNOFF_JOBS) jobs, from $$(date +%T)"; \

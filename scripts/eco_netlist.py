@@ -131,6 +131,19 @@ class Netlist:
         if self.aliases:
             raise EcoError(f"{path}: {len(self.aliases)} assign statements, which this script does not follow")
 
+    def carry(self, prefix):
+        """Leave out the cells of a name prefix, whose outputs then read as inputs."""
+        names = [name for name in self.cells if name.startswith(prefix)]
+        for name in names:
+            master, pins = self.cells.pop(name)
+            for pin, net in pins.items():
+                if self.driver.get(net) == (name, pin):
+                    del self.driver[net]
+                    self.inputs.add(net)
+                elif (name, pin) in self.loads.get(net, []):
+                    self.loads[net].remove((name, pin))
+        return len(names)
+
 
 # Sort a cell master into its function
 def function_of(master):
@@ -350,6 +363,8 @@ def main():
                         help="registers whose new logic is copied whole, with no net matched by its values")
     parser.add_argument("--rebuild", action="append", default=[],
                         help="registers whose new logic is built for them alone, with no base net driven anew")
+    parser.add_argument("--carry", action="append", default=[],
+                        help="name prefix of layout cells that the edit leaves as they are, such as spare cells")
     args = parser.parse_args()
 
     try:
@@ -358,6 +373,11 @@ def main():
         print(f"eco: {len(functions)} cell functions read")
         print(f"eco: reading {args.base}")
         base = Netlist(args.base, directions)
+        for prefix in args.carry:
+            carried = base.carry(prefix)
+            if carried == 0:
+                raise EcoError(f"no cell of {args.base} is named {prefix}*")
+            print(f"eco: {carried} cells named {prefix}* carried through unchanged")
         print(f"eco: reading {args.new}")
         new = Netlist(args.new, directions)
         for netlist in (base, new):
