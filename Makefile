@@ -412,10 +412,10 @@ check-targets: $(FINAL_DIR)/kdb.def
 
 # Full sign-off from a clean build, the project's own checks of each revision and the hand-off views
 # The main process of one sign-off run holds up to 19 GB, so two runs side by side do not fit in
-# 47 GB. All three revisions are built first, and the runs then go one at a time with SIGNOFF_JOBS
+# 47 GB. All four revisions are built first, and the runs then go one at a time with SIGNOFF_JOBS
 # jobs each. The project's own checks of every final netlist and the views, two sessions at a time,
-# run beside the first, and the checks of the views, which read the first run's report, beside the
-# second. Every revision is judged even when one before it fails, and the target fails if any did.
+# run beside the first, and the checks of the views and the power split of the spares, which read
+# the first run's report, beside the second. Every revision is judged even when one before it fails, and the target fails if any did.
 # SIGNOFF_FLAGS passes more options to each run, such as --release.
 REVISIONS := kdb kdb-eco_a kdb-eco_b kdb-eco_c
 SIGNOFF_JOBS ?= 8
@@ -458,11 +458,11 @@ signoff: finish eco_a eco_b eco_c
 	    wait $$views || { status=1; echo "signoff: views failed"; }; \
 	    tail -n 1 $(BUILD)/signoff/views.log; \
 	    echo "signoff: views checks run beside the next run, log in $(BUILD)/signoff/views-checks.log"; \
-	    $(MAKE) -k readback port-arcs > $(BUILD)/signoff/views-checks.log 2>&1 & checks=$$!; \
+	    $(MAKE) -k readback port-arcs power-split > $(BUILD)/signoff/views-checks.log 2>&1 & checks=$$!; \
 	  fi; \
 	done; \
 	wait $$checks || { status=1; echo "signoff: views checks failed"; }; \
-	grep -E '^(readback|port-arcs:|port arcs: the|ERROR)' $(BUILD)/signoff/views-checks.log || true; \
+	grep -E '^(readback|port-arcs:|port arcs: the|power split: (spare|error)|ERROR)' $(BUILD)/signoff/views-checks.log || true; \
 	echo "signoff: done at $$(date +%T)"; \
 	exit $$status
 

@@ -134,3 +134,51 @@ it. Test names are runs of the testbench (``+test=NAME``) and cases in
        ECO a 114 and ECO b 249 cells added, resized or moved in release 1.1
        (r04), 116 and 235 in release 1.1.1 (r05), each proved equal to its
        patched RTL and signed off in those release runs.
+   * - DR-13
+     - ECO c built in spare flip-flops leaves the kept ``out_user[i][1]``
+       registers unpaired: with ``nodes_left`` = 1 a load sets the RTL's
+       register while the netlist's stays 0, so the name-paired proof fails.
+     - serious
+     - ECO c changes only the D side of the existing registers, from spare
+       gates, and keeps the port path.
+     - ECO c's paired proof and its proof against the patched RTL, both
+       decided (ECO notes), and the patched bench holding ``tuser`` 2 through
+       stalls of 10 to 26 cycles on the last node beat.
+   * - DR-14
+     - A 32-point tile that splits 16 and 16 has three node beats, and no
+       function of ``tlast`` and the section code marks the third alone.
+     - serious
+     - ECO c decodes ``nodes_left == 1`` from the node counter with spare
+       gates.
+     - The patched bench checks ``tuser`` on every node beat of tiles with 1,
+       3 and many nodes and of an empty tile, at leaf sizes 16 and 32, and
+       fails on the unpatched RTL.
+   * - DR-15
+     - ``dont_touch`` spare flip-flops stop the tree builder (ODB-0370), and
+       stitched ones fail a rule of every input tied.
+     - serious
+     - Only spare gates, ties and tie nets are ``dont_touch``. Spare
+       flip-flops join ``clk`` before the tree and the chains at the
+       stitch, and the targets check holds D tied and QN on its chain.
+     - The 1.2 base built through the tree with 49 spare flip-flops on
+       ungated leaves and in the chains, and the targets check and scan
+       shift of every revision (run s02).
+   * - DR-16
+     - The ECO netlist comparison reads the spare flip-flops as registers
+       that the change removes, and the paired proof meets registers
+       without partner.
+     - serious
+     - Every spare is named ``spare_``. The comparison carries those
+       instances through, and the paired proof leaves the unused ones out.
+     - ECO a's paired proof ended without partner for the spares before the
+       change, and ``make eco_a``, ``eco_b`` and ``eco_c`` end with decided
+       proofs after it (run s02).
+   * - DR-17
+     - Clusters only in the band and channels leave a cell in the east
+       strip 88 um from the nearest one.
+     - medium
+     - Clusters on every region where cells are placed, six in each end
+       strip, without flip-flops.
+     - The targets check's distance rule: farthest cell 27.3 um from a
+       cluster on the 1.2 base (run s02), and 186 cells over 30 um when the
+       east strip's clusters are removed.

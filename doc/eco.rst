@@ -63,6 +63,126 @@ route stage pads hold only where it misses, and its release run r05 gives:
 The figures of the sections below are release 1.0's unless a row names
 release 1.1. The runs of release 1.1 and 1.1.1 are in the runs table.
 
+Release 1.2
+-----------
+
+Release 1.2 adds spare cell clusters to the base (floorplan notes, Spare
+cells). ECO a and ECO b stay changes in all layers, made again in order on
+the 1.2 base, and neither uses a spare. The netlist comparison leaves every
+``spare_*`` instance out of the base netlist (``--carry spare_``), since no
+synthesis has them and their flip-flops would read as registers that the
+change removes. The paired proof leaves out the spares that are still unused
+(tools notes). The edit never touches them, so they stay in the layout as
+they are. ECO c is the first change made with them, in the metal and via
+layers alone.
+
+ECO c, section end marker
+-------------------------
+
+The base leaves ``m_axis_tuser[1]`` at 0. ECO c sets it on the last beat of
+the node section, so the search engine can start its tree walk without
+counting nodes. That beat reads ``tuser`` 2, and it also carries ``tlast``
+when the tile has no points. The change applies after ECO b and awaits the
+approval of the neighbor-search engine's team. The interface page of the
+patched copy gives the new ``tuser`` table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - item
+     - ECO c
+   * - RTL
+     - the drain loads ``out_user[i][1]`` with ``nodes_left == 1`` in place
+       of 0, in ``eco/eco_c.patch``
+   * - model, bench
+     - ``tuser`` 2 on the last node beat; the directed run checks ``tuser``
+       and ``tlast`` on every beat of tiles with 1, 3 and many nodes at leaf
+       sizes 16 and 32, holds the last node beat for 10 to 26 cycles, and
+       pulses each reset alone while it is held
+   * - new flip-flops
+     - none: synthesis keeps both ``out_user[i][1]`` registers, their reset
+       and the read multiplexer to the port
+   * - edit list
+     - ``eco/eco_c.tcl``, 11 spare gates
+   * - layout
+     - ``flow/eco_metal.tcl`` on ECO b's final database, fill included
+
+The base netlist gives each entry's bit one AND3 on D of three terms: the
+register's own value, the reset term that both entries share, and the
+entry's hold term, an inverter of its load term. The edit list finds these
+by tracing from the registers and stops if the structure differs. Its gates
+are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gates
+     - spare kind
+     - stands by
+   * - ``upper_12``, ``upper_34``, ``upper_56``, ``upper_78``: NAND of two
+       QN of ``nodes_left[8:1]``
+     - NAND2, 4
+     - the counter
+   * - ``upper_low``, ``upper_high``: NOR of two of the above
+     - NOR2, 2
+     - the counter
+   * - ``upper_any``: NAND of both
+     - NAND2
+     - the counter
+   * - ``last_node``: NOR of ``upper_any`` and QN of ``nodes_left[0]``
+     - NOR2
+     - the counter
+   * - ``last_drive``: buffer of ``last_node`` to the drain's output buffer
+     - BUF
+     - the counter
+   * - ``next_i``: AO22 of (state, hold) and (load, ``last_drive``)
+     - AO22, 2
+     - the entry's register
+
+Each entry's AND3 then takes ``next_i`` on its state pin and the reset term
+on its hold pin. The reset term comes late from its buffer tree (955 ps
+of 937 ps plus the clock tree at SS), so it keeps its one gate to D, while
+the load term, which also arrives late, passes one AO22. A first edit that
+gated the decode with the reset term missed setup by 204 ps, and one that
+placed every gate by the counter, 85 um from the registers, by 344 ps.
+
+The layout step takes, for each gate, the nearest unused spare of its kind
+to the cells that the edit list names, rewires it and the two AND3s, and
+marks the nets that gained or lost a pin. Those nets lose their wires and the
+detailed router routes them again from their incremental global routes. No
+cell is added, removed, resized or moved, so the fill stays, and the
+finishing step finds no gap to fill. Any hold repair would have to use spare
+buffers or delay cells, and none was needed.
+
+Run ``make eco_c``. It builds ECO b first when that is missing, and writes
+``build/eco_c/layout/final``. Its proofs are those of the other ECOs,
+against ECO c's own synthesis of the patched RTL and against that RTL.
+``signoff/kdb-eco_c.toml`` starts its ``[frozen]`` table from ECO b's final
+DEF and keeps the base layers (every cell, fill included, with its master
+and place), pins, pin order, outline and clock tree, with M8, V8 and M9 held.
+Its goals are 0 cells added, resized or moved, and at least one net rerouted,
+so that the record keeps the count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow, build of commit c4ae1cd)
+     - ECO c
+   * - spare gates used
+     - 11 (5 NAND2, 3 NOR2, 1 BUF, 2 AO22)
+   * - existing cells rewired
+     - 2 (the entries' AND3s)
+   * - nets rerouted (sign-off ``frozen``)
+     - 32, the changed nets alone
+   * - cells added, removed, resized, moved
+     - 0, 0, 0, 0
+   * - layers that changed
+     - wires of the 32 nets on M2 to M7 with their pin access on M1, and
+       vias V1 to V6 (DEF of ECO b and ECO c compared net by net)
+   * - setup at SS, hold at FF at the two registers (flow)
+     - +63.4 ps, +77.1 ps
+
 Changes
 -------
 

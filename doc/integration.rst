@@ -285,13 +285,27 @@ The constraints apply each budget as the maximum input or output delay of
 the port's clock, referred to the register whose clock arrives nearest the
 mean, and take 0 as the minimum delay. Hold was therefore checked with
 nothing added outside the block, so the chip's side must not be faster than
-0 ps from that same arrival. Inside the block the worst hold slack at FF is
-3.7 ps in the base, 2.5 ps in ECO a and 3.7 ps in ECO b (r05), found with
-the block alone, so time hold inside the block again in your flat timing.
-Every input was timed driven by a
+0 ps from that same arrival. Every input was timed driven by a
 ``BUFx4_ASAP7_75t_R`` and every output loaded with 8 fF. The timing models
 of ``make views`` leave the driving cell out, so your own drivers are timed
 in its place.
+
+Hold across the block's edge is yours to meet. The timing models carry the
+block's own hold requirement at each input and the minimum delay of each
+output, both counted from the ``clk`` pin with the block's clock tree
+inside them. The block was signed off with 8 ps of hold uncertainty on
+``clk`` (specification, Timing budgets). The paths into and out of the
+block are the chip's, so time each of them with the models and your own
+hold uncertainty. Skew at the block's clock port, the difference
+between your clock's arrival at the block's ``clk`` pin and at your
+registers that launch or capture across the edge, comes straight off that
+hold, so keep the arrival at the ``clk`` pin within the one that you timed
+the views with. The worst hold slack inside the block at FF is 2.5 ps in
+ECO a and 3.7 ps in the base and ECO b (r05), found with the block alone.
+Treat it as fixed, not as margin for the chip. Flat timing in the chip,
+with your parasitics at the block's edge, can read hold inside the block a
+few ps worse (r05, Weaknesses). No run has measured that loss, so time hold
+inside the block again in your flat timing.
 
 The result stream leaves 300 ps inside the block, so every ``m_axis`` output
 comes from a flip-flop at the east edge and ``m_axis_tready`` reaches only
