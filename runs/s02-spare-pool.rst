@@ -141,5 +141,9 @@ Layouts
 Not checked here
 ----------------
 
-The sign-off of the three revisions is in the runs that follow. The power
-of the spares was not measured in this run.
+The power of the spares was not measured in this run. Its base later
+missed the standard-cell power target in sign-off (27.67 mW against
+26.9 mW), because the tree builder built a deeper tree on the placement that
+the spares had moved. Run c01 records that and the tree settings that
+followed, which change every layout above, so the figures and hashes of this
+run are those of its first base only. The release runs give the final ones.
