@@ -257,3 +257,46 @@ record of their own, linked in the first column.
      - 0 (all three)
      - 85,829 placed, 26.44 mW of standard cells, 977 + 495 hold cells (base)
      - frozen outline, 43.94%
+   * - :doc:`s02 <s02-spare-pool>`
+     - 4c75d81, 36cc50c
+     - spare clusters in the base: placement to GDS, targets check, ECO a
+       and b made again
+     - +24.0 (base, flow's extraction)
+     - 0
+     - +1.3 (flow)
+     - 0
+     - 0 router markers
+     - 87,350 placed, 1,208 spares, 994 + 448 hold cells (base)
+     - frozen outline, 43.94%
+   * - :doc:`e05 <e05-eco-c-metal>`
+     - c4ae1cd
+     - ECO c in the metal and via layers: three edit lists, proofs, frozen
+       check
+     - -344.2, -204.3, +63.4 at the changed registers (flow)
+     - 
+     - +77.1 at the changed registers (flow)
+     - 0
+     - 0 router markers
+     - 11 spare gates used, 32 nets rerouted, 0 cells changed
+     - base layers kept
+   * - :doc:`c01 <c01-tree-with-spares>`
+     - 4c75d81 to aa4367d
+     - base sign-off (placement, slack, power) missed 26.9 mW; tree stage
+       tried on one placement
+     - +48.1 (base, first)
+     - 0
+     - +0.5 (base, first)
+     - 0
+     - 0
+     - 87,350 placed, 27.67 mW of standard cells, then 905 clock buffers
+     - frozen outline
+   * - :doc:`r06 <r06-release-1.2-layouts>`
+     - aa4367d, recorded at e304444
+     - four revisions to GDS, partial sign-off with ``--record``
+     - +58.1 (base), +27.6 (ECO a), +27.3 (ECO b, ECO c)
+     - 0
+     - +1.1 (base), +1.9 (ECO a, ECO b), +0.7 (ECO c)
+     - 0
+     - 0 router markers
+     - 84,475 placed, 26.80 mW of standard cells, 811 + 542 hold cells (base)
+     - frozen outline, 43.94%
