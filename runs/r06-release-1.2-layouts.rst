@@ -171,6 +171,40 @@ keeps 0.10 mW of the 26.9 mW target.
      - 84,680, 26.81 mW
      - 84,680, 26.81 mW
 
+Port register skew of release 1.1.1
+-----------------------------------
+
+The ``clk`` port registers were clocked within 34.4 ps of the mean arrival
+in r05, against 14.2 ps in release 1.0 (r02). A trace on the 1.1.1 build,
+with release 1.0 (commit bf0df78) rebuilt through its tree stage for
+comparison, found two causes:
+
+- The SRAM clock buffers hang on the tree after it is built. Since release
+  1.1 each is fed from the input net of the buffer that drives the nearest
+  leaf, one level higher than before. Five of them (A3, B3 and the three
+  tables) landed on the net of ``clkbuf_4_1__f_clk``, which then carried 10
+  loads, 65.8 fF and 261 um of wire that the tree builder never saw. At SS
+  the next stage took 78.6 ps against about 30 ps for every other stage, and
+  all 565 registers below it came late (274.8 to 296.5 ps against a mean
+  of 262.0 ps), the loader's port registers among them
+  (``u_loader.beat_valid`` at +34.4 ps). Taking those five buffers off that
+  net on the 1.1.1 tree-stage database moved these registers from 24.7 ps
+  late to 3.0 ps early.
+- The inferred clock gates deepened the tree (paths of 6 to 9 buffers
+  against 5 to 7, 1,185 buffers against 715), and the builder used its
+  whole skew bound (29.2 ps against 17.3 ps). Without the SRAM loads the
+  port registers still spread from 9.1 ps early to 15.9 ps late, where
+  release 1.0's spread from 5.1 ps early to 7.7 ps late.
+
+Routing added about 10 ps on the late branch (+24.2 ps at the tree stage,
++33.5 ps after routing). The 30 ps skew bound of the tree does not cover
+the SRAM buffers, because they are added after the tree is built. Release
+1.1.1's SRAM buffers and skew stand as they were signed off. In the 1.2 base
+the bounded leaves gave a tree whose port registers lie within 25.9 ps of
+the mean at SS (``a_wdata[452]`` at 302.9 ps against 277.0 ps); the SRAM
+buffers are hung the same way, and how much of the 25.9 ps they cause was not
+traced.
+
 Hold
 ----
 
