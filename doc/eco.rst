@@ -76,6 +76,25 @@ change removes. The paired proof leaves out the spares that are still unused
 they are. ECO c is the first change made with them, in the metal and via
 layers alone.
 
+.. list-table::
+   :header-rows: 1
+
+   * - figure (run r06)
+     - ECO a
+     - ECO b
+   * - gates and flip-flops added by the edit
+     - 81, 1
+     - 222, 3
+   * - cells added, resized, moved (limit 400)
+     - 82, 31, 3 (116)
+     - 228, 4, 0 (232)
+   * - cells removed, nets rerouted
+     - 44, 280
+     - 61, 692
+   * - setup at SS, hold at FF
+     - +27.6 ps, +1.9 ps
+     - +27.3 ps, +1.9 ps
+
 ECO c, section end marker
 -------------------------
 
@@ -167,21 +186,23 @@ so that the record keeps the count.
 .. list-table::
    :header-rows: 1
 
-   * - figure (flow, build of commit c4ae1cd)
+   * - figure (run r06, build of commit aa4367d)
      - ECO c
    * - spare gates used
      - 11 (5 NAND2, 3 NOR2, 1 BUF, 2 AO22)
    * - existing cells rewired
      - 2 (the entries' AND3s)
    * - nets rerouted (sign-off ``frozen``)
-     - 32, the changed nets alone
+     - 33, the changed nets alone
    * - cells added, removed, resized, moved
      - 0, 0, 0, 0
    * - layers that changed
-     - wires of the 32 nets on M2 to M7 with their pin access on M1, and
-       vias V1 to V6 (DEF of ECO b and ECO c compared net by net)
-   * - setup at SS, hold at FF at the two registers (flow)
-     - +63.4 ps, +77.1 ps
+     - wires of the changed nets on M2 to M7 with their pin access on M1,
+       and vias V1 to V6 (DEFs of ECO b and ECO c compared net by net, e05)
+   * - setup at SS, hold at FF at the two registers (flow's extraction)
+     - +163.8 ps, +69.0 ps
+   * - setup at SS, hold at FF of the revision (sign-off)
+     - +27.3 ps, +0.7 ps
 
 Changes
 -------

@@ -4,12 +4,22 @@ Integration notes
 The accelerator carries two ``kdb`` blocks, one per sensor cluster, and both
 are the same flat hard macro of 343.98 x 174.15 um. The ports, stream formats
 and registers are given in the Lemur-KDB interface, and the derivation of the
-outline in the floorplan notes. Each figure below names the section of the
-Lemur-KDB specification or interface, or the run of the runs table, that it
-comes from. Build and sign-off figures come from the release run r05, one
-``make signoff`` of release 1.1.1 (commit 08ae0f5) from a clean checkout.
-The outline, pins, pin order, macros and power grid are those frozen with
-the RTL, so the figures on them equal release 1.0's (run r02).
+outline in the floorplan notes. Release 1.2 comes in four revisions: the
+base (``kdb``) with its spare cell clusters (floorplan notes, Spare cells)
+and ECO a, ECO b and ECO c (``kdb-eco_a``, ``kdb-eco_b``, ``kdb-eco_c``),
+which the ECO revisions document describes.
+
+Each figure below names the section of the Lemur-KDB specification or
+interface, or the run of the runs table, that it comes from. Build and
+sign-off figures of release 1.2 come from run r06, which built all four
+revisions at commit aa4367d and ran part of sign-off on them (among others
+the placement, slack, power and frozen checks of each revision, and the
+clock and electrical checks of the base). The IR drop, the hand-off views
+and the scan shift were not part of r06. Their figures are those of release
+1.1.1 (commit 08ae0f5) from its release run r05, one ``make signoff`` from a
+clean checkout, and the text marks them as such. The outline, pins, pin
+order, macros and power grid are those frozen with the RTL, so the figures
+on them equal release 1.0's (run r02).
 
 Placement and pins
 ------------------
@@ -22,7 +32,7 @@ clocks at its middle. The south edge has no pins (specification, Floorplan).
 
 The positions in the table are measured from the die's south-west corner.
 The ECO revisions keep every pin, its layer and the pin order, as their
-frozen checks and the pin order check show (r05).
+frozen checks show (r06).
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +81,8 @@ Supply
 The M9 straps run north-south over the full core height and alternate
 between VSS and VDD. They are laid by the power grid script
 (``flow/pdn.tcl``), and the table gives them as they stand in the final
-layout of r05.
+layout of release 1.1.1 (r05). The frozen checks of r06 found M8, V8 and M9
+of every ECO revision equal to the base's.
 
 .. list-table::
    :header-rows: 1
@@ -93,7 +104,10 @@ layout of r05.
 
 Connect your grid to all 32 straps. The block's IR drop was found with an
 ideal supply on each of the 16 pin shapes of each net, so the figure covers
-the block's own grid and holds only when every strap is fed.
+the block's own grid and holds only when every strap is fed. The drop given
+below is release 1.1.1's (r05), found with that release's power of
+100.67 mW. The IR analysis was not part of r06, so no drop is given for
+release 1.2 or for ECO c.
 
 The specification (Floorplan) sets a static drop of at most 2% per rail. Read
 that limit as the budget of the whole path from the chip's supply to the
@@ -111,18 +125,18 @@ cells, so the drop in your grid up to the straps adds to the block's own. At
      - 2% (14 mV)
      - 2% (14 mV)
      - specification, Floorplan
-   * - drop in the block's own grid, each revision
+   * - drop in the block's own grid, release 1.1.1, each of its revisions
      - 0.92% (6.42 mV)
      - 0.66% (4.63 mV)
-     - r05
+     - r05, base, ECO a and ECO b
    * - left to the chip's grid at the straps
      - 1.08% (7.58 mV)
      - 1.34% (9.37 mV)
-     - limit less the block's drop
-   * - power on the workload, TT
-     - 100.67, 100.67 and 100.68 mW
+     - limit less the block's drop in r05
+   * - power on the workload, TT, release 1.2
+     - 101.03, 101.03, 101.04 and 101.04 mW
      -
-     - r05, base, ECO a and ECO b
+     - r06, base, ECO a, ECO b and ECO c
 
 The power that sign-off reports is three parts, and only the last is the
 logic's. For the IR analysis the specification's limits add each SRAM's
@@ -135,22 +149,31 @@ total as a supply budget, not as the block's dissipation on the workload.
    * - part of the power on the workload, TT
      - r02 base (release 1.0)
      - r05 base (release 1.1.1)
+     - r06 base (release 1.2)
    * - SRAM full-activity figures that sign-off adds (specification,
        Floorplan)
+     - 40.30 mW
      - 40.30 mW
      - 40.30 mW
    * - SRAM views
      - 34.01 mW
      - 33.93 mW
+     - 33.93 mW
    * - standard cells
      - 33.61 mW
      - 26.44 mW
+     - 26.80 mW
+   * - of which spare cells
+     - none
+     - none
+     - 0.065 mW
    * - total
      - 107.91 mW
      - 100.67 mW
+     - 101.03 mW
 
-The release 1.0 split is from run a01 and the release 1.1.1 split from run
-r05, both by ``make power-split``.
+The release 1.0 split is from run a01, the release 1.1.1 split from run r05
+and the release 1.2 split from run r06, all by ``make power-split``.
 
 Clocks
 ------
@@ -184,11 +207,14 @@ Clocks and resets), so the block needs no phase relation between them.
      - specification, Clocks and resets
 
 The port budgets below count from the mean arrival of the clock at the
-block's registers, not from the clock pin. The table gives that arrival, and
-the port registers of ``clk`` are clocked within 34.4 ps of it at SS, within
-the limit of 46.9 ps (5% of the period), and those of ``pclk`` within 1.5 ps
-(r05). The ECO revisions keep the base revision's clock tree, and their
-``clk`` port registers are clocked within 34.5 ps of the same mean (r05). Release 1.0, without clock gates, held them within 14.2 ps
+block's registers, not from the clock pin. The table gives that arrival. In
+the release 1.2 base the port registers of ``clk`` are clocked within
+25.9 ps of it at SS, within the limit of 46.9 ps (5% of the period), and
+those of ``pclk`` within 1.1 ps (r06). The ECO revisions keep the base
+revision's clock tree, as their frozen checks show (r06), but r06 did not
+time their port registers. In release 1.1.1 the ``clk`` port registers were
+clocked within 34.4 ps of the mean in the base and 34.5 ps in ECO a and
+ECO b (r05), and release 1.0, without clock gates, held them within 14.2 ps
 (r02).
 
 .. list-table::
@@ -199,15 +225,15 @@ the limit of 46.9 ps (5% of the period), and those of ``pclk`` within 1.5 ps
      - TT
      - FF
    * - ``clk``
-     - 262 ps
-     - 192 ps
-     - 154 ps
+     - 277 ps
+     - 205 ps
+     - 165 ps
    * - ``pclk``
-     - 72 ps
-     - 52 ps
-     - 41 ps
+     - 70 ps
+     - 51 ps
+     - 40 ps
 
-These are the base revision's sign-off figures in r05.
+These are the base revision's sign-off figures in r06.
 
 Resets
 ------
@@ -300,12 +326,15 @@ hold uncertainty. Skew at the block's clock port, the difference
 between your clock's arrival at the block's ``clk`` pin and at your
 registers that launch or capture across the edge, comes straight off that
 hold, so keep the arrival at the ``clk`` pin within the one that you timed
-the views with. The worst hold slack inside the block at FF is 2.5 ps in
-ECO a and 3.7 ps in the base and ECO b (r05), found with the block alone.
-Treat it as fixed, not as margin for the chip. Flat timing in the chip,
-with your parasitics at the block's edge, can read hold inside the block a
-few ps worse (r05, Weaknesses). No run has measured that loss, so time hold
-inside the block again in your flat timing.
+the views with. The worst hold slack inside the block at FF is 0.7 ps in
+ECO c, 1.1 ps in the base and 1.9 ps in ECO a and ECO b (r06), found with
+the block alone. It is small because the route stage pads only the endpoints
+that miss its margin, with 811 hold cells at the SRAM inputs and 542
+elsewhere in every revision (r06). Treat it as fixed, not as margin for the
+chip. Flat timing in the chip, with your parasitics at the block's edge, can
+read hold inside the block a few ps worse (r05, Weaknesses). No run has
+measured that loss, so time hold inside the block again in your flat
+timing.
 
 The result stream leaves 300 ps inside the block, so every ``m_axis`` output
 comes from a flip-flop at the east edge and ``m_axis_tready`` reaches only
@@ -319,7 +348,9 @@ Scan
 Every flip-flop is on one of 16 scan chains (specification, Test). Chain n
 runs from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 14 shift on
 ``clk`` and chain 15 on ``pclk``, and no chain crosses between the clocks,
-so the two shift clocks need no phase relation.
+so the two shift clocks need no phase relation. From release 1.2 the chains
+of ``clk`` also hold the base's 49 spare flip-flops (floorplan notes, Spare
+cells), so the base has 19,239 scan flip-flops for its 19,190 registers.
 
 Hold ``scan_en`` high for the whole shift and run both clocks at 10 ns.
 ``scan_en`` also drives the test enable of every clock gate, so the gated
@@ -329,8 +360,9 @@ shift constraints every port takes 4.0 ns (40% of the period) outside the
 block.
 
 The chains are stitched again after the clock tree in the order of their
-clock leaves, and the lengths come from the chain lists that the tree stage
-and each ECO write (``cts/scan_chains.txt``) in r05.
+clock leaves. The lengths come from the chain lists that the tree stage and
+each ECO write (``cts/scan_chains.txt``) in the build of r06. ECO c adds no
+flip-flop and keeps ECO b's chains.
 
 .. list-table::
    :header-rows: 1
@@ -340,42 +372,52 @@ and each ECO write (``cts/scan_chains.txt``) in r05.
      - base
      - ECO a
      - ECO b
-   * - 0 to 4
+     - ECO c
+   * - 0 to 5, 7, 8
      - ``clk``
-     - 1,273
-     - 1,273
-     - 1,273
-   * - 5, 7, 8, 10 to 14
-     - ``clk``
-     - 1,272
-     - 1,272
-     - 1,272
+     - 1,276
+     - 1,276
+     - 1,276
+     - 1,276
    * - 6
      - ``clk``
-     - 1,272
-     - 1,273
-     - 1,273
+     - 1,276
+     - 1,277
+     - 1,277
+     - 1,277
    * - 9
      - ``clk``
-     - 1,272
-     - 1,272
-     - 1,273
+     - 1,275
+     - 1,275
+     - 1,276
+     - 1,276
+   * - 10 to 14
+     - ``clk``
+     - 1,275
+     - 1,275
+     - 1,275
+     - 1,275
    * - 15
      - ``pclk``
      - 105
      - 105
      - 107
+     - 107
    * - all
      -
-     - 19,190
-     - 19,191
-     - 19,194
+     - 19,239
+     - 19,240
+     - 19,243
+     - 19,243
 
-A full load takes 1,273 shift cycles. Each ECO puts a new flip-flop into the
-chain of a neighbour on the same clock, so no chain end moves. The ASAP7 scan
+A full load takes 1,276 shift cycles in the base and 1,277 in the ECO
+revisions. ECO a and ECO b put each new flip-flop into the chain of a
+neighbour on the same clock, so no chain end moves. The ASAP7 scan
 flip-flop has only an inverted output, so a chain of odd length returns the
-inverse of the data shifted in. ``make scan-shift`` on ECO b's final netlist
-in r05 reported chains 0 to 4, 6, 9 and 15 as inverting.
+inverse of the data shifted in. The scan shift was not part of r06. In
+release 1.1.1, whose chain lengths differ from these, ``make scan-shift`` on
+ECO b's final netlist (r05) reported chains 0 to 4, 6, 9 and 15 as
+inverting.
 
 Estimates
 ---------
@@ -387,10 +429,12 @@ figures are estimates:
 - the slack of every path that starts or ends at an SRAM, at SS and FF, and
   the timing model arcs that pass through one (no port path of the block
   does),
-- the power on the workload (100.7 mW), whose SRAM share is only what the
-  views and the sign-off settings give, and which leaves out glitches because
-  its activity comes from a simulation without cell delays (e01),
-- the IR drop (0.92% on VDD), which rests on that power.
+- the power on the workload (101.0 mW in the release 1.2 base, r06), whose
+  SRAM share is only what the views and the sign-off settings give, and
+  which leaves out glitches because its activity comes from a simulation
+  without cell delays (e01),
+- the IR drop (0.92% on VDD in release 1.1.1, r05), which rests on that
+  release's power.
 
 Views
 -----
@@ -399,14 +443,16 @@ Views
 ``build/views/REVISION``, and ``make signoff`` builds them beside its first
 sign-off run. The LEF abstract, the constraints and the pin order are the
 base revision's, since the ECO revisions keep its outline, pins and clock
-tree.
+tree. The views were not part of r06. The figures that this section gives
+for them come from release 1.1.1's views in r05, and one from release 1.0's
+in r02.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - ``kdb``
-     - ``kdb-eco_a``, ``kdb-eco_b``
+     - ``kdb-eco_a``, ``kdb-eco_b``, ``kdb-eco_c``
    * - GDS, netlist, SPEF
      - yes
      - yes
@@ -459,9 +505,10 @@ five APB ports), and ``make port-arcs ARCS_PORTS=all`` at all 666 stream and
 APB ports, each edge apart, under the same clocks, 8 fF loads, derates and
 zero external delays. It fails where a model gives more than 2 ps more
 slack than the routed netlist. A model that gives less is pessimistic and is
-listed. Run on the seven models of r05 at every stream and APB port, no
-model gave more than 0.1 ps more slack than its routed netlist. The 28 bits
-of ``s_axis_tkeep`` other than each point's first and ``apb_pwdata[31:2]``
+listed. Run on the seven models of release 1.1.1 (r05, base at SS, TT and
+FF, ECO a and ECO b at SS and FF) at every stream and APB port, no model
+gave more than 0.1 ps more slack than its routed netlist. The 28 bits of
+``s_axis_tkeep`` other than each point's first and ``apb_pwdata[31:2]``
 reach no register, and have no path in the model or the netlist.
 
 The models can give a worse hold slack than the routed netlist. The model
@@ -475,8 +522,8 @@ reach one gate. Every output behind such a gate has
 are affected, so setup from the models agrees with the netlist within
 1 ps. The APB inputs at TT and FF in the table below are also pessimistic,
 and their cause was not traced. The worst cases over every stream and APB
-port and each edge of the r05 base models, at zero external delay and 8 fF
-loads, are:
+port and each edge of the release 1.1.1 base models (r05), at zero
+external delay and 8 fF loads, are:
 
 .. list-table::
    :header-rows: 1
@@ -524,10 +571,11 @@ loads, are:
      - 212.5
      - -2.3
 
-The ECO models give the same differences at these checks within 0.1 ps,
-and ECO b's FF model also 3.7 ps at ``apb_paddr[5]``. If a hold check at the
-chip fails by no more than these figures at one of these ports, time it
-flat with the views' netlist and SPEF before you add delay.
+The release 1.1.1 models of ECO a and ECO b (r05) give the same
+differences at these checks within 0.1 ps, and ECO b's FF model also 3.7 ps
+at ``apb_paddr[5]``. If a hold check at the chip fails by no more than these
+figures at one of these ports, time it flat with the views' netlist and SPEF
+before you add delay.
 
 The model writer leaves out exceptions that name an endpoint, which here are
 the bounds between the two clocks' registers. A port path that crossed the
