@@ -34,7 +34,7 @@ CHECK_FLOORPLAN ?= scripts/check_floorplan.tcl
 include tools/tools.mk
 include tools/sim.mk
 
-.PHONY: all synth floorplan place cts route fix finish eco_a eco_b eco_c views readback port-arcs equiv early check-floorplan check-targets hold-cells power-split buffer-trace ci-source ci-flow ci own-checks signoff clean FORCE
+.PHONY: all synth floorplan place cts route fix finish eco_a eco_b eco_c mutant-proofs views readback port-arcs equiv early check-floorplan check-targets hold-cells power-split buffer-trace ci-source ci-flow ci own-checks signoff clean FORCE
 
 all: place
 
@@ -405,6 +405,13 @@ port-arcs:
 	  sed -n '/^port  *dir /,$$p' $${out}_routed.log; \
 	done; \
 	exit $$status
+
+# Proofs that the two surviving control mutants change no output
+# Each harness cuts the design to the logic that its claim depends on, and each control task must
+# find a known difference. The node table lemma that mutant 98 rests on is not in the list, since
+# its proof is still undecided (tests/formal/tables.sby).
+mutant-proofs:
+	bash tests/formal/run.sh
 
 # Targets that sign-off does not measure, on the finished build
 check-targets: $(FINAL_DIR)/kdb.def

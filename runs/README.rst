@@ -300,3 +300,14 @@ record of their own, linked in the first column.
      - 0 router markers
      - 84,475 placed, 26.80 mW of standard cells, 811 + 542 hold cells (base)
      - frozen outline, 43.94%
+   * - :doc:`m01 <m01-mutant-proofs>`
+     - 
+     - proofs that mutants 98 and 103 change no output (``make
+       mutant-proofs``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 103 proved, 98 proved but for one undecided lemma
+     - 
