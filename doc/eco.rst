@@ -445,3 +445,8 @@ setup +19.9 ps at SS, hold +6.9 ps at FF, IR drop 0.92%,
 The release run r02 (commit bf0df78) gave SIGNOFF PASS with the release
 bars for both ECO revisions, with the figures above, and held each one's pin
 order equal to the committed one.
+
+The release run r07 of release 1.2 (commit e304444) gave SIGNOFF PASS with
+the release bars for ECO a, ECO b and ECO c on the 1.2 base, with the
+figures of the Release 1.2 and ECO c sections, and held each one's pin order
+equal to the committed one.

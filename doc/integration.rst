@@ -14,10 +14,12 @@ interface, or the run of the runs table, that it comes from. Build and
 sign-off figures of release 1.2 come from run r06, which built all four
 revisions at commit aa4367d and ran part of sign-off on them (among others
 the placement, slack, power and frozen checks of each revision, and the
-clock and electrical checks of the base). The IR drop, the hand-off views
-and the scan shift were not part of r06. Their figures are those of release
-1.1.1 (commit 08ae0f5) from its release run r05, one ``make signoff`` from a
-clean checkout, and the text marks them as such. The outline, pins, pin
+clock and electrical checks of the base). The release run r07, one
+``make signoff`` of release 1.2 (commit e304444) from a clean checkout,
+built the same layouts byte for byte and adds the IR drop, the port skew of
+the ECO revisions, the scan shift and the checks of the views. The all-port
+comparison of the timing models was not repeated, and its figures are
+release 1.1.1's (commit 08ae0f5, run r05), as the text marks. The outline, pins, pin
 order, macros and power grid are those frozen with the RTL, so the figures
 on them equal release 1.0's (run r02).
 
@@ -104,10 +106,7 @@ of every ECO revision equal to the base's.
 
 Connect your grid to all 32 straps. The block's IR drop was found with an
 ideal supply on each of the 16 pin shapes of each net, so the figure covers
-the block's own grid and holds only when every strap is fed. The drop given
-below is release 1.1.1's (r05), found with that release's power of
-100.67 mW. The IR analysis was not part of r06, so no drop is given for
-release 1.2 or for ECO c.
+the block's own grid and holds only when every strap is fed.
 
 The specification (Floorplan) sets a static drop of at most 2% per rail. Read
 that limit as the budget of the whole path from the chip's supply to the
@@ -125,14 +124,14 @@ cells, so the drop in your grid up to the straps adds to the block's own. At
      - 2% (14 mV)
      - 2% (14 mV)
      - specification, Floorplan
-   * - drop in the block's own grid, release 1.1.1, each of its revisions
-     - 0.92% (6.42 mV)
-     - 0.66% (4.63 mV)
-     - r05, base, ECO a and ECO b
+   * - drop in the block's own grid, each revision
+     - 0.86% (6.00 mV)
+     - 0.64% (4.51 mV)
+     - r07
    * - left to the chip's grid at the straps
-     - 1.08% (7.58 mV)
-     - 1.34% (9.37 mV)
-     - limit less the block's drop in r05
+     - 1.14% (8.00 mV)
+     - 1.36% (9.49 mV)
+     - limit less the block's drop
    * - power on the workload, TT, release 1.2
      - 101.03, 101.03, 101.04 and 101.04 mW
      -
@@ -211,11 +210,10 @@ block's registers, not from the clock pin. The table gives that arrival. In
 the release 1.2 base the port registers of ``clk`` are clocked within
 25.9 ps of it at SS, within the limit of 46.9 ps (5% of the period), and
 those of ``pclk`` within 1.1 ps (r06). The ECO revisions keep the base
-revision's clock tree, as their frozen checks show (r06), but r06 did not
-time their port registers. In release 1.1.1 the ``clk`` port registers were
-clocked within 34.4 ps of the mean in the base and 34.5 ps in ECO a and
-ECO b (r05), and release 1.0, without clock gates, held them within 14.2 ps
-(r02).
+revision's clock tree, and their ``clk`` port registers are clocked within
+25.8 ps (ECO a), 25.9 ps (ECO b) and 25.9 ps (ECO c) of the same mean
+(r07). Release 1.1.1 held them within 34.4 ps (r05, whose cause run r06
+traces), and release 1.0, without clock gates, within 14.2 ps (r02).
 
 .. list-table::
    :header-rows: 1
@@ -414,10 +412,9 @@ A full load takes 1,276 shift cycles in the base and 1,277 in the ECO
 revisions. ECO a and ECO b put each new flip-flop into the chain of a
 neighbour on the same clock, so no chain end moves. The ASAP7 scan
 flip-flop has only an inverted output, so a chain of odd length returns the
-inverse of the data shifted in. The scan shift was not part of r06. In
-release 1.1.1, whose chain lengths differ from these, ``make scan-shift`` on
-ECO b's final netlist (r05) reported chains 0 to 4, 6, 9 and 15 as
-inverting.
+inverse of the data shifted in. ``make scan-shift`` on the final netlists
+of r07 reported chains 9 to 15 as inverting in the base, 6 and 9 to 15 in
+ECO a, and 6 and 10 to 15 in ECO b and ECO c.
 
 Estimates
 ---------
@@ -433,8 +430,7 @@ figures are estimates:
   SRAM share is only what the views and the sign-off settings give, and
   which leaves out glitches because its activity comes from a simulation
   without cell delays (e01),
-- the IR drop (0.92% on VDD in release 1.1.1, r05), which rests on that
-  release's power.
+- the IR drop (0.86% on VDD, r07), which rests on that power.
 
 Views
 -----
@@ -443,9 +439,12 @@ Views
 ``build/views/REVISION``, and ``make signoff`` builds them beside its first
 sign-off run. The LEF abstract, the constraints and the pin order are the
 base revision's, since the ECO revisions keep its outline, pins and clock
-tree. The views were not part of r06. The figures that this section gives
-for them come from release 1.1.1's views in r05, and one from release 1.0's
-in r02.
+tree. In r07 the read-back of the base's constraints agreed with the
+sign-off report within 0.4 ps in every mode and corner, and every timing
+model of the four revisions was within 2 ps of its routed design, or below
+it, at the 52 port checks of ``make port-arcs``. The all-port comparison and
+the figures below that name r05 are release 1.1.1's, and one is release
+1.0's (r02).
 
 .. list-table::
    :header-rows: 1

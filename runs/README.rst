@@ -311,3 +311,14 @@ record of their own, linked in the first column.
      - 
      - 103 proved, 98 proved but for one undecided lemma
      - 
+   * - :doc:`r07 <r07-release-1.2>`
+     - e304444
+     - release 1.2: clean checkout to GDS and views for all four
+       revisions, ``make signoff SIGNOFF_FLAGS=--release``
+     - +58.1 (base), +27.6 (ECO a), +27.3 (ECO b, ECO c)
+     - 0
+     - +1.1 (base), +1.9 (ECO a, ECO b), +0.7 (ECO c)
+     - 0
+     - 0 (all four)
+     - 84,475 placed, 26.80 mW of standard cells, 811 + 542 hold cells (base)
+     - frozen outline, 43.94%
