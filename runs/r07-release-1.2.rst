@@ -34,6 +34,12 @@ The layouts are byte for byte those that run r06 measured:
    * - ``build/eco_c/layout/final/kdb.def``
      - c9b48850e08ee283
 
+The base revision of this release, with its 61 spare clusters highlighted
+(the final DEF drawn by ``scripts/picture.py``, reduced to 1,200 pixels):
+
+.. image:: ../doc/images/kdb_final.png
+   :width: 600
+
 Verdicts
 --------
 
