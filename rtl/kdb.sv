@@ -252,8 +252,12 @@ module kdb #(
         tile_config_ready <= 1'b0;
       else if (cfg_valid & tile_pull_issued)
         tile_config_ready <= 1'b1;
+      // Forget the tile-start ENABLE when the tile ends, so that the next
+      // tile waits for a pull made while idle
       if (cfg_valid)
         enable_seen <= cfg_word[0];
+      else if (drain_done)
+        enable_seen <= 1'b0;
     end
   end
 
