@@ -17,6 +17,7 @@ module kdb_tb;
 
   // Limits
   localparam int MaxLines = 2048;
+  localparam int HoldWindow = 2000;
   localparam int CycleLimit = 6000;
   localparam int TileTimeout = 40000;
   localparam int ReadyTimeout = 300;
@@ -1015,6 +1016,39 @@ module kdb_tb;
       wait_input_ready(ReadyTimeout, waited);
     endtask
 
+    // Finish a tile built with ENABLE cleared, hold back the tile offered behind it, then set ENABLE
+    task automatic expect_tile_held(input Tile next, input string reason);
+      Flight flight;
+      Tile first;
+      wait_flight(flight, TileTimeout);
+      if (flight == null)
+        return;
+      first = flight.tile;
+
+      // Watch the input from the last result beat while the finish push is read
+      fork
+        expect_input_closed(HoldWindow, $sformatf("within %0d cycles of the last result beat of %s %s", HoldWindow,
+                                                  first.name, reason));
+        begin
+          check_tile_status(flight, 1'b1, 1'b1);
+          write_register(RegIrqStatus, 32'h3);
+        end
+      join
+      if (flight_open() || done_flights.size() > 0)
+        report_error($sformatf("tile %s taken %s", next.name, reason));
+      expect_register(RegCtrl, 32'h0, {"CTRL with ", next.name, " held"});
+      expect_register(RegStatus, {16'd0, 8'(tile_count), 6'd0, first.overlong[0], 1'b0},
+                      {"STATUS with ", next.name, " held"});
+      expect_register(RegIrqStatus, 32'h0, {"IRQ_STATUS with ", next.name, " held"});
+      note($sformatf("%0d cycles after tile %s, setting ENABLE again for tile %s", HoldWindow, first.name, next.name));
+
+      // The held tile goes in once ENABLE is set again
+      write_register(RegCtrl, 32'h1);
+      wait_flight(flight, TileTimeout);
+      if (flight != null)
+        check_tile_status(flight, 1'b1, 1'b1);
+    endtask
+
     // Load a list of cases, failing the run on the first that cannot be read
     task automatic load_cases(input string names[$], output Tile tiles[$]);
       Tile tile;
@@ -1340,6 +1374,25 @@ module kdb_tb;
       expect_input_closed(100, "with ENABLE cleared while idle");
       enable_block();
 
+      // Clear ENABLE in a build with the next tile waiting on the input
+      note("ENABLE cleared during the build of work_1, size_100 offered behind it");
+      done_flights.delete();
+      fork
+        begin
+          bit aborted;
+          send_tile(tiles[2], aborted);
+          drive_tile(tiles[0], aborted);
+        end
+      join_none
+      wait_tile_point(AtBuild, 0);
+      repeat (100) core_step();
+      write_register(RegCtrl, 32'h0);
+      if (!flight_open() || active_flight.beats_out > 0)
+        report_error("the write of CTRL did not complete during the build of work_1");
+      else
+        note($sformatf("CTRL cleared %0d cycles after the first input beat", core_cycle - active_flight.start_cycle));
+      expect_tile_held(tiles[0], "after ENABLE was cleared during the build");
+
       // W1C in each pclk cycle around a finish push, from the start of the drain on
       write_register(RegIrqEnable, 32'h1);
       for (int offset = 0; offset < 16; offset++) begin
@@ -1659,17 +1712,18 @@ module kdb_tb;
       write_register(RegIrqEnable, 32'h1);
       enable_block();
 
-      // Mid-build
+      // Mid-build, with the next tile waiting on the input
       done_flights.delete();
       fork
         begin
           bit aborted;
           send_tile(tiles[0], aborted);
+          drive_tile(tiles[1], aborted);
         end
       join_none
       wait_tile_point(AtBuild, 0);
       repeat (1000) core_step();
-      note("APB reset during the build");
+      note("APB reset during the build of work_0, size_100 offered behind it");
       pulse_apb_reset(4);
       repeat (2) apb_step();
       apb_transfer(1'b0, RegId, '0, 1'b1, value, slave_error, completed);
@@ -1677,25 +1731,16 @@ module kdb_tb;
         report_error($sformatf("read of ID in the first cycle after the APB reset gave 0x%08h", value));
       clear_status_mirror();
       check_registers_reset("after the APB reset in the build");
-      wait_flight(flight, TileTimeout);
-      if (flight != null)
-        check_tile_status(flight, 1'b1, 1'b1);
-      if (apb_irq)
-        report_error("apb_irq high after the APB reset cleared IRQ_ENABLE");
+      if (!flight_open() || active_flight.beats_out > 0)
+        report_error("the APB reset and its register checks did not fall in the build of work_0");
+      else
+        note($sformatf("APB reset and register checks done %0d cycles after the first input beat",
+                       core_cycle - active_flight.start_cycle));
 
       // No new tile until ENABLE is set again
-      repeat (100) core_step();
-      fork
-        begin
-          bit aborted;
-          send_tile(tiles[1], aborted);
-        end
-      join_none
-      expect_input_closed(300, "after the APB reset cleared ENABLE");
-      write_register(RegCtrl, 32'h1);
-      wait_flight(flight, TileTimeout);
-      if (flight != null)
-        check_tile_status(flight, 1'b1, 1'b1);
+      expect_tile_held(tiles[1], "after the APB reset during the build");
+      if (apb_irq)
+        report_error("apb_irq high after the APB reset cleared IRQ_ENABLE");
 
       // Sweep over the tile start, and over the drain and the finish push
       for (int edge_point = 0; edge_point < 2; edge_point++) begin
