@@ -93,8 +93,14 @@ it. Test names are runs of the testbench (``+test=NAME``) and cases in
      - Under ECO a, 900 duplicates at x = 10 in a node of 1,024 gave the
        lower edge 9, so the tie-break never met a tie.
      - serious
-     - In ECO a, a bin width of 1 takes bin m's own value as the pivot.
-     - Case ``duplicates`` in the base, and the ECO a bench.
+     - In ECO a, lane 0 of the sampler elects a value by majority vote. An
+       elected value of bin m with at least 2 votes and an eighth of the
+       samples is the pivot, so the duplicates tie with it and alternate.
+       Otherwise the edge rules apply, with bin m's own value at a bin width
+       of 1.
+     - Cases ``dup_narrow`` (the review's node at 16 bins, pivot 10, 522 and
+       502) and ``dup_wide`` (x 0 to 2,000, duplicates at 1,000) in the ECO a
+       bench.
    * - R2-3
      - A 20-point tile straight after a leaf-size change could be built with
        the old size, because the pull took longer than the load.

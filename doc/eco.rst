@@ -226,13 +226,16 @@ Neither ECO adds or moves a port, and both await approval.
        ``pclk``, scan chain 15, and ``u_cdc.cfg_word[1]`` on ``clk``, scan
        chain 9
    * - behaviour
-     - Points equal to the pivot alternate between left and right in lane
-       order, starting left at each node. At a bin width of 1 the pivot is
-       bin m's own value, so a node whose duplicates fill its median bin
-       splits evenly, and a node of zero range splits down to the leaf size
-       instead of becoming one leaf. The split value in the node entry is
-       the pivot. The tree and the point order of a tile can therefore
-       differ from the base revision's.
+     - Points equal to the pivot alternate between left and right in
+       arrival order (in a reversed node from lane 7 down), starting left at
+       each node. Lane 0 of the sampler elects a value by majority vote, and
+       an elected value of bin m with at least 2 votes and at least an
+       eighth of the samples is the pivot, so the duplicates tie with it and
+       alternate. Otherwise the edge rules apply, and at a bin width of 1 the
+       pivot is bin m's own value, so a node of zero range splits down to the
+       leaf size instead of becoming one leaf. The split value in the node
+       entry is the pivot. The tree and the point order of a tile can
+       therefore differ from the base revision's.
      - The leaf test compares with 16 or 32. The bit travels in the
        configuration word pulled at the tile start, so a tile is built with
        one leaf size throughout.
@@ -254,9 +257,11 @@ copy of it in ``build/eco_X/source``.
      - model, cases and bench
      - documents
    * - ``eco/eco_a.patch``
-     - compare stage (tie-break toggle and prefix parity), pivot (bin width 1)
-     - tie-break and pivot rule in the model, the case ``tie_maximum``
-     - pivot, partition, leaf test, split value
+     - compare stage (tie-break toggle and prefix parity), sampler (majority
+       vote in lane 0), pivot (elected value, bin width 1)
+     - tie-break and pivot rule in the model, the cases ``tie_maximum``,
+       ``dup_narrow`` and ``dup_wide``
+     - sampling, pivot, partition, leaf test, split value
    * - ``eco/eco_b.patch``
      - ``CTRL.LEAF_SIZE``, its bit in the pulled configuration word, the
        sequencer's leaf test

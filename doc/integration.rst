@@ -180,6 +180,7 @@ Clocks
 ``clk`` and ``pclk`` are asynchronous. They meet only in two handshakes whose
 request and acknowledge pass two-flip-flop synchronizers (specification,
 Clocks and resets), so the block needs no phase relation between them.
+``pclk`` must run for a tile to be built.
 
 .. list-table::
    :header-rows: 1
@@ -260,7 +261,8 @@ interface document (Resets) gives what each does.
      - 4 ``pclk`` cycles (20 ns)
      - interface, Resets
 
-Apply both to return the block to its state after power-up.
+To return the block to its state after power-up, hold both low together,
+each for at least its minimum length.
 
 Port budgets
 ------------

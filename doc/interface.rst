@@ -161,8 +161,9 @@ first 2,048, and the tile is marked overlong (``STATUS.OVERLONG`` and
 
 One tile is in flight at a time. ``s_axis_tready`` is high only while the
 block is idle and ``CTRL.ENABLE`` has been seen set, or while a tile is being
-loaded. It stays low from the tile's last input beat until the tile's last
-output beat has been accepted. Bubbles (``tvalid`` low) are allowed anywhere.
+loaded. It stays low from the tile's last input beat until after the tile's
+last output beat has been accepted (see Configuration and status timing).
+Bubbles (``tvalid`` low) are allowed anywhere.
 
 Result stream
 -------------
@@ -223,6 +224,7 @@ Node entry:
      - leaf
    * - 58
      - reversed: the node's points are stored from its last address down
+       (for an inner node, as when it was split)
    * - 61:59
      - depth, 0 for the root
    * - 63:62
@@ -273,7 +275,8 @@ Registers
 ---------
 
 Registers are 32 bits wide at word addresses. ``apb_pready`` is high outside
-reset, so every access takes the two APB cycles. Reserved bits read 0 and
+reset, so every access takes the two APB cycles. A read returns the register
+values of its setup cycle. Reserved bits read 0 and
 ignore writes. An access to an address that is not listed completes with
 ``apb_pslverr`` set, reads 0 and changes nothing. A write to a read-only
 register is ignored without an error.
@@ -309,7 +312,8 @@ register is ignored without an error.
      - ``TILE_POINTS``
      - RO
      - 0
-     - bits 11:0: points of the last finished tile
+     - bits 11:0: points of the last finished tile (2,048 for an overlong
+       tile)
    * - 0x010
      - ``TILE_TREE``
      - RO
@@ -351,11 +355,20 @@ first input beat can fall either way, because an idle pull still in flight at
 the tile start must finish before the tile's own pull begins. The pulled word is always one that was written as a whole, never a mix
 of two writes. Clearing ``ENABLE`` never stops a tile that has started.
 
+While the block is idle, ``s_axis_tready`` follows a change of ``ENABLE`` at
+most 38 core cycles after the ``pclk`` edge that completes the write, at the
+rated clocks. When a tile's last output beat is accepted, the core forgets
+the ``ENABLE`` that it has pulled and pulls again, so ``s_axis_tready`` rises
+again only when an idle pull returns ``ENABLE`` set. If ``ENABLE`` stays set,
+it rises at most 23 core cycles after the last output beat.
+
 The core pushes its status across when a tile starts and when it finishes.
 ``STATUS``, ``TILE_*`` and ``IRQ_STATUS`` change together, in one ``pclk``
 cycle, when a push arrives. A read in that cycle returns either all the old
-or all the new values of the register read. A push arrives about 4 to 6
-``pclk`` cycles after its event. ``BUSY`` therefore reads 1 for a short time
+or all the new values of the register read. When no earlier push is in
+flight, a push arrives 2.4 to 3.4 ``pclk`` cycles after its event, the
+tile's first input beat or its last output beat. Otherwise it waits for the
+earlier push to complete. ``BUSY`` therefore reads 1 for a short time
 after the last output beat, and a tile of a few points can finish before
 ``BUSY`` is ever seen set.
 
@@ -384,15 +397,16 @@ Both clocks must run during reset.
        and ``s_axis_tready`` stays low. The APB side keeps running and keeps
        ``CTRL``. After the reset the core pushes an idle status
        (``BUSY`` 0, nothing else changes), pulls ``CTRL``, and raises
-       ``s_axis_tready`` if ``ENABLE`` is set, about 30 core cycles after the
-       reset ends.
+       ``s_axis_tready`` if ``ENABLE`` is set, at most 38 core cycles after
+       the reset ends.
    * - ``presetn``
      - 4 ``pclk`` cycles
      - All registers return to their reset values, ``apb_pready`` is low and
        ``apb_irq`` goes low. The core keeps running: a tile in flight is
        finished and its result streamed, and its status arrives as usual.
-       The core's next pull sees ``ENABLE`` clear, so no new tile is taken
-       until software sets it again.
+       The core's next pull sees ``ENABLE`` clear, so ``s_axis_tready``
+       stays low after that tile and no new tile is taken until software
+       sets ``ENABLE`` again.
    * - both
      - both of the above
      - The block returns to its state after power-up.
@@ -410,7 +424,8 @@ Where requests meet
    * - case
      - outcome
    * - ``CTRL`` written while a tile is built
-     - Applies from the next tile on.
+     - Applies from the next tile on. A cleared ``ENABLE`` keeps
+       ``s_axis_tready`` low after the tile.
    * - ``CTRL`` written at the tile start
      - Either the old or the new word applies to the tile (see above).
    * - ``STATUS`` or ``TILE_*`` read as a push arrives
@@ -418,16 +433,20 @@ Where requests meet
    * - ``IRQ_STATUS`` cleared as a push sets a bit
      - The push's bit stays set.
    * - Input beats while a result is streamed
-     - Not accepted: ``s_axis_tready`` is low until the last output beat.
+     - Not accepted, because ``s_axis_tready`` is low until after the last
+       output beat.
    * - ``rst_n`` during a stream transfer
-     - The transfer in progress and the rest of the tile are lost.
+     - The transfer in progress and the rest of the tile are lost. The first
+       beat accepted after the reset starts a new tile, so reset the source
+       with ``rst_n``.
    * - ``rst_n`` around a tile's last output beat
      - The tile's done event can be lost (see below).
    * - ``presetn`` during an APB access
      - The access is abandoned, and ``apb_pready`` is low until the reset
-       ends.
+       ends. Reset the APB master with ``presetn``.
    * - ``presetn`` during a build
-     - The build completes, as above.
+     - The build completes, as above, and ``s_axis_tready`` stays low after
+       it until software sets ``ENABLE`` again.
 
 Core reset at the finish push
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

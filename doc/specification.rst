@@ -417,7 +417,9 @@ cycles, or about 36 core cycles.
 The core pulls while idle, and pulls once more at the tile start, the first
 accepted beat. The root's leaf decision waits until that pull has delivered
 its word, so a short tile is never built with the previous tile's
-configuration.
+configuration. A tile's last output beat clears the ``ENABLE`` that the
+core holds, so the next tile is taken only after an idle pull has returned
+``ENABLE`` set. The interface document gives the timing.
 
 Test
 ----
@@ -532,14 +534,18 @@ floorplan notes.
 ECO provisions
 --------------
 
-ECO a (tie-break) changes the compare stage. The base computes less-than and
-equal separately, so the tie-break is a toggle flip-flop and a prefix over the
-equal lanes: equal points alternate between left and right in lane order,
-starting left at each node, with the toggle carried across cycles. With w = 1
-the ECO also takes bin m's own value as the pivot, min + m, even at the node's
-minimum or maximum, so that a node whose duplicates fill its median bin splits
-evenly. A node of zero range then splits evenly down to the leaf size instead
-of becoming one leaf.
+ECO a (tie-break) changes the compare stage, the sampler and the pivot. The
+base computes less-than and equal separately, so the tie-break is a toggle
+flip-flop and a prefix over the equal lanes: equal points alternate between
+left and right in arrival order (in a reversed node from lane 7 down),
+starting left at each node, with the toggle carried across cycles. Lane 0 of
+the sampler elects a value by majority vote over its samples, in row order.
+When the vote count ends at 2 or more and at S / 8 or more, and the value
+lies in bin m, the pivot is that value, so the duplicates tie with it and
+alternate. Otherwise the edge rules apply, except that with w = 1 the pivot
+is bin m's own value, min + m, even at the node's minimum or maximum. A node
+of zero range then splits evenly down to the leaf size instead of becoming
+one leaf.
 
 ECO b (leaf size) uses bit 1 of ``CTRL``, which the base decodes and reads as
 0. It travels in the configuration word pulled at the tile start, so it takes
