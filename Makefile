@@ -218,6 +218,9 @@ ECO_SOURCES = $(shell git ls-files $(ECO_TREE) 2>/dev/null || find $(ECO_TREE) -
 # eco_source NAME, PATCHES, SYNTHESIS: the ECO, its patches in order, and the synthesized netlist of
 # the revision that it changes, whose ungated registers the ECO synthesis leaves ungated. The rules
 # build the patched copy and its synthesis, finish the ECO's fixed layout and prove it.
+# eco/NAME.ungated lists the ECO's new registers that share a load enable, which synthesis would
+# otherwise give a clock gate of their own, so that they keep a feedback mux and join the clock
+# leaves of the layout.
 define eco_source
 $(1)_DIR := $(BUILD)/$(1)
 
@@ -232,8 +235,9 @@ $$($(1)_DIR)/design.json: $$($(1)_DIR)/source.sha
 	python3 $$($(1)_DIR)/source/model/gen_cases.py --out $$($(1)_DIR)/cases
 	python3 scripts/eco_design.py $$($(1)_DIR)/source $$($(1)_DIR)/cases $$@
 
-$$($(1)_DIR)/ungated.txt: $(3) scripts/ungated_registers.py
+$$($(1)_DIR)/ungated.txt: $(3) scripts/ungated_registers.py $$(wildcard eco/$(1).ungated)
 	python3 scripts/ungated_registers.py $(3) > $$@
+	$$(if $$(wildcard eco/$(1).ungated),cat eco/$(1).ungated >> $$@)
 
 $$($(1)_DIR)/build/synth/kdb.v: $$($(1)_DIR)/design.json $$($(1)_DIR)/ungated.txt
 	$(MAKE) -C $$($(1)_DIR)/source synth BUILD=$$(abspath $$($(1)_DIR))/build THREADS=$(THREADS) \
@@ -281,9 +285,12 @@ endef
 # wrong: the write enable of CTRL.LEAF_SIZE, which took another register's decode, and the frontier
 # slot count, which read a net driven anew. The first is copied whole and the second built alone.
 # On the gated base of release 1.1 the paired proof found the inner-node flag of the sequencer wrong
-# the same way, so it is built alone too.
+# the same way, so it is built alone too. With the elected pivot of release 1.3 in ECO a, the proof
+# found the leaf flag of one node write entry and the child fields of others wrong: nets of ECO b's
+# synthesis had matched layout nets whose values differ only in patterns that the default 8,192 did
+# not draw. The comparison therefore simulates 32,768 patterns for ECO b.
 ECO_B_OPTIONS := --exact 'u_apb_regs.ctrl_leaf_size*' --rebuild 'u_sequencer.next_slot*' \
-	--rebuild 'u_sequencer.any_inner*'
+	--rebuild 'u_sequencer.any_inner*' --patterns 32768
 
 $(eval $(call eco_source,eco_a,eco/eco_a.patch,$(SYNTH_DIR)/kdb.v))
 $(eval $(call eco_edit,eco_a,$(BUILD),$(CTS_DIR)/scan_chains.txt,))

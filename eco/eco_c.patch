@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 8f9c48c..4ba3c1a 100644
+index 1c5e15d..caccef0 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -167,24 +167,32 @@ output beat has been accepted. Bubbles (``tvalid`` low) are allowed anywhere.
+@@ -168,24 +168,32 @@ Bubbles (``tvalid`` low) are allowed anywhere.
  Result stream
  -------------
  
@@ -42,7 +42,7 @@ index 8f9c48c..4ba3c1a 100644
  .. list-table::
     :header-rows: 1
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 6c47e28..bb1c458 100644
+index 9096a28..14da2ff 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -24,8 +24,8 @@ A tile passes through three phases, and one tile is in flight at a time.
@@ -56,7 +56,7 @@ index 6c47e28..bb1c458 100644
  
  Point storage
  -------------
-@@ -211,8 +211,9 @@ Result
+@@ -237,8 +237,9 @@ Result
  
  The drain sends one node beat per node id, then the points of each leaf in
  leaf id order and in arrival order within the leaf. The node beat's leaf entry
@@ -68,7 +68,7 @@ index 6c47e28..bb1c458 100644
  
  A tile of 0 points gives one node beat, a leaf root with a count of 0 and
  zero bounds, and no point beats. A tile of up to one leaf size of points
-@@ -301,8 +302,8 @@ Units
+@@ -327,8 +328,8 @@ Units
       - walks the frontier, decides leaves and writes the three tables
     * - drain
       - ``kdb_drain``
@@ -79,7 +79,7 @@ index 6c47e28..bb1c458 100644
     * - registers
       - ``kdb_apb_regs``
       - APB slave on ``pclk``
-@@ -520,6 +521,13 @@ ECO b (leaf size) uses bit 1 of ``CTRL``, which the base decodes and reads as
+@@ -592,6 +593,13 @@ ECO b (leaf size) uses bit 1 of ``CTRL``, which the base decodes and reads as
  0. It travels in the configuration word pulled at the tile start, so it takes
  effect only at a tile start, and the leaf test then compares with 16 or 32.
  
@@ -94,10 +94,10 @@ index 6c47e28..bb1c458 100644
  ------------
  
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 4c4d1fb..fd1e191 100644
+index 7cce88d..9c8963c 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -483,6 +483,7 @@ CASES["sorted"] = case_sorted()
+@@ -512,6 +512,7 @@ CASES["sorted"] = case_sorted()
  CASES["full_tree"] = case_full_tree()
  CASES["size_20"] = case_leaf_size(20, 16, 40, leaves=2)
  LEAF_SIZE_32["work_leaf32"] = case_leaf_size(MAX_POINTS, 32, 41)
@@ -106,7 +106,7 @@ index 4c4d1fb..fd1e191 100644
  LEAF_SIZE_32["size_32_leaf32"] = case_leaf_size(32, 32, 42)
  LEAF_SIZE_32["size_33_leaf32"] = case_leaf_size(33, 32, 43, leaves=2)
 diff --git a/model/kdb_model.py b/model/kdb_model.py
-index 980f680..36679df 100644
+index 877cb83..690185e 100644
 --- a/model/kdb_model.py
 +++ b/model/kdb_model.py
 @@ -18,6 +18,7 @@ WORD_DIGITS = 73
@@ -117,7 +117,7 @@ index 980f680..36679df 100644
  
  
  class ModelError(Exception):
-@@ -463,6 +464,9 @@ class KdbModel:
+@@ -480,6 +481,9 @@ class KdbModel:
                  tdata |= self.leaf_table[leaf_base + node["left"]] << 160
              beats.append([tdata, ALL_KEEP, TUSER_NODE, 0])
  
@@ -141,10 +141,10 @@ index 8a0fabe..5e8f8e0 100644
          write_pointer            <= ~write_pointer;
        end
 diff --git a/tb/kdb_tb.sv b/tb/kdb_tb.sv
-index 40f2673..924616d 100644
+index 5b07f50..9c4f778 100644
 --- a/tb/kdb_tb.sv
 +++ b/tb/kdb_tb.sv
-@@ -43,6 +43,12 @@ module kdb_tb;
+@@ -44,6 +44,12 @@ module kdb_tb;
      AtFinish
    } tile_phase_t;
  
@@ -157,7 +157,7 @@ index 40f2673..924616d 100644
    // Ports
    logic clk = 1'b0;
    logic rst_n = 1'b0;
-@@ -1144,6 +1150,7 @@ module kdb_tb;
+@@ -1179,6 +1185,7 @@ module kdb_tb;
        enable_block();
        foreach (tiles[i])
          run_tile(tiles[i], 1'b1, flight);
@@ -165,7 +165,7 @@ index 40f2673..924616d 100644
      endtask
  
      // Background APB reads that check reserved bits and the identifier
-@@ -1985,6 +1992,117 @@ module kdb_tb;
+@@ -2031,6 +2038,117 @@ module kdb_tb;
        enable_block();
        run_tile(tiles[5], 1'b1, flight);
      endtask
@@ -283,7 +283,7 @@ index 40f2673..924616d 100644
    endclass
  
    // Watchdog
-@@ -2022,6 +2140,7 @@ module kdb_tb;
+@@ -2068,6 +2186,7 @@ module kdb_tb;
        "both_resets": bench.test_both_resets();
        "config": bench.test_config();
        "leaf_size": bench.test_leaf_size();

@@ -363,6 +363,8 @@ def main():
                         help="registers whose new logic is copied whole, with no net matched by its values")
     parser.add_argument("--rebuild", action="append", default=[],
                         help="registers whose new logic is built for them alone, with no base net driven anew")
+    parser.add_argument("--patterns", type=int, default=8192,
+                        help="simulated input patterns, a multiple of 4, that give each net its signature")
     parser.add_argument("--carry", action="append", default=[],
                         help="name prefix of layout cells that the edit leaves as they are, such as spare cells")
     args = parser.parse_args()
@@ -433,7 +435,9 @@ def main():
         # restructures logic that did not change. A net of the new netlist is taken from the layout
         # wherever a layout net has the same values, and sign-off's equivalence proof checks the
         # result.
-        simulator = Simulator(functions)
+        if args.patterns < 4 or args.patterns % 4:
+            raise EcoError(f"--patterns {args.patterns} is not a positive multiple of 4")
+        simulator = Simulator(functions, words=args.patterns // 4)
         print(f"eco: simulating both netlists on {simulator.width} patterns")
         base_values = simulator.run(base)
         new_values = simulator.run(new)
