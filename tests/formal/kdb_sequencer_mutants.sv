@@ -149,18 +149,22 @@ module kdb_sequencer_mutants (
 
 `ifdef CHECK_DEPTH
   // Constrain the node table to hold only leaves or nodes of this level
-  // at the fetched slots. This is the node table lemma, taken as given
-  // here unless the table models are present.
+  // at the fetched slots. The table tasks prove this lemma. It is taken
+  // here one cycle late, because those tasks take the checks below as
+  // given at every cycle.
 `ifdef WITH_TABLES
-  always_comb begin
-    if (started) begin
-      assert (!fetch_stage[6] || fetched_node[57] || fetched_node[61:59] == level);
-    end
-  end
 `elsif FREE_NODES
 `else
+  logic node_lemma_armed = 1'b0;
+  logic node_lemma_held;
+
+  always_ff @(posedge clk) begin
+    node_lemma_armed <= started;
+    node_lemma_held <= !fetch_stage[6] || fetched_node[57] || fetched_node[61:59] == level;
+  end
+
   always_comb begin
-    assume (!fetch_stage[6] || fetched_node[57] || fetched_node[61:59] == level);
+    if (node_lemma_armed) assume (node_lemma_held);
   end
 `endif
 

@@ -98,7 +98,12 @@ module kdb_sequencer_tables (
     if (request_node_ce) begin
       read_leaf <= table_leaf[request_node_addr];
       read_depth <= table_depth[request_node_addr];
+`ifdef CONTROL_TABLES
+      // Drop every node write but the root's for the control
+      if (request_node_we && request_node_addr == 8'd0) begin
+`else
       if (request_node_we) begin
+`endif
         table_leaf[request_node_addr] <= request_node_leaf;
         table_depth[request_node_addr] <= request_node_depth;
       end
@@ -150,53 +155,12 @@ module kdb_sequencer_tables (
     return {1'b0, id} >= previous_first && {1'b0, id} < first_id;
   endfunction
 
-  // Apply the writes still on their way to each table, oldest first
-  logic       final_leaf [256];
-  logic [2:0] final_depth [256];
-  logic [7:0] final_id [256];
-
-  function automatic logic [3:0] final_node(input logic [7:0] address, input logic leaf, input logic [2:0] depth);
-    logic [3:0] value;
-    logic [3:0] index;
-    value = {leaf, depth};
-    if (request_node_ce && request_node_we && request_node_addr == address) begin
-      value = {request_node_leaf, request_node_depth};
-    end
-    if (node_we && node_addr == address) begin
-      value = {node_wdata[57], node_wdata[61:59]};
-    end
-    for (int position = 0; position < 12; position++) begin
-      index = 4'((32'(u_sequencer.node_head) + position) % 12);
-      if (5'(position) < u_sequencer.node_write_count && u_sequencer.node_writes[index].address == address) begin
-        value = {u_sequencer.node_writes[index].entry[57], u_sequencer.node_writes[index].entry[61:59]};
-      end
-    end
-    return value;
+  // Step round the node write ring without a full-width modulo
+  function automatic logic [3:0] node_ring_index(input logic [4:0] position);
+    logic [4:0] index;
+    index = 5'(u_sequencer.node_head) + position;
+    return 4'((index >= 5'd12) ? index - 5'd12 : index);
   endfunction
-
-  function automatic logic [7:0] final_leaf_id(input logic [7:0] address, input logic [7:0] id);
-    logic [7:0] value;
-    logic [2:0] index;
-    value = id;
-    if (request_leaf_ce && request_leaf_we && request_leaf_addr == address) begin
-      value = request_leaf_id;
-    end
-    if (leaf_we && leaf_addr == address) begin
-      value = leaf_wdata[31:24];
-    end
-    for (int position = 0; position < 8; position++) begin
-      index = 3'(u_sequencer.leaf_head + 3'(position));
-      if (4'(position) < u_sequencer.leaf_write_count && u_sequencer.leaf_writes[index].address == address) begin
-        value = u_sequencer.leaf_writes[index].entry[31:24];
-      end
-    end
-    return value;
-  endfunction
-
-  for (genvar address = 0; address < 256; address++) begin : g_final
-    assign {final_leaf[address], final_depth[address]} = final_node(8'(address), table_leaf[address], table_depth[address]);
-    assign final_id[address] = final_leaf_id(8'(address), table_id[address]);
-  end
 
   // Check one pending node write against the level
   function automatic logic node_write_fits(input logic [7:0] address, input logic leaf, input logic [2:0] depth);
@@ -242,11 +206,9 @@ module kdb_sequencer_tables (
     started <= 1'b1;
   end
 
-  logic       in_level;
   logic [3:0] stages_busy;
   logic [8:0] level_size;
 
-  assign in_level = started && u_sequencer.build_state == 2'd2;
   assign level_size = 9'd1 << u_sequencer.level;
 
   always_comb begin
@@ -256,222 +218,665 @@ module kdb_sequencer_tables (
     end
   end
 
-  // Check the write rings
-  always_comb begin
-    if (started) begin
-      assert (u_sequencer.node_head < 4'd12);
-      assert (u_sequencer.node_write_count <= 5'd12);
-      assert (u_sequencer.node_tail == 12'(12'd1 << ((32'(u_sequencer.node_head) + 32'(u_sequencer.node_write_count)) % 12)));
-      assert (u_sequencer.leaf_write_count <= 4'd8);
-      assert (u_sequencer.leaf_tail == 3'(u_sequencer.leaf_head + u_sequencer.leaf_write_count[2:0]));
-      assert (!node_we || node_ce);
-      assert (!leaf_we || leaf_ce);
+  // Pending writes
+
+  // Check the ring entries by their fixed index, each live one by its
+  // distance from the head, so that a push lands on a fixed entry
+  function automatic logic node_entry_live(input logic [3:0] index);
+    logic [4:0] distance;
+    distance = (index >= u_sequencer.node_head) ? 5'(index - u_sequencer.node_head)
+                                                 : 5'(index) + 5'd12 - 5'(u_sequencer.node_head);
+    return distance < u_sequencer.node_write_count;
+  endfunction
+
+  function automatic logic leaf_entry_live(input logic [2:0] index);
+    return 4'(3'(index - u_sequencer.leaf_head)) < u_sequencer.leaf_write_count;
+  endfunction
+
+  // Find any write on its way to one node entry
+  function automatic logic node_pending(input logic [7:0] address);
+    logic found;
+    found = (request_node_ce && request_node_we && request_node_addr == address) || (node_we && node_addr == address);
+    for (int entry = 0; entry < 12; entry++) begin
+      found = found || (node_entry_live(4'(entry)) && u_sequencer.node_writes[entry].address == address);
     end
-  end
+    return found;
+  endfunction
 
-  // Check that no table is written outside a build
-  always_comb begin
-    if (started && (u_sequencer.build_state == 2'd0 || u_sequencer.build_state == 2'd3)) begin
-      assert (u_sequencer.node_write_count == 5'd0 && u_sequencer.leaf_write_count == 4'd0);
-      assert (!node_we && !leaf_we && !(request_node_ce && request_node_we) && !(request_leaf_ce && request_leaf_we));
+  // Check every write on its way to one node entry, a leaf or at the depth
+  function automatic logic node_pending_fits(input logic [7:0] address, input logic [2:0] depth);
+    logic fits;
+    fits = !(request_node_ce && request_node_we && request_node_addr == address)
+        || request_node_leaf || request_node_depth == depth;
+    fits = fits && (!(node_we && node_addr == address) || node_wdata[57] || node_wdata[61:59] == depth);
+    for (int entry = 0; entry < 12; entry++) begin
+      fits = fits && (!(node_entry_live(4'(entry)) && u_sequencer.node_writes[entry].address == address)
+                      || u_sequencer.node_writes[entry].entry[57] || u_sequencer.node_writes[entry].entry[61:59] == depth);
     end
+    return fits;
+  endfunction
+
+  function automatic logic leaf_pending(input logic [7:0] address);
+    logic found;
+    found = (request_leaf_ce && request_leaf_we && request_leaf_addr == address) || (leaf_we && leaf_addr == address);
+    for (int entry = 0; entry < 8; entry++) begin
+      found = found || (leaf_entry_live(3'(entry)) && u_sequencer.leaf_writes[entry].address == address);
+    end
+    return found;
+  endfunction
+
+  // Check that every write on its way to one leaf entry carries the id
+  function automatic logic leaf_pending_carries(input logic [7:0] address, input logic [7:0] id);
+    logic same;
+    same = !(request_leaf_ce && request_leaf_we && request_leaf_addr == address) || request_leaf_id == id;
+    same = same && (!(leaf_we && leaf_addr == address) || leaf_wdata[31:24] == id);
+    for (int entry = 0; entry < 8; entry++) begin
+      same = same && (!(leaf_entry_live(3'(entry)) && u_sequencer.leaf_writes[entry].address == address)
+                      || u_sequencer.leaf_writes[entry].entry[31:24] == id);
+    end
+    return same;
+  endfunction
+
+  // Frontier slot claims
+
+  // Pick the slots and the ring entry that the claims are proved at. They
+  // hold their start value, which is free, so every one is covered.
+  logic [6:0] slot_low;
+  logic [6:0] slot_high;
+  logic [3:0] ring_entry;
+
+  always_ff @(posedge clk) begin
+    slot_low <= slot_low;
+    slot_high <= slot_high;
+    ring_entry <= ring_entry;
   end
 
-  // Check the root writes
-  logic [11:0] root_node_ok;
-  logic [7:0]  root_leaf_ok;
+  // Record the id pushed to each chosen slot of the next frontier
+  logic [7:0] low_next;
+  logic [7:0] high_next;
 
-  for (genvar position = 0; position < 12; position++) begin : g_root_node
-    logic [3:0] index;
-    assign index = 4'((32'(u_sequencer.node_head) + position) % 12);
-    assign root_node_ok[position] = 5'(position) >= u_sequencer.node_write_count
-                                 || u_sequencer.node_writes[index].address == 8'd0;
-  end
-
-  for (genvar position = 0; position < 8; position++) begin : g_root_leaf
-    logic [2:0] index;
-    assign index = 3'(u_sequencer.leaf_head + 3'(position));
-    assign root_leaf_ok[position] = 4'(position) >= u_sequencer.leaf_write_count
-                                 || u_sequencer.leaf_writes[index].address == 8'd0;
-  end
-
-  always_comb begin
-    if (started && u_sequencer.build_state == 2'd1) begin
-      assert (first_id == 9'd1 && previous_first == 9'd0 && mark == 9'd0 && done == 8'd0);
-      assert (u_sequencer.next_id == 9'd1 && u_sequencer.next_slot == 8'd0 && !u_sequencer.half);
-      assert (u_sequencer.frontier_length == 8'd1 && u_sequencer.fetch_slot == 8'd0);
-      if (!u_sequencer.root_pending) begin
-        assert (final_id[0] == 8'd0 && (final_leaf[0] || final_depth[0] == 3'd0));
+  always_ff @(posedge clk) begin
+    for (int offset = 0; offset < 2; offset++) begin
+      if (u_sequencer.table_push && 2'(offset) < u_sequencer.leaf_new_count) begin
+        if (u_sequencer.leaf_new[offset].address == {!u_sequencer.half, slot_low}) begin
+          low_next <= u_sequencer.leaf_new[offset].entry[31:24];
+        end
+        if (u_sequencer.leaf_new[offset].address == {!u_sequencer.half, slot_high}) begin
+          high_next <= u_sequencer.leaf_new[offset].entry[31:24];
+        end
       end
-      assert (&root_node_ok && &root_leaf_ok);
-      assert (!node_we || node_addr == 8'd0);
-      assert (!(request_node_ce && request_node_we) || request_node_addr == 8'd0);
-      assert (!leaf_we || leaf_addr == 8'd0);
-      assert (!(request_leaf_ce && request_leaf_we) || request_leaf_addr == 8'd0);
-      if (u_sequencer.tables_were_idle && !u_sequencer.root_pending && !u_sequencer.root_settle) begin
-        assert (u_sequencer.node_write_count == 5'd0 && u_sequencer.leaf_write_count == 4'd0 && !node_we && !leaf_we);
+    end
+  end
+
+  // Follow the node write of the id at each chosen slot, from its ring
+  // entry through the node port and the request register into the table
+  localparam logic [3:0] AT_NODE_PORT = 4'd12;
+  localparam logic [3:0] AT_REQUEST = 4'd13;
+  localparam logic [3:0] IN_TABLE = 4'd14;
+
+  function automatic logic [3:0] write_step(input logic [3:0] write);
+    if (write == AT_NODE_PORT) begin
+      return AT_REQUEST;
+    end
+    if (write == AT_REQUEST) begin
+      return IN_TABLE;
+    end
+    if (write < 4'd12 && u_sequencer.node_write_now && write == u_sequencer.node_head) begin
+      return AT_NODE_PORT;
+    end
+    return write;
+  endfunction
+
+  logic [3:0] low_write;
+  logic [3:0] high_write;
+
+  always_ff @(posedge clk) begin
+    low_write <= write_step(low_write);
+    high_write <= write_step(high_write);
+    for (int offset = 0; offset < 2; offset++) begin
+      if (u_sequencer.table_push && 2'(offset) < u_sequencer.leaf_new_count) begin
+        if (u_sequencer.leaf_new[offset].address == {!u_sequencer.half, slot_low}) begin
+          low_write <= node_ring_index(5'(u_sequencer.node_write_count) + 5'(offset) + 5'(u_sequencer.result_split));
+        end
+        if (u_sequencer.leaf_new[offset].address == {!u_sequencer.half, slot_high}) begin
+          high_write <= node_ring_index(5'(u_sequencer.node_write_count) + 5'(offset) + 5'(u_sequencer.result_split));
+        end
       end
     end
   end
 
-  // Check the sizes of the level
+  // Check one slot of this level's frontier. A level node not yet taken
+  // lies above the mark, so no write of this level reaches it.
+  function automatic logic this_slot_ok(input logic [7:0] slot);
+    logic [7:0] id;
+    id = slot_id(slot);
+    if (slot >= u_sequencer.frontier_length) begin
+      return 1'b1;
+    end
+    if ({1'b0, id} >= first_id) begin
+      return 1'b0;
+    end
+    if (current_node(id)) begin
+      return (table_leaf[id] || table_depth[id] == u_sequencer.level) && (slot < done || {1'b0, id} >= mark);
+    end
+    return table_leaf[id];
+  endfunction
+
+  // Check one slot of the next frontier, given the id pushed to it
+  function automatic logic next_id_ok(input logic [7:0] slot, input logic [7:0] id);
+    logic [7:0] address;
+    address = {!u_sequencer.half, slot[6:0]};
+    return slot >= u_sequencer.next_slot
+        || (leaf_pending_carries(address, id) && (table_id[address] == id || leaf_pending(address))
+            && {1'b0, id} < u_sequencer.next_id && (!current_node(id) || {1'b0, id} < mark));
+  endfunction
+
+  // Check that every write on its way to a leaf copied from an earlier
+  // level, or from this one, keeps it a leaf. A leaf copied from this level
+  // lies below the mark, so no later write of this level reaches it. The
+  // ring entries are checked one by one, each at a free index.
+  function automatic logic copy_entry_ok(input logic [7:0] slot, input logic [7:0] id, input logic [3:0] index);
+    return slot >= u_sequencer.next_slot || {1'b0, id} >= first_id || index >= 4'd12 || !node_entry_live(index)
+        || u_sequencer.node_writes[index].address != id || u_sequencer.node_writes[index].entry[57];
+  endfunction
+
+  function automatic logic copy_ports_ok(input logic [7:0] slot, input logic [7:0] id);
+    return slot >= u_sequencer.next_slot || {1'b0, id} >= first_id
+        || ((!(node_we && node_addr == id) || node_wdata[57])
+            && (!(request_node_ce && request_node_we && request_node_addr == id) || request_node_leaf));
+  endfunction
+
+  // Check the node entry of that id, following its write to the table
+  function automatic logic next_fits(input logic [7:0] id, input logic leaf, input logic [2:0] depth);
+    return leaf || ({1'b0, id} >= first_id && depth == 3'(u_sequencer.level + 3'd1));
+  endfunction
+
+  function automatic logic next_node_ok(input logic [7:0] slot, input logic [7:0] id, input logic [3:0] write);
+    logic found;
+    if (slot >= u_sequencer.next_slot) begin
+      return 1'b1;
+    end
+    if (write < 4'd12) begin
+      found = node_entry_live(write) && u_sequencer.node_writes[write].address == id
+           && next_fits(id, u_sequencer.node_writes[write].entry[57], u_sequencer.node_writes[write].entry[61:59]);
+    end else if (write == AT_NODE_PORT) begin
+      found = node_we && node_addr == id && next_fits(id, node_wdata[57], node_wdata[61:59]);
+    end else if (write == AT_REQUEST) begin
+      found = request_node_ce && request_node_we && request_node_addr == id
+           && next_fits(id, request_node_leaf, request_node_depth);
+    end else begin
+      found = write == IN_TABLE && next_fits(id, table_leaf[id], table_depth[id]);
+    end
+    return found;
+  endfunction
+
+  function automatic logic next_slot_ok(input logic [7:0] slot, input logic [7:0] id, input logic [3:0] write);
+    return next_id_ok(slot, id) && next_node_ok(slot, id, write);
+  endfunction
+
+  // Check that the level nodes of each frontier rise with the slot
+  function automatic logic this_order_ok(input logic [7:0] low, input logic [7:0] high);
+    if (low < high && high < u_sequencer.frontier_length && current_node(slot_id(low)) && current_node(slot_id(high))) begin
+      return slot_id(low) < slot_id(high);
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic logic next_order_ok(input logic [7:0] low, input logic [7:0] high,
+                                         input logic [7:0] low_id, input logic [7:0] high_id);
+    if (low < high && high < u_sequencer.next_slot && {1'b0, low_id} >= first_id && {1'b0, high_id} >= first_id) begin
+      return low_id < high_id;
+    end
+    return 1'b1;
+  endfunction
+
+  // Lemma groups
+
+  // Each task proves one group of claims by k-induction. It takes the
+  // groups numbered before its own as given at every cycle and those after
+  // it one cycle late, so no claim rests on itself within a cycle and all
+  // groups hold by induction on the cycle. A claim proved at a free slot or
+  // entry holds at every one, so it may be taken at any other. The checks
+  // of the bound mutant harness are given as well, because their own
+  // proofs take the node table lemma one cycle late.
+  localparam int RINGS = 1;
+  localparam int NODE_RING = 2;
+  localparam int WRITES = 3;
+  localparam int ORDER = 4;
+  localparam int NEXT_ID = 5;
+  localparam int COPY_RING = 6;
+  localparam int COPY_PORTS = 7;
+  localparam int NEXT_NODE = 8;
+  localparam int THIS_SLOT = 9;
+  localparam int FETCH_STAGES = 10;
+  localparam int FETCH_QUEUES = 11;
+  localparam int NODE_READ = 12;
+  localparam int SPLIT_STAGES = 13;
+  localparam int SPLIT_JOBS = 14;
+  localparam int SPLIT_OPENS = 15;
+  localparam int SPLIT_RESULT = 16;
+  localparam int RESULTS = 17;
+  localparam int PROVE = `LEMMA;
+
+  logic lemma_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    lemma_armed <= started;
+  end
+
+  // Check the write rings and the counts of the level
+  localparam int RING_CLAIMS = 32;
+  logic [RING_CLAIMS-1:0] ring_claims;
+  logic                   outside_build;
+  logic                   root_idle;
+
+  assign outside_build = u_sequencer.build_state == 2'd0 || u_sequencer.build_state == 2'd3;
+  assign root_idle = u_sequencer.tables_were_idle && !u_sequencer.root_pending && !u_sequencer.root_settle;
+
+  // Sum the table writes reserved by the nodes in flight
+  logic [4:0] node_held;
+  logic [3:0] leaf_held;
+
   always_comb begin
-    if (in_level) begin
-      assert ({1'b0, u_sequencer.frontier_length} <= level_size);
-      assert (first_id <= 9'(2 * level_size - 1));
-      assert (previous_first < first_id && first_id <= u_sequencer.next_id);
-      assert (u_sequencer.next_id - first_id <= {1'b0, u_sequencer.next_slot});
-      assert ({1'b0, u_sequencer.next_slot} <= 9'(2 * done) && done <= u_sequencer.next_slot);
-      assert (u_sequencer.fetch_slot <= u_sequencer.frontier_length);
-      assert (mark >= previous_first && mark <= first_id);
-      assert (9'(u_sequencer.fetch_slot) == 9'(done) + 9'(u_sequencer.open_count) + 9'(u_sequencer.job_count)
-              + 9'(stages_busy));
-      if (level_end) begin
-        assert (!node_we && !leaf_we && u_sequencer.leaf_write_count == 4'd0);
+    node_held = '0;
+    leaf_held = '0;
+    for (int entry = 0; entry < 8; entry++) begin
+      if (4'(3'(3'(entry) - u_sequencer.open_head)) < u_sequencer.open_count) begin
+        node_held = node_held + (u_sequencer.open_queue[entry].split ? 5'd3 : 5'd1);
+        leaf_held = leaf_held + (u_sequencer.open_queue[entry].split ? 4'd2 : 4'd1);
       end
     end
   end
 
-  // Check the writes on their way
-  logic [11:0] node_ring_ok;
-  logic [7:0]  leaf_ring_ok;
-
-  for (genvar position = 0; position < 12; position++) begin : g_node_ring
-    logic [3:0] index;
-    assign index = 4'((32'(u_sequencer.node_head) + position) % 12);
-    assign node_ring_ok[position] = 5'(position) >= u_sequencer.node_write_count
-                                 || node_write_fits(u_sequencer.node_writes[index].address,
-                                                    u_sequencer.node_writes[index].entry[57],
-                                                    u_sequencer.node_writes[index].entry[61:59]);
-  end
-
-  for (genvar position = 0; position < 8; position++) begin : g_leaf_ring
-    logic [2:0] index;
-    assign index = 3'(u_sequencer.leaf_head + 3'(position));
-    assign leaf_ring_ok[position] = 4'(position) >= u_sequencer.leaf_write_count
-                                 || leaf_write_fits(u_sequencer.leaf_writes[index].address);
-  end
-
   always_comb begin
-    if (in_level) begin
-      assert (&node_ring_ok);
-      assert (&leaf_ring_ok);
-      assert (!node_we || node_write_fits(node_addr, node_wdata[57], node_wdata[61:59]));
-      assert (!(request_node_ce && request_node_we) || node_write_fits(request_node_addr, request_node_leaf, request_node_depth));
-      assert (!leaf_we || leaf_write_fits(leaf_addr));
-      assert (!(request_leaf_ce && request_leaf_we) || leaf_write_fits(request_leaf_addr));
+    ring_claims = '1;
+    ring_claims[0] = u_sequencer.node_head < 4'd12;
+    ring_claims[1] = u_sequencer.node_write_count <= 5'd12;
+    ring_claims[2] = u_sequencer.node_tail == 12'(12'd1 << node_ring_index(u_sequencer.node_write_count));
+    ring_claims[3] = u_sequencer.leaf_write_count <= 4'd8;
+    ring_claims[4] = u_sequencer.leaf_tail == 3'(u_sequencer.leaf_head + u_sequencer.leaf_write_count[2:0]);
+    ring_claims[5] = !node_we || node_ce;
+    ring_claims[6] = !leaf_we || leaf_ce;
+    ring_claims[7] = 6'(u_sequencer.node_write_count) + 6'(u_sequencer.node_reserved) <= 6'd12;
+    ring_claims[8] = 5'(u_sequencer.leaf_write_count) + 5'(u_sequencer.leaf_reserved) <= 5'd8;
+    ring_claims[9] = u_sequencer.node_reserved == node_held && u_sequencer.leaf_reserved == leaf_held;
+    ring_claims[10] = !u_sequencer.result_pop
+                   || u_sequencer.result_node.split == u_sequencer.open_queue[u_sequencer.open_head].split;
+    ring_claims[11] = !u_sequencer.table_push
+                   || 6'(u_sequencer.node_write_count) + 6'(u_sequencer.node_new_count) <= 6'd12;
+    ring_claims[12] = !u_sequencer.table_push
+                   || 5'(u_sequencer.leaf_write_count) + 5'(u_sequencer.leaf_new_count) <= 5'd8;
+    if (outside_build) begin
+      ring_claims[13] = u_sequencer.node_write_count == 5'd0 && u_sequencer.leaf_write_count == 4'd0;
+      ring_claims[14] = !node_we && !leaf_we && !(request_node_ce && request_node_we)
+                     && !(request_leaf_ce && request_leaf_we);
+    end
+    if (u_sequencer.build_state == 2'd1) begin
+      ring_claims[15] = first_id == 9'd1 && previous_first == 9'd0 && mark == 9'd0 && done == 8'd0;
+      ring_claims[16] = u_sequencer.next_id == 9'd1 && u_sequencer.next_slot == 8'd0 && !u_sequencer.half;
+      ring_claims[17] = u_sequencer.frontier_length == 8'd1 && u_sequencer.fetch_slot == 8'd0;
+      ring_claims[18] = !root_idle || (u_sequencer.node_write_count == 5'd0 && u_sequencer.leaf_write_count == 4'd0
+                                       && !node_we && !leaf_we);
+      ring_claims[19] = !u_sequencer.root_pending
+                     || (u_sequencer.node_write_count == 5'd0 && u_sequencer.leaf_write_count == 4'd0 && !node_we && !leaf_we
+                         && !(request_node_ce && request_node_we) && !(request_leaf_ce && request_leaf_we));
+    end
+    if (u_sequencer.build_state == 2'd2) begin
+      ring_claims[20] = {1'b0, u_sequencer.frontier_length} <= level_size;
+      ring_claims[21] = first_id <= 9'(2 * level_size - 1);
+      ring_claims[22] = previous_first < first_id && first_id <= u_sequencer.next_id;
+      ring_claims[23] = u_sequencer.next_id - first_id <= {1'b0, u_sequencer.next_slot};
+      ring_claims[24] = {1'b0, u_sequencer.next_slot} <= 9'(2 * done) && done <= u_sequencer.next_slot;
+      ring_claims[25] = u_sequencer.fetch_slot <= u_sequencer.frontier_length;
+      ring_claims[26] = mark >= previous_first && mark <= first_id;
+      ring_claims[27] = 9'(u_sequencer.fetch_slot) == 9'(done) + 9'(u_sequencer.open_count) + 9'(u_sequencer.job_count)
+                      + 9'(stages_busy);
+      ring_claims[28] = !level_end || (!node_we && !leaf_we && u_sequencer.leaf_write_count == 4'd0);
+      ring_claims[29] = !u_sequencer.result_pop || done < u_sequencer.frontier_length;
+      ring_claims[30] = !u_sequencer.any_inner || first_id < u_sequencer.next_id;
+      ring_claims[31] = !u_sequencer.result_pop || (u_sequencer.next_id <= 9'd253 && u_sequencer.next_slot <= 8'd126);
     end
   end
 
-  // Check both frontiers. Level nodes come in rising id order, so each
-  // slot is compared with the highest level node before it.
-  logic [127:0] this_ok;
-  logic [127:0] next_ok;
-  logic [8:0]   this_highest [129];
-  logic [8:0]   next_highest [129];
+  // Check one entry of the node write ring. Entries are independent, so
+  // the free index covers them all.
+  function automatic logic node_entry_fits(input logic [3:0] index);
+    if (index >= 4'd12 || !node_entry_live(index)) begin
+      return 1'b1;
+    end
+    if (u_sequencer.build_state == 2'd1) begin
+      return u_sequencer.node_writes[index].address == 8'd0;
+    end
+    if (u_sequencer.build_state == 2'd2) begin
+      return node_write_fits(u_sequencer.node_writes[index].address, u_sequencer.node_writes[index].entry[57],
+                             u_sequencer.node_writes[index].entry[61:59]);
+    end
+    return 1'b1;
+  endfunction
 
-  assign this_highest[0] = 9'd0;
-  assign next_highest[0] = 9'd0;
+  logic       node_ring_claim;
+  logic       node_ring_all;
 
-  for (genvar slot = 0; slot < 128; slot++) begin : g_frontier
-    logic [7:0] this_id;
-    logic [7:0] following_id;
-    logic       this_current;
-    logic       this_fits;
-    logic       next_fits;
-
-    assign this_id = table_id[{u_sequencer.half, 7'(slot)}];
-    assign this_current = current_node(this_id);
-    assign this_fits = {1'b0, this_id} < first_id
-                    && (this_current ? (table_leaf[this_id] || table_depth[this_id] == u_sequencer.level)
-                                       && (8'(slot) < done || {1'b0, this_id} >= mark)
-                                       && {1'b0, this_id} >= this_highest[slot]
-                                     : table_leaf[this_id] && final_leaf[this_id]);
-    assign this_ok[slot] = 8'(slot) >= u_sequencer.frontier_length || this_fits;
-    assign this_highest[slot + 1] = (8'(slot) < u_sequencer.frontier_length && this_current)
-                                  ? {1'b0, this_id} + 9'd1 : this_highest[slot];
-
-    assign following_id = final_id[{!u_sequencer.half, 7'(slot)}];
-    assign next_fits = {1'b0, following_id} < u_sequencer.next_id
-                    && ({1'b0, following_id} >= first_id
-                        ? (final_leaf[following_id] || final_depth[following_id] == 3'(u_sequencer.level + 3'd1))
-                          && {1'b0, following_id} >= next_highest[slot]
-                        : final_leaf[following_id] && (!current_node(following_id) || {1'b0, following_id} < mark));
-    assign next_ok[slot] = 8'(slot) >= u_sequencer.next_slot || next_fits;
-    assign next_highest[slot + 1] = (8'(slot) < u_sequencer.next_slot && {1'b0, following_id} >= first_id)
-                                  ? {1'b0, following_id} + 9'd1 : next_highest[slot];
-  end
+  assign node_ring_claim = node_entry_fits(ring_entry);
 
   always_comb begin
-    if (in_level) begin
-      assert (&this_ok);
-      assert (&next_ok);
+    node_ring_all = 1'b1;
+    for (int entry = 0; entry < 12; entry++) begin
+      node_ring_all = node_ring_all && node_entry_fits(4'(entry));
     end
   end
 
-  // Check the entries in flight, each on its frontier slot
-  logic [7:0] open_ok;
-  logic [7:0] job_ok;
+  // Check the leaf write ring and the writes past the rings
+  localparam int WRITE_CLAIMS = 16;
+  logic [WRITE_CLAIMS-1:0] write_claims;
 
-  for (genvar entry = 0; entry < 8; entry++) begin : g_queues
+  always_comb begin
+    write_claims = '1;
+    for (int entry = 0; entry < 8; entry++) begin
+      if (leaf_entry_live(3'(entry))) begin
+        if (u_sequencer.build_state == 2'd1) begin
+          write_claims[entry] = u_sequencer.leaf_writes[entry].address == 8'd0;
+        end else if (u_sequencer.build_state == 2'd2) begin
+          write_claims[entry] = leaf_write_fits(u_sequencer.leaf_writes[entry].address);
+        end
+      end
+    end
+    if (u_sequencer.build_state == 2'd1) begin
+      write_claims[8] = !node_we || node_addr == 8'd0;
+      write_claims[9] = !(request_node_ce && request_node_we) || request_node_addr == 8'd0;
+      write_claims[10] = !leaf_we || leaf_addr == 8'd0;
+      write_claims[11] = !(request_leaf_ce && request_leaf_we) || request_leaf_addr == 8'd0;
+    end
+    if (u_sequencer.build_state == 2'd2) begin
+      write_claims[12] = !node_we || node_write_fits(node_addr, node_wdata[57], node_wdata[61:59]);
+      write_claims[13] = !(request_node_ce && request_node_we)
+                       || node_write_fits(request_node_addr, request_node_leaf, request_node_depth);
+      write_claims[14] = !leaf_we || leaf_write_fits(leaf_addr);
+      write_claims[15] = !(request_leaf_ce && request_leaf_we) || leaf_write_fits(request_leaf_addr);
+    end
+  end
+
+  // Check the level order of one pair of slots
+  logic order_claim;
+
+  assign order_claim = u_sequencer.build_state != 2'd2
+                    || (this_order_ok(8'(slot_low), 8'(slot_high))
+                        && next_order_ok(8'(slot_low), 8'(slot_high), low_next, high_next));
+
+  // Check the root entries and the id at one slot of the next frontier
+  logic [1:0] next_claims;
+
+  always_comb begin
+    next_claims = '1;
+    if (u_sequencer.build_state == 2'd1 && !u_sequencer.root_pending) begin
+      next_claims[0] = leaf_pending_carries(8'd0, 8'd0) && (table_id[0] == 8'd0 || leaf_pending(8'd0))
+                    && node_pending_fits(8'd0, 3'd0)
+                    && (table_leaf[0] || table_depth[0] == 3'd0 || node_pending(8'd0));
+    end
+    if (u_sequencer.build_state == 2'd2) begin
+      next_claims[1] = next_id_ok(8'(slot_low), low_next);
+    end
+  end
+
+  // Check the writes to a copied leaf at the same slot
+  logic copy_ring_claim;
+  logic copy_ring_all;
+  logic copy_ports_claim;
+
+  assign copy_ring_claim = u_sequencer.build_state != 2'd2 || copy_entry_ok(8'(slot_low), low_next, ring_entry);
+  assign copy_ports_claim = u_sequencer.build_state != 2'd2 || copy_ports_ok(8'(slot_low), low_next);
+
+  always_comb begin
+    copy_ring_all = 1'b1;
+    for (int entry = 0; entry < 12; entry++) begin
+      copy_ring_all = copy_ring_all && (u_sequencer.build_state != 2'd2 || copy_entry_ok(8'(slot_low), low_next, 4'(entry)));
+    end
+  end
+
+  // Check the node entry at the same slot
+  logic next_node_claim;
+
+  assign next_node_claim = u_sequencer.build_state != 2'd2 || next_node_ok(8'(slot_low), low_next, low_write);
+
+  // Check one slot of this level's frontier
+  logic this_claim;
+
+  assign this_claim = u_sequencer.build_state != 2'd2 || this_slot_ok(8'(slot_low));
+
+  // Check the id of each entry in flight against its frontier slot, stage
+  // by stage
+  localparam int ID_CLAIMS = 28;
+  logic [ID_CLAIMS-1:0] id_claims;
+  logic [ID_CLAIMS-1:0] id_claims_held;
+
+  always_comb begin
     logic [2:0] open_position;
     logic [2:0] job_position;
-    assign open_position = 3'(3'(entry) - u_sequencer.open_head);
-    assign job_position = 3'(3'(entry) - u_sequencer.job_first);
-    assign open_ok[entry] = 4'(open_position) >= u_sequencer.open_count
-                         || (u_sequencer.open_queue[entry].id == slot_id(done + 8'(open_position))
-                             && (!u_sequencer.open_queue[entry].split || current_node(u_sequencer.open_queue[entry].id)));
-    assign job_ok[entry] = job_position >= u_sequencer.job_count
-                        || (u_sequencer.job_queue[entry].id == slot_id(done + 8'(u_sequencer.open_count) + 8'(job_position))
-                            && (!u_sequencer.job_queue[entry].split || current_node(u_sequencer.job_queue[entry].id)));
-  end
-
-  always_comb begin
-    if (in_level) begin
-      assert (&open_ok);
-      assert (&job_ok);
-      if (u_sequencer.result_pop) begin
-        assert (done < u_sequencer.frontier_length);
-        assert (u_sequencer.result_node.id == slot_id(done));
-        assert (!u_sequencer.result_node.split || current_node(u_sequencer.result_node.id));
-      end
-    end
-  end
-
-  // Check the frontier fetch, stage by stage
-  always_comb begin
-    if (in_level) begin
+    id_claims = '1;
+    if (u_sequencer.build_state == 2'd2) begin
       if (u_sequencer.fetch_stage[0]) begin
-        assert (leaf_ce && !leaf_we && leaf_addr == {u_sequencer.half, stage_slot[0][6:0]});
+        id_claims[0] = leaf_ce && !leaf_we && leaf_addr == {u_sequencer.half, stage_slot[0][6:0]};
       end
       if (u_sequencer.fetch_stage[1]) begin
-        assert (request_leaf_ce && !request_leaf_we && request_leaf_addr == {u_sequencer.half, stage_slot[1][6:0]});
+        id_claims[1] = request_leaf_ce && !request_leaf_we && request_leaf_addr == {u_sequencer.half, stage_slot[1][6:0]};
       end
       if (u_sequencer.fetch_stage[2]) begin
-        assert (read_id == slot_id(stage_slot[2]));
+        id_claims[2] = read_id == slot_id(stage_slot[2]);
       end
       for (int stage = 3; stage < 9; stage++) begin
         if (u_sequencer.fetch_stage[stage]) begin
-          assert (u_sequencer.fetch_entry[stage][31:24] == slot_id(stage_slot[stage]));
+          id_claims[stage] = u_sequencer.fetch_entry[stage][31:24] == slot_id(stage_slot[stage]);
         end
       end
       if (u_sequencer.fetch_stage[3]) begin
-        assert (node_ce && !node_we && node_addr == slot_id(stage_slot[3]));
+        id_claims[9] = node_ce && !node_we && node_addr == slot_id(stage_slot[3]);
       end
       if (u_sequencer.fetch_stage[4]) begin
-        assert (request_node_ce && !request_node_we && request_node_addr == slot_id(stage_slot[4]));
+        id_claims[10] = request_node_ce && !request_node_we && request_node_addr == slot_id(stage_slot[4]);
       end
+      for (int entry = 0; entry < 8; entry++) begin
+        open_position = 3'(3'(entry) - u_sequencer.open_head);
+        job_position = 3'(3'(entry) - u_sequencer.job_first);
+        if (4'(open_position) < u_sequencer.open_count) begin
+          id_claims[11 + entry] = u_sequencer.open_queue[entry].id == slot_id(done + 8'(open_position));
+        end
+        if (job_position < u_sequencer.job_count) begin
+          id_claims[19 + entry] = u_sequencer.job_queue[entry].id
+                               == slot_id(done + 8'(u_sequencer.open_count) + 8'(job_position));
+        end
+      end
+      if (u_sequencer.result_pop) begin
+        id_claims[27] = u_sequencer.result_node.id == slot_id(done);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    id_claims_held <= id_claims;
+  end
+
+  // Check that a split in a queue entry is a level node. The entries are
+  // checked one by one, each at a free index.
+  function automatic logic job_split_ok(input logic [2:0] index);
+    return !(3'(index - u_sequencer.job_first) < u_sequencer.job_count && u_sequencer.job_queue[index].split)
+        || current_node(u_sequencer.job_queue[index].id);
+  endfunction
+
+  function automatic logic open_split_ok(input logic [2:0] index);
+    return !(4'(3'(index - u_sequencer.open_head)) < u_sequencer.open_count && u_sequencer.open_queue[index].split)
+        || current_node(u_sequencer.open_queue[index].id);
+  endfunction
+
+  // Check what each entry in flight read from the node table, and the
+  // results that the writes are formed from
+  localparam int FETCH_CLAIMS = 24;
+  logic [FETCH_CLAIMS-1:0] fetch_claims;
+  logic [FETCH_CLAIMS-1:0] fetch_claims_held;
+
+  always_comb begin
+    fetch_claims = '1;
+    if (u_sequencer.build_state == 2'd2) begin
       if (u_sequencer.fetch_stage[5]) begin
-        assert (read_fits(slot_id(stage_slot[5]), read_leaf, read_depth));
+        fetch_claims[0] = read_fits(slot_id(stage_slot[5]), read_leaf, read_depth);
       end
       if (u_sequencer.fetch_stage[6]) begin
-        assert (read_fits(slot_id(stage_slot[6]), u_sequencer.fetched_node[57], u_sequencer.fetched_node[61:59]));
+        fetch_claims[1] = read_fits(slot_id(stage_slot[6]), u_sequencer.fetched_node[57], u_sequencer.fetched_node[61:59]);
       end
       for (int stage = 7; stage < 9; stage++) begin
         if (u_sequencer.fetch_stage[stage] && u_sequencer.fetched_split[stage]) begin
-          assert (current_node(slot_id(stage_slot[stage])));
+          fetch_claims[stage - 5] = current_node(slot_id(stage_slot[stage]));
         end
       end
+      for (int entry = 0; entry < 8; entry++) begin
+        fetch_claims[4 + entry] = open_split_ok(3'(entry));
+        fetch_claims[12 + entry] = job_split_ok(3'(entry));
+      end
+      if (u_sequencer.result_pop) begin
+        fetch_claims[20] = !u_sequencer.result_node.split || current_node(u_sequencer.result_node.id);
+        fetch_claims[21] = {1'b0, u_sequencer.result_node.id} < first_id;
+        fetch_claims[22] = !current_node(u_sequencer.result_node.id) || {1'b0, u_sequencer.result_node.id} >= mark;
+      end
+      // The node table lemma itself
+      fetch_claims[23] = !u_sequencer.fetch_stage[6] || u_sequencer.fetched_node[57]
+                      || u_sequencer.fetched_node[61:59] == u_sequencer.level;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fetch_claims_held <= fetch_claims;
+  end
+
+  // Take the slot claims at the slots that the fetch and the results use
+  logic slot_claims_used;
+
+  assign slot_claims_used = u_sequencer.build_state != 2'd2
+                         || (this_slot_ok(done) && this_slot_ok(stage_slot[4]));
+
+  // Take the order of the result slot against the slot under proof
+  logic order_claim_used;
+
+  assign order_claim_used = u_sequencer.build_state != 2'd2 || this_order_ok(done, 8'(slot_low));
+
+  // Take the next frontier claim at both slots of the pair
+  logic slot_pair_used;
+  logic slot_pair_used_held;
+
+  assign slot_pair_used = u_sequencer.build_state != 2'd2
+                       || (next_slot_ok(8'(slot_low), low_next, low_write)
+                           && next_slot_ok(8'(slot_high), high_next, high_write));
+
+  always_ff @(posedge clk) begin
+    slot_pair_used_held <= slot_pair_used;
+  end
+
+  // Assert the group under proof and assume the others
+  always_comb begin
+    if (started) begin
+      // Take the earlier groups as they stand
+      if (PROVE > RINGS) assume (&ring_claims);
+      if (PROVE > NODE_RING) assume (node_ring_all);
+      if (PROVE > WRITES) assume (&write_claims);
+      case (PROVE)
+        RINGS: begin
+          for (int claim = 0; claim < RING_CLAIMS; claim++) begin
+            assert (ring_claims[claim]);
+          end
+        end
+        NODE_RING: begin
+          assert (node_ring_claim);
+        end
+        WRITES: begin
+          for (int claim = 0; claim < WRITE_CLAIMS; claim++) begin
+            assert (write_claims[claim]);
+          end
+        end
+        ORDER: begin
+          assert (order_claim);
+        end
+        NEXT_ID: begin
+          assert (next_claims[0]);
+          assert (next_claims[1]);
+        end
+        COPY_RING: begin
+          assume (&next_claims);
+          assert (copy_ring_claim);
+        end
+        COPY_PORTS: begin
+          assume (&next_claims && copy_ring_all);
+          assert (copy_ports_claim);
+        end
+        NEXT_NODE: begin
+          assume (&next_claims && copy_ring_all && copy_ports_claim);
+          assert (next_node_claim);
+        end
+        THIS_SLOT: begin
+          assume (&next_claims && copy_ring_all && copy_ports_claim && next_node_claim && order_claim_used);
+          assert (this_claim);
+        end
+        FETCH_STAGES: begin
+          for (int claim = 0; claim < 11; claim++) begin
+            assert (id_claims[claim]);
+          end
+        end
+        FETCH_QUEUES: begin
+          assume (&id_claims[10:0]);
+          for (int claim = 11; claim < ID_CLAIMS; claim++) begin
+            assert (id_claims[claim]);
+          end
+        end
+        NODE_READ: begin
+          assume (&id_claims && slot_claims_used);
+          assert (fetch_claims[0]);
+          assert (fetch_claims[1]);
+          assert (fetch_claims[23]);
+        end
+        SPLIT_STAGES: begin
+          assume (&id_claims && &fetch_claims[1:0]);
+          assert (fetch_claims[2]);
+          assert (fetch_claims[3]);
+        end
+        SPLIT_JOBS: begin
+          assume (&id_claims && &fetch_claims[3:0]);
+          assert (u_sequencer.build_state != 2'd2 || job_split_ok(ring_entry[2:0]));
+        end
+        SPLIT_OPENS: begin
+          assume (&id_claims && &fetch_claims[3:0] && &fetch_claims[19:12]);
+          assert (u_sequencer.build_state != 2'd2 || open_split_ok(ring_entry[2:0]));
+        end
+        SPLIT_RESULT: begin
+          assume (&id_claims && &fetch_claims[19:0]);
+          assert (fetch_claims[20]);
+        end
+        RESULTS: begin
+          assume (&id_claims && slot_claims_used);
+          assert (fetch_claims[21]);
+          assert (fetch_claims[22]);
+        end
+        // Check the lemma alone for the control, or reach a split node of
+        // the second level with every claim taken as given, which shows
+        // that the claims leave real builds
+        default: begin
+`ifdef COVER
+          assume (&ring_claims && node_ring_all && &write_claims && order_claim && &next_claims && copy_ring_all
+                  && copy_ports_claim && next_node_claim && this_claim && &id_claims && &fetch_claims
+                  && slot_claims_used && order_claim_used && slot_pair_used);
+          cover (u_sequencer.fetch_stage[6] && u_sequencer.level == 3'd1 && !u_sequencer.fetched_node[57]);
+`else
+          assert (fetch_claims[23]);
+`endif
+        end
+      endcase
+    end
+    // Take the later groups one cycle late
+    if (lemma_armed) begin
+      if (PROVE > 0 && PROVE < FETCH_STAGES) assume (&id_claims_held);
+      if (PROVE > 0 && PROVE < NODE_READ) assume (&fetch_claims_held);
+      if (PROVE == NODE_READ) assume (&fetch_claims_held[22:2]);
+      if (PROVE == SPLIT_STAGES) assume (&fetch_claims_held[22:4]);
+      if (PROVE == SPLIT_JOBS) assume (&fetch_claims_held[11:4] && &fetch_claims_held[22:20]);
+      if (PROVE == SPLIT_OPENS) assume (&fetch_claims_held[22:20]);
+      if (PROVE == SPLIT_RESULT) assume (&fetch_claims_held[22:21]);
+      if (PROVE == ORDER) assume (slot_pair_used_held);
     end
   end
 
