@@ -322,3 +322,48 @@ record of their own, linked in the first column.
      - 0 (all four)
      - 84,475 placed, 26.80 mW of standard cells, 811 + 542 hold cells (base)
      - frozen outline, 43.94%
+   * - :doc:`c02 <c02-tree-stage-repair>`
+     - 50c97f4
+     - base to GDS twice, flow as committed and with sizing first at the
+       tree stage; partial sign-off (placement, slack, power, clocks)
+     - +29.9 (committed), +55.5 (trial)
+     - 0
+     - +1.5, +3.3
+     - 0
+     - 0 router markers
+     - 86,916 and 84,088 placed; 26.18 and 26.48 mW of standard cells
+     - frozen outline
+   * - :doc:`e06 <e06-enable-and-pivot-faults>`
+     - 1f97fe1
+     - two faults mended, tests failing before and passing after; ECO a,
+       ECO b and ECO c made again on the 1.3 base, all proofs decided
+     - 
+     - 
+     - 
+     - 
+     - 0 router markers
+     - ECO a 371 cells added, resized or moved (334, 33, 4)
+     - 
+   * - :doc:`m02 <m02-table-lemma>`
+     - 
+     - node table lemma split into 17 groups of claims, each proved by
+       induction (``make mutant-proofs``, 29 tasks)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 98 and 103 proved to change no output
+     - 
+   * - :doc:`r08 <r08-signoff-1.3>`
+     - 1f97fe1
+     - release 1.3: ``make signoff`` build of a clean checkout to GDS and
+       views for all four revisions, then a full sign-off run of each with
+       ``--record``
+     - +29.9 (base), +24.3 (ECO a), +24.2 (ECO b), ECO c see record
+     - 0
+     - +1.5 (base, ECO a, ECO b)
+     - 0
+     - 0
+     - 86,916 placed, 26.18 mW of standard cells, 577 + 926 hold cells (base)
+     - frozen outline, 43.96%
