@@ -415,8 +415,8 @@ port-arcs:
 
 # Proofs that the two surviving control mutants change no output
 # Each harness cuts the design to the logic that its claim depends on, and each control task must
-# find a known difference. The node table lemma that mutant 98 rests on is not in the list, since
-# its proof is still undecided (tests/formal/tables.sby).
+# find a known difference. The node table lemma that mutant 98 rests on is proved in groups
+# (tests/formal/tables.sby), and the run fails on any task that ends without the expected verdict.
 mutant-proofs:
 	bash tests/formal/run.sh
 

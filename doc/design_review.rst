@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviews that had no part in it
 and were given only the requirements and the plan. A second reading of the
 plan followed, and the recovery plan of release 1.1 had a review of its own
-(DR-10 to DR-12). Each finding below was worked as a concrete case. The table
+(DR-10 to DR-12), as had the spare pool of release 1.2 (DR-13 to DR-17)
+and ECO a's elected pivot of release 1.3 (DR-18 to DR-23). Each finding below was worked as a concrete case. The table
 gives the case, its severity, what was done, and the test or run that covers
 it. Test names are runs of the testbench (``+test=NAME``) and cases in
 ``tests/cases``.
@@ -188,3 +189,58 @@ it. Test names are runs of the testbench (``+test=NAME``) and cases in
      - The targets check's distance rule: farthest cell 27.3 um from a
        cluster on the 1.2 base (run s02), and 186 cells over 30 um when the
        east strip's clusters are removed.
+   * - DR-18
+     - The vote hangs on arrival order and lane position. 128 points at
+       x = 0 placed only at addresses 16j (6% of a tile of 2,048, the rest
+       at 3,000 to 4,095 or 40,000 to 65,535) win lane 0 with k = 128, and
+       the root splits 64 / 1,984 against 1,128 / 920 by the edge rule.
+       1,024 points at the minimum arriving after 1,024 spread far above
+       split 512 / 1,536 against 1,024 / 1,024.
+     - medium
+     - Open. Take the elected value only when both edges miss half by a
+       wide share of the samples, which the pivot already has in P(m - 1)
+       and P(m), in place of the count bound. Not in release 1.3: it needs
+       new layouts and sign-off of the three ECOs, and ECO a has 29 of its
+       400 cells left.
+     - none yet
+   * - DR-19
+     - The bound k >= S / 8 needs about three quarters of lane 0's samples
+       at one value in shuffled data, not about half as the specification
+       says. 2,048 shuffled points with 60% at x = 1,000 and the rest over
+       0 to 2,000 split about 80 / 20.
+     - medium
+     - Open, with DR-18's fix. The specification's sentence on the bound is
+       to be corrected with it.
+     - none yet
+   * - DR-20
+     - Points equal to an edge pivot alternate too, so where the duplicates
+       fill one side of the median half of them go the wrong way: 1,024
+       points at the minimum x = 5 and 1,024 over 6 to 9 split 512 / 1,536
+       in ECO a and 1,024 / 1,024 in the base. Case ``tie_maximum`` checks
+       1,448 / 600.
+     - medium
+     - None in release 1.3. Requirement 8 asks for alternation of every
+       equal point; a tie direction chosen per node from P(m - 1), H(m) and
+       P(m) needs the customer's approval of the changed rule.
+     - ``tie_maximum`` in the ECO a bench holds the present behaviour.
+   * - DR-21
+     - A node of zero range stops at depth 7, not at the leaf size: 1,536
+       equal points and 512 far above end in 64 leaves of 24.
+     - minor
+     - Open: the specification's leaf test paragraph of ECO a is to say
+       "down to the leaf size or depth 7".
+     - the model
+   * - DR-22
+     - Pivot rule 2 says an edge sends bins 0 to m left, which no longer
+       holds for the points equal to it (DR-20).
+     - minor
+     - Open, to be reworded with DR-20.
+     - none
+   * - DR-23
+     - The model's pivot gap is 8 cycles and the RTL's 9, so the model's
+       cycle estimate of a tile is one cycle low for each split node
+       (5,297 for 5,170 on 2,048 equal points).
+     - minor
+     - Open. The bench measures the RTL's cycles (5,438 on the workload),
+       and the estimate is only printed by the case generator.
+     - ``workload`` prints ``tile_cycles``

@@ -95,6 +95,45 @@ layers alone.
      - +27.6 ps, +1.9 ps
      - +27.3 ps, +1.9 ps
 
+Release 1.3
+-----------
+
+Release 1.3 changes ECO a's pivot (specification, Pivot, rule 7 of the
+patched copy) and lays the base out again after the core's mend of the
+held ``ENABLE``, so the three ECOs are made again in order on the 1.3 base.
+ECO a's new registers share a load enable, and synthesis would give them
+clock gates of their own, which an ECO may not add. ``eco/eco_a.ungated``
+lists them, so that they keep their feedback multiplexers and join the
+clock leaves of the layout, and ECO a's ``[frozen]`` table lists them as its
+added flip-flops. ECO b's netlist comparison simulates 32,768 patterns,
+because with the default 8,192 it matched nets that its proof then found to
+differ (run e06). ECO c's edit list finds its registers and gates on the new
+ECO b database as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (run r08)
+     - ECO a
+     - ECO b
+     - ECO c
+   * - gates and flip-flops added by the edit
+     - 300, 34
+     - 226, 3
+     - 11 spare gates wired
+   * - cells added, resized, moved (limit 400, ECO c 0)
+     - 334, 33, 4 (371)
+     - 229, 3, 0 (232)
+     - in progress
+   * - cells removed, nets rerouted
+     - 43, 688
+     - 95, 670
+     - in progress
+   * - setup at SS, hold at FF
+     - +24.3 ps, +1.5 ps
+     - +24.2 ps, +1.5 ps
+     - in progress
+
 ECO c, section end marker
 -------------------------
 
@@ -221,10 +260,13 @@ Neither ECO adds or moves a port, and both await approval.
      - ``CTRL.LEAF_SIZE``, bit 1 of ``CTRL`` (0x004), read and write,
        reset 0. The leaf size is 16 when it is 0 and 32 when it is 1.
    * - new flip-flops
-     - ``u_partition.tie_toggle`` on ``clk``, scan chain 7
+     - ``u_partition.tie_toggle``, the vote of ``u_sampler``
+       (``candidate_offset``, ``candidate_bin``, ``candidate_votes``,
+       ``vote_restart``) and ``u_pivot.candidate_enough`` and
+       ``candidate_taken``, 34 on ``clk``, scan chains 5, 11, 12 and 13
      - ``u_apb_regs.ctrl_leaf_size`` and ``u_cdc.pull_hold[1]`` on
        ``pclk``, scan chain 15, and ``u_cdc.cfg_word[1]`` on ``clk``, scan
-       chain 9
+       chain 10
    * - behaviour
      - Points equal to the pivot alternate between left and right in
        arrival order (in a reversed node from lane 7 down), starting left at
@@ -455,3 +497,9 @@ The release run r07 of release 1.2 (commit e304444) gave SIGNOFF PASS with
 the release bars for ECO a, ECO b and ECO c on the 1.2 base, with the
 figures of the Release 1.2 and ECO c sections, and held each one's pin order
 equal to the committed one.
+
+Run r08 of release 1.3 signed off ECO a, ECO b and ECO c (SIGNOFF PASS) on
+the build of commit 1f97fe1 by ``make signoff`` from a clean checkout, each
+by a full run of its own that wrote the record, with the figures of the
+Release 1.3 section, and held each one's pin order equal to the committed
+one. The release bars were not applied to those runs.

@@ -4,24 +4,20 @@ Integration notes
 The accelerator carries two ``kdb`` blocks, one per sensor cluster, and both
 are the same flat hard macro of 343.98 x 174.15 um. The ports, stream formats
 and registers are given in the Lemur-KDB interface, and the derivation of the
-outline in the floorplan notes. Release 1.2 comes in four revisions: the
+outline in the floorplan notes. Release 1.3 comes in four revisions: the
 base (``kdb``) with its spare cell clusters (floorplan notes, Spare cells)
 and ECO a, ECO b and ECO c (``kdb-eco_a``, ``kdb-eco_b``, ``kdb-eco_c``),
 which the ECO revisions document describes.
 
 Each figure below names the section of the Lemur-KDB specification or
 interface, or the run of the runs table, that it comes from. Build and
-sign-off figures of release 1.2 come from run r06, which built all four
-revisions at commit aa4367d and ran part of sign-off on them (among others
-the placement, slack, power and frozen checks of each revision, and the
-clock and electrical checks of the base). The release run r07, one
-``make signoff`` of release 1.2 (commit e304444) from a clean checkout,
-built the same layouts byte for byte and adds the IR drop, the port skew of
-the ECO revisions, the scan shift and the checks of the views. The all-port
-comparison of the timing models was not repeated, and its figures are
-release 1.1.1's (commit 08ae0f5, run r05), as the text marks. The outline, pins, pin
-order, macros and power grid are those frozen with the RTL, so the figures
-on them equal release 1.0's (run r02).
+sign-off figures of release 1.3 come from run r08: ``make signoff`` built
+all four revisions from a clean checkout of commit 1f97fe1, and each was
+then signed off on that build by a full sign-off run of its own. The
+all-port comparison of the timing models was not repeated, and its figures
+are release 1.1.1's (commit 08ae0f5, run r05), as the text marks. The
+outline, pins, pin order, macros and power grid are those frozen with the
+RTL, so the figures on them equal release 1.0's (run r02).
 
 Placement and pins
 ------------------
@@ -34,7 +30,7 @@ clocks at its middle. The south edge has no pins (specification, Floorplan).
 
 The positions in the table are measured from the die's south-west corner.
 The ECO revisions keep every pin, its layer and the pin order, as their
-frozen checks show (r06).
+frozen checks show (r08).
 
 .. list-table::
    :header-rows: 1
@@ -83,7 +79,7 @@ Supply
 The M9 straps run north-south over the full core height and alternate
 between VSS and VDD. They are laid by the power grid script
 (``flow/pdn.tcl``), and the table gives them as they stand in the final
-layout of release 1.1.1 (r05). The frozen checks of r06 found M8, V8 and M9
+layout of release 1.1.1 (r05). The frozen checks of r08 found M8, V8 and M9
 of every ECO revision equal to the base's.
 
 .. list-table::
@@ -124,18 +120,18 @@ cells, so the drop in your grid up to the straps adds to the block's own. At
      - 2% (14 mV)
      - 2% (14 mV)
      - specification, Floorplan
-   * - drop in the block's own grid, each revision
-     - 0.86% (6.00 mV)
-     - 0.64% (4.51 mV)
-     - r07
+   * - drop in the block's own grid, worst of the four revisions
+     - 0.85% (5.92 mV)
+     - 0.79% (5.50 mV)
+     - r08
    * - left to the chip's grid at the straps
-     - 1.14% (8.00 mV)
-     - 1.36% (9.49 mV)
+     - 1.15% (8.08 mV)
+     - 1.21% (8.50 mV)
      - limit less the block's drop
-   * - power on the workload, TT, release 1.2
-     - 101.03, 101.03, 101.04 and 101.04 mW
+   * - power on the workload, TT, release 1.3
+     - 100.41, 100.49, 100.49 and in progress
      -
-     - r06, base, ECO a, ECO b and ECO c
+     - r08, base, ECO a, ECO b and ECO c
 
 The power that sign-off reports is three parts, and only the last is the
 logic's. For the IR analysis the specification's limits add each SRAM's
@@ -146,33 +142,38 @@ total as a supply budget, not as the block's dissipation on the workload.
    :header-rows: 1
 
    * - part of the power on the workload, TT
-     - r02 base (release 1.0)
      - r05 base (release 1.1.1)
      - r06 base (release 1.2)
+     - r08 base (release 1.3)
    * - SRAM full-activity figures that sign-off adds (specification,
        Floorplan)
      - 40.30 mW
      - 40.30 mW
      - 40.30 mW
    * - SRAM views
-     - 34.01 mW
+     - 33.93 mW
      - 33.93 mW
      - 33.93 mW
    * - standard cells
-     - 33.61 mW
      - 26.44 mW
      - 26.80 mW
+     - 26.18 mW
    * - of which spare cells
      - none
-     - none
      - 0.065 mW
+     - 0.064 mW
    * - total
-     - 107.91 mW
      - 100.67 mW
      - 101.03 mW
+     - 100.41 mW
 
-The release 1.0 split is from run a01, the release 1.1.1 split from run r05
-and the release 1.2 split from run r06, all by ``make power-split``.
+The release 1.1.1 split is from run r05, the release 1.2 split from run r06
+and the release 1.3 split from run r08, all by ``make power-split``. In
+release 1.3 the standard cells take 10.74 mW in the flip-flops, 5.36 mW in
+823 clock buffers, 1.07 mW in the clock gates, 1.53 mW in 3,612 setup
+buffers, 3.47 mW in port and slew buffers, 0.16 mW in hold buffers, 0.93 mW
+in flip-flop output inverters and 2.85 mW in the other logic (run c02
+compares a base without the setup buffers).
 
 Clocks
 ------
@@ -208,12 +209,12 @@ Clocks and resets), so the block needs no phase relation between them.
 
 The port budgets below count from the mean arrival of the clock at the
 block's registers, not from the clock pin. The table gives that arrival. In
-the release 1.2 base the port registers of ``clk`` are clocked within
-25.9 ps of it at SS, within the limit of 46.9 ps (5% of the period), and
-those of ``pclk`` within 1.1 ps (r06). The ECO revisions keep the base
+the release 1.3 base the port registers of ``clk`` are clocked within
+26.0 ps of it at SS, within the limit of 46.9 ps (5% of the period), and
+those of ``pclk`` within 0.7 ps (r08). The ECO revisions keep the base
 revision's clock tree, and their ``clk`` port registers are clocked within
-25.8 ps (ECO a), 25.9 ps (ECO b) and 25.9 ps (ECO c) of the same mean
-(r07). Release 1.1.1 held them within 34.4 ps (r05, whose cause run r06
+25.9 ps (ECO a), 26.0 ps (ECO b) and in progress (ECO c) of the same mean
+(r08). Release 1.1.1 held them within 34.4 ps (r05, whose cause run r06
 traces), and release 1.0, without clock gates, within 14.2 ps (r02).
 
 .. list-table::
@@ -224,15 +225,15 @@ traces), and release 1.0, without clock gates, within 14.2 ps (r02).
      - TT
      - FF
    * - ``clk``
-     - 277 ps
-     - 205 ps
-     - 165 ps
+     - 297 ps
+     - 220 ps
+     - 180 ps
    * - ``pclk``
-     - 70 ps
-     - 51 ps
-     - 40 ps
+     - 76 ps
+     - 54 ps
+     - 43 ps
 
-These are the base revision's sign-off figures in r06.
+These are the base revision's sign-off figures in r08.
 
 Resets
 ------
@@ -326,11 +327,11 @@ hold uncertainty. Skew at the block's clock port, the difference
 between your clock's arrival at the block's ``clk`` pin and at your
 registers that launch or capture across the edge, comes straight off that
 hold, so keep the arrival at the ``clk`` pin within the one that you timed
-the views with. The worst hold slack inside the block at FF is 0.7 ps in
-ECO c, 1.1 ps in the base and 1.9 ps in ECO a and ECO b (r06), found with
+the views with. The worst hold slack inside the block at FF is 1.5 ps in
+the base, 1.5 ps in ECO a, 1.5 ps in ECO b and in progress in ECO c (r08), found with
 the block alone. It is small because the route stage pads only the endpoints
-that miss its margin, with 811 hold cells at the SRAM inputs and 542
-elsewhere in every revision (r06). Treat it as fixed, not as margin for the
+that miss its margin, with 577 hold cells at the SRAM inputs and 926
+elsewhere in every revision (r08). Treat it as fixed, not as margin for the
 chip. Flat timing in the chip, with your parasitics at the block's edge, can
 read hold inside the block a few ps worse (r05, Weaknesses). No run has
 measured that loss, so time hold inside the block again in your flat
@@ -361,7 +362,7 @@ block.
 
 The chains are stitched again after the clock tree in the order of their
 clock leaves. The lengths come from the chain lists that the tree stage and
-each ECO write (``cts/scan_chains.txt``) in the build of r06. ECO c adds no
+each ECO write (``cts/scan_chains.txt``) in the build of r08. ECO c adds no
 flip-flop and keeps ECO b's chains.
 
 .. list-table::
@@ -373,30 +374,48 @@ flip-flop and keeps ECO b's chains.
      - ECO a
      - ECO b
      - ECO c
-   * - 0 to 5, 7, 8
+   * - 0 to 4, 6 to 8
      - ``clk``
      - 1,276
      - 1,276
      - 1,276
      - 1,276
-   * - 6
+   * - 5
      - ``clk``
      - 1,276
      - 1,277
      - 1,277
      - 1,277
-   * - 9
-     - ``clk``
-     - 1,275
-     - 1,275
-     - 1,276
-     - 1,276
-   * - 10 to 14
+   * - 9, 14
      - ``clk``
      - 1,275
      - 1,275
      - 1,275
      - 1,275
+   * - 10
+     - ``clk``
+     - 1,275
+     - 1,275
+     - 1,276
+     - 1,276
+   * - 11
+     - ``clk``
+     - 1,275
+     - 1,299
+     - 1,299
+     - 1,299
+   * - 12
+     - ``clk``
+     - 1,275
+     - 1,276
+     - 1,276
+     - 1,276
+   * - 13
+     - ``clk``
+     - 1,275
+     - 1,283
+     - 1,283
+     - 1,283
    * - 15
      - ``pclk``
      - 105
@@ -406,17 +425,17 @@ flip-flop and keeps ECO b's chains.
    * - all
      -
      - 19,239
-     - 19,240
-     - 19,243
-     - 19,243
+     - 19,273
+     - 19,276
+     - 19,276
 
-A full load takes 1,276 shift cycles in the base and 1,277 in the ECO
+A full load takes 1,276 shift cycles in the base and 1,299 in the ECO
 revisions. ECO a and ECO b put each new flip-flop into the chain of a
 neighbour on the same clock, so no chain end moves. The ASAP7 scan
 flip-flop has only an inverted output, so a chain of odd length returns the
 inverse of the data shifted in. ``make scan-shift`` on the final netlists
-of r07 reported chains 9 to 15 as inverting in the base, 6 and 9 to 15 in
-ECO a, and 6 and 10 to 15 in ECO b and ECO c.
+of r08 reported chains 9 to 15 as inverting in the base, 5, 9 to 11, 13, 14
+and 15 in ECO a, and 5, 9, 11, 13, 14 and 15 in ECO b and ECO c.
 
 Estimates
 ---------
@@ -428,11 +447,11 @@ figures are estimates:
 - the slack of every path that starts or ends at an SRAM, at SS and FF, and
   the timing model arcs that pass through one (no port path of the block
   does),
-- the power on the workload (101.0 mW in the release 1.2 base, r06), whose
+- the power on the workload (100.4 mW in the release 1.3 base, r08), whose
   SRAM share is only what the views and the sign-off settings give, and
   which leaves out glitches because its activity comes from a simulation
   without cell delays (e01),
-- the IR drop (0.86% on VDD, r07), which rests on that power.
+- the IR drop (0.85% on VDD, r08), which rests on that power.
 
 Views
 -----
@@ -441,8 +460,8 @@ Views
 ``build/views/REVISION``, and ``make signoff`` builds them beside its first
 sign-off run. The LEF abstract, the constraints and the pin order are the
 base revision's, since the ECO revisions keep its outline, pins and clock
-tree. In r07 the read-back of the base's constraints agreed with the
-sign-off report within 0.4 ps in every mode and corner, and every timing
+tree. In r08 the read-back of the base's constraints agreed with the
+sign-off report within 1.7 ps in every mode and corner, and every timing
 model of the four revisions was within 2 ps of its routed design, or below
 it, at the 52 port checks of ``make port-arcs``. The all-port comparison and
 the figures below that name r05 are release 1.1.1's, and one is release
