@@ -124,15 +124,15 @@ ECO b database as before.
    * - cells added, resized, moved (limit 400, ECO c 0)
      - 334, 33, 4 (371)
      - 229, 3, 0 (232)
-     - in progress
+     - 0, 0, 0 (0)
    * - cells removed, nets rerouted
      - 43, 688
      - 95, 670
-     - in progress
+     - 0, 33
    * - setup at SS, hold at FF
      - +24.3 ps, +1.5 ps
      - +24.2 ps, +1.5 ps
-     - in progress
+     - +24.2 ps, +1.5 ps
 
 ECO c, section end marker
 -------------------------

@@ -129,7 +129,7 @@ cells, so the drop in your grid up to the straps adds to the block's own. At
      - 1.21% (8.50 mV)
      - limit less the block's drop
    * - power on the workload, TT, release 1.3
-     - 100.41, 100.49, 100.49 and in progress
+     - 100.41, 100.49, 100.49 and 100.49 mW
      -
      - r08, base, ECO a, ECO b and ECO c
 
@@ -213,7 +213,7 @@ the release 1.3 base the port registers of ``clk`` are clocked within
 26.0 ps of it at SS, within the limit of 46.9 ps (5% of the period), and
 those of ``pclk`` within 0.7 ps (r08). The ECO revisions keep the base
 revision's clock tree, and their ``clk`` port registers are clocked within
-25.9 ps (ECO a), 26.0 ps (ECO b) and in progress (ECO c) of the same mean
+25.9 ps (ECO a), 26.0 ps (ECO b) and 26.0 ps (ECO c) of the same mean
 (r08). Release 1.1.1 held them within 34.4 ps (r05, whose cause run r06
 traces), and release 1.0, without clock gates, within 14.2 ps (r02).
 
@@ -328,7 +328,7 @@ between your clock's arrival at the block's ``clk`` pin and at your
 registers that launch or capture across the edge, comes straight off that
 hold, so keep the arrival at the ``clk`` pin within the one that you timed
 the views with. The worst hold slack inside the block at FF is 1.5 ps in
-the base, 1.5 ps in ECO a, 1.5 ps in ECO b and in progress in ECO c (r08), found with
+the base, 1.5 ps in ECO a, 1.5 ps in ECO b and 1.5 ps in ECO c (r08), found with
 the block alone. It is small because the route stage pads only the endpoints
 that miss its margin, with 577 hold cells at the SRAM inputs and 926
 elsewhere in every revision (r08). Treat it as fixed, not as margin for the

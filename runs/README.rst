@@ -360,9 +360,9 @@ record of their own, linked in the first column.
      - release 1.3: ``make signoff`` build of a clean checkout to GDS and
        views for all four revisions, then a full sign-off run of each with
        ``--record``
-     - +29.9 (base), +24.3 (ECO a), +24.2 (ECO b), ECO c see record
+     - +29.9 (base), +24.3 (ECO a), +24.2 (ECO b), +24.2 (ECO c)
      - 0
-     - +1.5 (base, ECO a, ECO b)
+     - +1.5 (base, ECO a, ECO b), +1.5 (ECO c)
      - 0
      - 0
      - 86,916 placed, 26.18 mW of standard cells, 577 + 926 hold cells (base)

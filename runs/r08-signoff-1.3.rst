@@ -26,16 +26,16 @@ of its own, one at a time with 8 jobs:
    signoff run signoff/REVISION.toml -j 8 -D build=build --out build/signoff/REVISION --record
 
 with the own checks beside the first run and the views checks after it.
-The machine's memory in use peaked at 29.1 GB.
+The machine's memory in use peaked at 30.9 GB.
 
 .. code-block:: text
 
    SIGNOFF PASS kdb: 29 passed; not applicable: frozen, antenna, levels, faults, record
    SIGNOFF PASS kdb-eco_a: 30 passed; not applicable: antenna, levels, faults, record
    SIGNOFF PASS kdb-eco_b: 30 passed; not applicable: antenna, levels, faults, record
-   (the sign-off run of kdb-eco_c was still running at this commit)
+   SIGNOFF PASS kdb-eco_c: 30 passed; not applicable: antenna, levels, faults, record
 
-``record`` is not compared in a run that writes it. Every other check of the finished runs passed.
+``record`` is not compared in a run that writes it. Every other check of every revision passed.
 
 Figures
 -------
@@ -52,42 +52,42 @@ Figures
      - +29.9 ps, +1.5 ps
      - +24.3 ps, +1.5 ps
      - +24.2 ps, +1.5 ps
-     - in progress
+     - +24.2 ps, +1.5 ps
    * - port registers of ``clk`` from the mean arrival at SS (limit 46.9 ps)
      - 26.0 ps
      - 25.9 ps
      - 26.0 ps
-     - in progress
+     - 26.0 ps
    * - power, of which standard cells (limit 26.9 mW for the base)
      - 100.41 mW, 26.18 mW
      - 100.49 mW, 26.25 mW
      - 100.49 mW, 26.26 mW
-     - in progress
+     - 100.49 mW, 26.26 mW
    * - static IR drop, VDD and VSS (limit 2%)
      - 0.85%, 0.79%
      - 0.85%, 0.79%
      - 0.85%, 0.79%
-     - in progress
+     - 0.85%, 0.79%
    * - placed cells, synthesized cells
      - 86,916, 74,529
      - 87,207, 74,464
      - 87,341, 74,754
-     - in progress
+     - 87,341, 74,692
    * - cells added, removed, resized, moved
      - not applicable
      - 334, 43, 33, 4
      - 229, 95, 3, 0
-     - in progress
+     - 0, 0, 0, 0
    * - nets rerouted
      - not applicable
      - 688
      - 670
-     - in progress
+     - 33
    * - sign-off run time, largest process
      - 47:51.92, 17.0 GB
      - 53:49.92, 18.8 GB
      - 45:34.47, 20.2 GB
-     - in progress
+     - 47:09.23, 20.2 GB
 
 The base DEF of this build equals, byte for byte, the one built at
 8 threads in the working tree, on which run c02 measured the same setup,

@@ -45,17 +45,17 @@ kdb-eco_b,synth_cells,74754
 kdb-eco_b,timed_endpoints,81168
 kdb-eco_b,wire_length_um,1.12283e+06
 kdb-eco_c,bench_tile_cycles,5438
-kdb-eco_c,cell_area_um2,14570.2
+kdb-eco_c,cell_area_um2,14508.4
 kdb-eco_c,core_area_um2,57684.5
 kdb-eco_c,die_area_um2,59904.1
 kdb-eco_c,eco_cells,0
 kdb-eco_c,excepted_endpoints,260
 kdb-eco_c,exceptions,10
-kdb-eco_c,hold_slack_ns,0.000711
+kdb-eco_c,hold_slack_ns,0.001456
 kdb-eco_c,max_delays_ns,10.937
 kdb-eco_c,period_ns,0.937
-kdb-eco_c,power_mw,101.039
-kdb-eco_c,setup_slack_ns,0.02729
-kdb-eco_c,synth_cells,74636
-kdb-eco_c,timed_endpoints,81036
-kdb-eco_c,wire_length_um,1.11917e+06
+kdb-eco_c,power_mw,100.495
+kdb-eco_c,setup_slack_ns,0.024182
+kdb-eco_c,synth_cells,74692
+kdb-eco_c,timed_endpoints,81168
+kdb-eco_c,wire_length_um,1.12346e+06
