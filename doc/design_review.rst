@@ -5,8 +5,8 @@ The plan was reviewed before design work by reviews that had no part in it
 and were given only the requirements and the plan. A second reading of the
 plan followed, and the recovery plan of release 1.1 had a review of its own
 (DR-10 to DR-12), as had the spare pool of release 1.2 (DR-13 to DR-17)
-and ECO a's elected pivot of release 1.3 (DR-18 to DR-23). Each finding below was worked as a concrete case. The table
-gives the case, its severity, what was done, and the test or run that covers
+and ECO a's elected pivot of release 1.3 (DR-18 to DR-23). Each finding
+below was worked as a concrete case. The table gives the case, its severity, what was done, and the test or run that covers
 it. Test names are runs of the testbench (``+test=NAME``) and cases in
 ``tests/cases``.
 
@@ -95,13 +95,13 @@ it. Test names are runs of the testbench (``+test=NAME``) and cases in
        lower edge 9, so the tie-break never met a tie.
      - serious
      - In ECO a, lane 0 of the sampler elects a value by majority vote. An
-       elected value of bin m with at least 2 votes and an eighth of the
+       elected value of bin m with at least 2 votes and 1/32 of the
        samples is the pivot, so the duplicates tie with it and alternate.
        Otherwise the edge rules apply, with bin m's own value at a bin width
        of 1.
      - Cases ``dup_narrow`` (the review's node at 16 bins, pivot 10, 522 and
-       502) and ``dup_wide`` (x 0 to 2,000, duplicates at 1,000) in the ECO a
-       bench.
+       502), ``dup_wide`` (x 0 to 2,000, duplicates at 1,000) and
+       ``dup_share`` (DR-19) in the ECO a bench.
    * - R2-3
      - A 20-point tile straight after a leaf-size change could be built with
        the old size, because the pull took longer than the load.
@@ -197,21 +197,25 @@ it. Test names are runs of the testbench (``+test=NAME``) and cases in
        1,024 points at the minimum arriving after 1,024 spread far above
        split 512 / 1,536 against 1,024 / 1,024.
      - medium
-     - Open. Take the elected value only when both edges miss half by a
-       wide share of the samples, which the pivot already has in P(m - 1)
-       and P(m), in place of the count bound. Not in release 1.3: it needs
-       new layouts and sign-off of the three ECOs, and ECO a has 29 of its
-       400 cells left.
-     - none yet
+     - Open. Taking the elected value only where neither edge comes within
+       S / 8 of half mends the late duplicates in the model but not the
+       lane-position tile, whose samples put 64% of the node in bin 0
+       against 55% of its points. In a trial layout that test added 44
+       flip-flops and 384 gates to ECO a, over the 400 cells of requirement
+       8 before any repair, so it was not built (run e07). The bound of
+       DR-19 leaves both tiles as they were.
+     - none; both tiles are worked in the model in run e07
    * - DR-19
      - The bound k >= S / 8 needs about three quarters of lane 0's samples
        at one value in shuffled data, not about half as the specification
        says. 2,048 shuffled points with 60% at x = 1,000 and the rest over
        0 to 2,000 split about 80 / 20.
      - medium
-     - Open, with DR-18's fix. The specification's sentence on the bound is
-       to be corrected with it.
-     - none yet
+     - The bound is k >= S / 32, met whenever the value holds 9/16 of lane
+       0's samples, and the specification gives that share (Pivot, rule 7
+       of ECO a). The tile now splits at 1,000, 1,038 and 1,010.
+     - Case ``dup_share`` (1,229 of 2,048 shuffled points at x = 1,000) in
+       the ECO a bench; it fails on the old bound (pivot 1,023), run e07
    * - DR-20
      - Points equal to an edge pivot alternate too, so where the duplicates
        fill one side of the median half of them go the wrong way: 1,024
@@ -227,20 +231,22 @@ it. Test names are runs of the testbench (``+test=NAME``) and cases in
      - A node of zero range stops at depth 7, not at the leaf size: 1,536
        equal points and 512 far above end in 64 leaves of 24.
      - minor
-     - Open: the specification's leaf test paragraph of ECO a is to say
-       "down to the leaf size or depth 7".
+     - ECO a's leaf test paragraph and ECO provisions now say "down to the
+       leaf size or to depth 7".
      - the model
    * - DR-22
      - Pivot rule 2 says an edge sends bins 0 to m left, which no longer
        holds for the points equal to it (DR-20).
      - minor
-     - Open, to be reworded with DR-20.
+     - Rule 2 of ECO a now excepts the points equal to the edge, which the
+       tie-break splits.
      - none
    * - DR-23
      - The model's pivot gap is 8 cycles and the RTL's 9, so the model's
        cycle estimate of a tile is one cycle low for each split node
        (5,297 for 5,170 on 2,048 equal points).
      - minor
-     - Open. The bench measures the RTL's cycles (5,438 on the workload),
-       and the estimate is only printed by the case generator.
+     - The model's gap is now 9 cycles. The bench measures the RTL's cycles
+       (5,438 on the workload), and the estimate is only printed by the case
+       generator.
      - ``workload`` prints ``tile_cycles``

@@ -271,11 +271,11 @@ Neither ECO adds or moves a port, and both await approval.
      - Points equal to the pivot alternate between left and right in
        arrival order (in a reversed node from lane 7 down), starting left at
        each node. Lane 0 of the sampler elects a value by majority vote, and
-       an elected value of bin m with at least 2 votes and at least an
-       eighth of the samples is the pivot, so the duplicates tie with it and
-       alternate. Otherwise the edge rules apply, and at a bin width of 1 the
-       pivot is bin m's own value, so a node of zero range splits down to the
-       leaf size instead of becoming one leaf. The split value in the node
+       an elected value of bin m whose vote count ends at 2 or more and at
+       S / 32 or more (S samples) is the pivot, so the duplicates tie with
+       it and alternate. Otherwise the edge rules apply, and at a bin width
+       of 1 the pivot is bin m's own value, so a node of zero range splits
+       down to the leaf size or to depth 7 instead of becoming one leaf. The split value in the node
        entry is the pivot. The tree and the point order of a tile can
        therefore differ from the base revision's.
      - The leaf test compares with 16 or 32. The bit travels in the
@@ -302,7 +302,7 @@ copy of it in ``build/eco_X/source``.
      - compare stage (tie-break toggle and prefix parity), sampler (majority
        vote in lane 0), pivot (elected value, bin width 1)
      - tie-break and pivot rule in the model, the cases ``tie_maximum``,
-       ``dup_narrow`` and ``dup_wide``
+       ``dup_narrow``, ``dup_wide`` and ``dup_share``
      - sampling, pivot, partition, leaf test, split value
    * - ``eco/eco_b.patch``
      - ``CTRL.LEAF_SIZE``, its bit in the pulled configuration word, the

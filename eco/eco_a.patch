@@ -13,7 +13,7 @@ index 7569b14..3e3d14a 100644
       - split axis, 0 x, 1 y, 2 z (zero for a leaf)
     * - 25:18
 diff --git a/doc/specification.rst b/doc/specification.rst
-index b1743c0..ff18270 100644
+index b1743c0..d637fe3 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -67,8 +67,12 @@ A node is a leaf when any of these holds:
@@ -26,12 +26,12 @@ index b1743c0..ff18270 100644
 +more than 16 points and so at least 4 samples, an edge pivot is legal when w
 +is above 1, and when w is 1 and the pivot is the node's maximum, or when the
 +pivot is the elected candidate, at least 2 points equal it, which the
-+tie-break splits. The test is kept, and a node of zero
-+range splits evenly down to the leaf size.
++tie-break splits. The test is kept, and a node of zero range splits evenly
++down to the leaf size or to depth 7.
  
  Levels
  ~~~~~~
-@@ -113,13 +117,21 @@ points of half 0 (even addresses) of those rows that lie inside the node. The
+@@ -113,38 +117,76 @@ points of half 0 (even addresses) of those rows that lie inside the node. The
  sample unit bins them in four lanes, one per bank, so it takes one row a
  cycle. The histogram is the sum of the four lanes. Its total S is at least 1
  for any node of more than 16 points. The order of the samples does not
@@ -56,7 +56,15 @@ index b1743c0..ff18270 100644
  prefix count H(0) + ... + H(j), with P(-1) = 0.
  
  1. The median bin m is the first bin for which 2 P(m) >= S.
-@@ -132,19 +144,45 @@ prefix count H(0) + ... + H(j), with P(-1) = 0.
+ 2. There are two candidates. The upper edge pu = min + (m + 1) w - 1 sends
+-   bins 0 to m left. The lower edge pl = min + m w - 1 sends bins 0 to m - 1
+-   left.
++   bins 0 to m left and the lower edge pl = min + m w - 1 sends bins 0 to
++   m - 1 left, except the points equal to the edge, which the tie-break
++   splits.
+ 3. The preferred candidate is the upper edge when 2 P(m) - S <= S - 2 P(m-1),
+    otherwise the lower edge, so the nearer of the two prefix counts to half
+    the samples wins and a tie goes to the upper edge.
  4. A candidate is legal when min <= p < max. The preferred one is taken when
     it is legal, otherwise the other.
  5. When range is zero neither is legal, and p = min.
@@ -69,7 +77,7 @@ index b1743c0..ff18270 100644
 -every sample in bin 0, m = 0, pu = 10 (legal) and 1,024 points each way.
 +6. When w is 1, p is bin m's own value, min + m, which is pu, whether or not
 +   it is legal. Rules 3 to 5 then do not apply.
-+7. When the vote count k ends at 2 or more and at S / 8 or more, and the
++7. When the vote count k ends at 2 or more and at S / 32 or more, and the
 +   candidate c lies in bin m, p = c. Rules 3 to 6 then do not apply. At a bin
 +   width of 1 this is the same value as rule 6.
 +
@@ -84,13 +92,16 @@ index b1743c0..ff18270 100644
 +512 go right with the 1,024 points at 11.
 +
 +Rule 7 lets a bin wider than 1 split at a value that many points share, which
-+no bin edge can do. Lane 0 takes about S / 4 samples, and its final k samples
-+equal c with every other sample paired against a different value, so k >= S / 8
-+means that c holds about half of lane 0's samples or more. A smaller share
-+keeps the edge rules, which split evenly where the duplicates fill only one
-+side of the median. A candidate with k of 2 or more is held by at least two
-+samples, so the tie-break sends at least one point equal to it each way, even
-+when it is the node's minimum or maximum. Example: 1,024 points with 900 at
++no bin edge can do. Lane 0 takes about S / 4 samples. A value that holds a
++share h of them ends as the candidate with k of at least (2 h - 1) S / 4, so
++the bound k >= S / 32 is met whenever h is 9/16 or more, and a node in random
++arrival order with about 60% of its points at one value splits at that value.
++Duplicates that arrive together can meet the bound at a smaller share, since
++k also follows the arrival order. A smaller share keeps the edge rules, which
++split evenly where the duplicates fill only one side of the median. A
++candidate with k of 2 or more is held by at least two samples, so the
++tie-break sends at least one point equal to it each way, even when it is the
++node's minimum or maximum. Example: 1,024 points with 900 at
 +x = 10, 72 from 0 to 9 and 52 from 11 to 20, y = z = 0, in random order, give
 +range 20 and w = 2 at 16 bins, and m = 5, the bin of 10 and 11. Both edges
 +are far from half (pl = 9 sends about 70 points left, pu = 11 about 975),
@@ -110,7 +121,7 @@ index b1743c0..ff18270 100644
  written in arrival order from the node's start upwards. Right points are
  written in arrival order from the node's last address downwards, so the right
  child is reversed and the left child is not. The split is stable: each child
-@@ -323,7 +361,8 @@ For a reversed node the rows are read from the last down and the lanes from 7
+@@ -323,7 +365,8 @@ For a reversed node the rows are read from the last down and the lanes from 7
  down to 0.
  
  The compare stage produces a less-than and an equal flag for each lane,
@@ -120,8 +131,24 @@ index b1743c0..ff18270 100644
  A left point and a right point are each given a slot by a prefix count over
  the lanes going their way. Each side has a staging buffer of 24 points, three
  rows, aligned to the destination rows. A row is written when it is full, one
+@@ -540,12 +583,12 @@ flip-flop and a prefix over the equal lanes: equal points alternate between
+ left and right in arrival order (in a reversed node from lane 7 down),
+ starting left at each node, with the toggle carried across cycles. Lane 0 of
+ the sampler elects a value by majority vote over its samples, in row order.
+-When the vote count ends at 2 or more and at S / 8 or more, and the value
++When the vote count ends at 2 or more and at S / 32 or more, and the value
+ lies in bin m, the pivot is that value, so the duplicates tie with it and
+ alternate. Otherwise the edge rules apply, except that with w = 1 the pivot
+ is bin m's own value, min + m, even at the node's minimum or maximum. A node
+-of zero range then splits evenly down to the leaf size instead of becoming
+-one leaf.
++of zero range then splits evenly down to the leaf size or to depth 7 instead
++of becoming one leaf.
+ 
+ ECO b (leaf size) uses bit 1 of ``CTRL``, which the base decodes and reads as
+ 0. It travels in the configuration word pulled at the tile start, so it takes
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 6caaa5d..ac24200 100644
+index 6caaa5d..783f90a 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -213,13 +213,12 @@ def case_equal():
@@ -160,7 +187,7 @@ index 6caaa5d..ac24200 100644
          return beats_from_points(points), check
      return make, "1,100 identical points at x = 60,000 and 948 spread below 50,000"
  
-@@ -252,11 +251,59 @@ def case_alternate():
+@@ -252,11 +251,78 @@ def case_alternate():
              root = root_record(model)
              require(root["kind"] == "split" and root["axis"] == 0, "the root did not split on x")
              require(root["pivot"] == 10, f"pivot {root['pivot']}, not 10")
@@ -218,10 +245,29 @@ index 6caaa5d..ac24200 100644
 +                  f" {value + 1:,} to {top:,}, y = z = 0")
 +
 +
++def case_duplicate_share():
++    def make(bins):
++        rng = random.Random(15)
++        points = [pack_point(1000, 0, 0, 0) for _ in range(1229)]
++        points += random_points(rng, 817, x=(0, 2000), y=(0, 0), z=(0, 0))
++        points += [pack_point(0, 0, 0, 0), pack_point(2000, 0, 0, 0)]
++        rng.shuffle(points)
++        points = renumber(points)
++
++        def check(model):
++            root = root_record(model)
++            require(root["kind"] == "split" and root["axis"] == 0, "the root did not split on x")
++            require(root["pivot"] == 1000, f"pivot {root['pivot']}, not 1,000")
++            require(abs(root["left_count"] - 1024) <= 32,
++                    f"left count {root['left_count']}, not within 32 of 1,024")
++        return beats_from_points(points), check
++    return make, "2,048 points in random order, 1,229 at x = 1,000 and the rest from 0 to 2,000"
++
++
  def case_axis_tie():
      def make(bins):
          rng = random.Random(5)
-@@ -306,8 +353,11 @@ def case_small_mix():
+@@ -306,8 +372,11 @@ def case_small_mix():
          points = renumber(points)
  
          def check(model):
@@ -235,18 +281,19 @@ index 6caaa5d..ac24200 100644
          return beats_from_points(points), check
      return make, "37 points, 20 identical and 17 from three values per axis"
  
-@@ -407,6 +457,9 @@ CASES["top_bin"] = case_top_bin()
+@@ -407,6 +476,10 @@ CASES["top_bin"] = case_top_bin()
  CASES["equal"] = case_equal()
  CASES["equal_right"] = case_equal_right()
  CASES["alternate"] = case_alternate()
 +CASES["tie_maximum"] = case_tie_maximum()
 +CASES["dup_narrow"] = case_duplicate_node(13, 10, 20)
 +CASES["dup_wide"] = case_duplicate_node(14, 1000, 2000)
++CASES["dup_share"] = case_duplicate_share()
  CASES["axis_tie"] = case_axis_tie()
  CASES["duplicates"] = case_duplicates()
  CASES["small_mix"] = case_small_mix()
 diff --git a/model/kdb_model.py b/model/kdb_model.py
-index 60c3f97..0fff9f4 100644
+index 60c3f97..18b5541 100644
 --- a/model/kdb_model.py
 +++ b/model/kdb_model.py
 @@ -247,13 +247,26 @@ class KdbModel:
@@ -291,7 +338,7 @@ index 60c3f97..0fff9f4 100644
 +
 +        # Take an elected value of bin m, or bin m's own value at unit width, even at the maximum,
 +        # so that the tie-break splits the points equal to it
-+        if votes >= 2 and 8 * votes >= total and (elected - minimum) >> shift == median:
++        if votes >= 2 and 32 * votes >= total and (elected - minimum) >> shift == median:
 +            pivot = elected
 +        elif width == 1:
 +            pivot = upper
@@ -436,7 +483,7 @@ index b1e5ac8..ed79dab 100644
    end
  
 diff --git a/rtl/kdb_pivot.sv b/rtl/kdb_pivot.sv
-index 3af57fc..a93fb0f 100644
+index 3af57fc..ed2c96d 100644
 --- a/rtl/kdb_pivot.sv
 +++ b/rtl/kdb_pivot.sv
 @@ -9,6 +9,11 @@ module kdb_pivot #(
@@ -464,7 +511,7 @@ index 3af57fc..a93fb0f 100644
        at_in_group <= at_in_group_next;
        below_in_group <= below_in_group_next;
        limit <= limit_next;
-+      candidate_enough <= candidate_votes >= 8'd2 && $signed({2'b00, candidate_votes, 3'b000}) >= threshold[0];
++      candidate_enough <= candidate_votes >= 8'd2 && $signed({1'b0, candidate_votes, 5'b00000}) >= threshold[0];
      end
    end
  
@@ -554,7 +601,7 @@ index 570d079..b5570ae 100644
      for (int lane = 0; lane < LANES; lane++) begin
        for (int bin = 0; bin < BINS; bin++) begin
 diff --git a/tb/kdb_tb.sv b/tb/kdb_tb.sv
-index 0649d63..dce1c7a 100644
+index 0649d63..cb95dbc 100644
 --- a/tb/kdb_tb.sv
 +++ b/tb/kdb_tb.sv
 @@ -1155,9 +1155,10 @@ module kdb_tb;
@@ -564,7 +611,7 @@ index 0649d63..dce1c7a 100644
 -      load_cases('{"wall", "equal", "alternate", "boundary_0", "boundary_1", "boundary_2", "boundary_3",
 -                   "boundary_4", "boundary_5", "boundary_6", "boundary_7", "duplicates", "clustered", "small_mix",
 -                   "axis_tie", "equal_right", "full_empty_last", "full_tree", "sorted", "wall_top", "top_bin"}, tiles);
-+      load_cases('{"wall", "equal", "alternate", "tie_maximum", "dup_narrow", "dup_wide", "boundary_0", "boundary_1",
++      load_cases('{"wall", "equal", "alternate", "tie_maximum", "dup_narrow", "dup_wide", "dup_share", "boundary_0", "boundary_1",
 +                   "boundary_2", "boundary_3", "boundary_4", "boundary_5", "boundary_6", "boundary_7", "duplicates",
 +                   "clustered", "small_mix", "axis_tie", "equal_right", "full_empty_last", "full_tree", "sorted",
 +                   "wall_top", "top_bin"}, tiles);

@@ -42,7 +42,7 @@ index 1c5e15d..caccef0 100644
  .. list-table::
     :header-rows: 1
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 9096a28..14da2ff 100644
+index 420baf1..cc7718f 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -24,8 +24,8 @@ A tile passes through three phases, and one tile is in flight at a time.
@@ -56,7 +56,7 @@ index 9096a28..14da2ff 100644
  
  Point storage
  -------------
-@@ -237,8 +237,9 @@ Result
+@@ -241,8 +241,9 @@ Result
  
  The drain sends one node beat per node id, then the points of each leaf in
  leaf id order and in arrival order within the leaf. The node beat's leaf entry
@@ -68,7 +68,7 @@ index 9096a28..14da2ff 100644
  
  A tile of 0 points gives one node beat, a leaf root with a count of 0 and
  zero bounds, and no point beats. A tile of up to one leaf size of points
-@@ -327,8 +328,8 @@ Units
+@@ -331,8 +332,8 @@ Units
       - walks the frontier, decides leaves and writes the three tables
     * - drain
       - ``kdb_drain``
@@ -79,7 +79,7 @@ index 9096a28..14da2ff 100644
     * - registers
       - ``kdb_apb_regs``
       - APB slave on ``pclk``
-@@ -592,6 +593,13 @@ ECO b (leaf size) uses bit 1 of ``CTRL``, which the base decodes and reads as
+@@ -596,6 +597,13 @@ ECO b (leaf size) uses bit 1 of ``CTRL``, which the base decodes and reads as
  0. It travels in the configuration word pulled at the tile start, so it takes
  effect only at a tile start, and the leaf test then compares with 16 or 32.
  
@@ -94,10 +94,10 @@ index 9096a28..14da2ff 100644
  ------------
  
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 7cce88d..9c8963c 100644
+index a4727af..d7fd967 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -512,6 +512,7 @@ CASES["sorted"] = case_sorted()
+@@ -532,6 +532,7 @@ CASES["sorted"] = case_sorted()
  CASES["full_tree"] = case_full_tree()
  CASES["size_20"] = case_leaf_size(20, 16, 40, leaves=2)
  LEAF_SIZE_32["work_leaf32"] = case_leaf_size(MAX_POINTS, 32, 41)
@@ -106,7 +106,7 @@ index 7cce88d..9c8963c 100644
  LEAF_SIZE_32["size_32_leaf32"] = case_leaf_size(32, 32, 42)
  LEAF_SIZE_32["size_33_leaf32"] = case_leaf_size(33, 32, 43, leaves=2)
 diff --git a/model/kdb_model.py b/model/kdb_model.py
-index 877cb83..690185e 100644
+index d356c52..8512418 100644
 --- a/model/kdb_model.py
 +++ b/model/kdb_model.py
 @@ -18,6 +18,7 @@ WORD_DIGITS = 73
@@ -141,7 +141,7 @@ index 8a0fabe..5e8f8e0 100644
          write_pointer            <= ~write_pointer;
        end
 diff --git a/tb/kdb_tb.sv b/tb/kdb_tb.sv
-index 5b07f50..9c4f778 100644
+index 3ac7fa1..3312cac 100644
 --- a/tb/kdb_tb.sv
 +++ b/tb/kdb_tb.sv
 @@ -44,6 +44,12 @@ module kdb_tb;
