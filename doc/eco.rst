@@ -108,31 +108,32 @@ clock leaves of the layout, and ECO a's ``[frozen]`` table lists them as its
 added flip-flops. ECO b's netlist comparison simulates 32,768 patterns,
 because with the default 8,192 it matched nets that its proof then found to
 differ (run e06). ECO c's edit list finds its registers and gates on the new
-ECO b database as before.
+ECO b database as before. ECO a's vote bound was then lowered from S / 8
+to S / 32 and the three ECOs were made again (run e07).
 
 .. list-table::
    :header-rows: 1
 
-   * - figure (run r08)
+   * - figure (run e07)
      - ECO a
      - ECO b
      - ECO c
    * - gates and flip-flops added by the edit
-     - 300, 34
-     - 226, 3
+     - 303, 34
+     - 232, 3
      - 11 spare gates wired
    * - cells added, resized, moved (limit 400, ECO c 0)
-     - 334, 33, 4 (371)
-     - 229, 3, 0 (232)
+     - 337, 30, 4 (371)
+     - 235, 2, 0 (237)
      - 0, 0, 0 (0)
    * - cells removed, nets rerouted
-     - 43, 688
-     - 95, 670
+     - 44, 708
+     - 91, 662
      - 0, 33
    * - setup at SS, hold at FF
-     - +24.3 ps, +1.5 ps
-     - +24.2 ps, +1.5 ps
-     - +24.2 ps, +1.5 ps
+     - +18.1 ps, +1.5 ps
+     - +18.1 ps, +1.5 ps
+     - +18.0 ps, +1.5 ps
 
 ECO c, section end marker
 -------------------------

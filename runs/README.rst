@@ -367,3 +367,15 @@ record of their own, linked in the first column.
      - 0
      - 86,916 placed, 26.18 mW of standard cells, 577 + 926 hold cells (base)
      - frozen outline, 43.96%
+   * - :doc:`e07 <e07-vote-bound>`
+     - cc8d490
+     - ECO a's vote bound S / 8 to S / 32 (an edge test tried and stopped
+       at 428 cells); ECO a, ECO b and ECO c made again, partial sign-off
+       (frozen, goals, slack) with ``--record``
+     - +18.1 (ECO a, ECO b), +18.0 (ECO c)
+     - 0
+     - +1.5
+     - 
+     - 0 router markers
+     - 371, 237 and 0 ECO cells (ECO a, b, c)
+     - 
