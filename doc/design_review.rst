@@ -221,7 +221,9 @@ it. Test names are runs of the testbench (``+test=NAME``) and cases in
        fill one side of the median half of them go the wrong way: 1,024
        points at the minimum x = 5 and 1,024 over 6 to 9 split 512 / 1,536
        in ECO a and 1,024 / 1,024 in the base. Case ``tie_maximum`` checks
-       1,448 / 600.
+       1,448 / 600. With the bound of DR-19, 2,048 shuffled points with 60%
+       at the minimum also split about 616 / 1,432, where the bound of
+       S / 8 kept the edge at about 1,283 / 765 (run e07).
      - medium
      - None in release 1.3. Requirement 8 asks for alternation of every
        equal point; a tie direction chosen per node from P(m - 1), H(m) and
