@@ -267,7 +267,7 @@ Neither ECO adds or moves a port, and both await approval.
        ``candidate_taken``, 34 on ``clk``, scan chains 5, 11, 12 and 13
      - ``u_apb_regs.ctrl_leaf_size`` and ``u_cdc.pull_hold[1]`` on
        ``pclk``, scan chain 15, and ``u_cdc.cfg_word[1]`` on ``clk``, scan
-       chain 10
+       chain 9
    * - behaviour
      - Points equal to the pivot alternate between left and right in
        arrival order (in a reversed node from lane 7 down), starting left at
@@ -499,8 +499,7 @@ the release bars for ECO a, ECO b and ECO c on the 1.2 base, with the
 figures of the Release 1.2 and ECO c sections, and held each one's pin order
 equal to the committed one.
 
-Run r08 of release 1.3 signed off ECO a, ECO b and ECO c (SIGNOFF PASS) on
-the build of commit 1f97fe1 by ``make signoff`` from a clean checkout, each
-by a full run of its own that wrote the record, with the figures of the
+The release run r09 of release 1.3 (commit e8e04f1) gave SIGNOFF PASS with
+the release bars for ECO a, ECO b and ECO c, with the figures of the
 Release 1.3 section, and held each one's pin order equal to the committed
-one. The release bars were not applied to those runs.
+one.

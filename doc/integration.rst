@@ -11,13 +11,14 @@ which the ECO revisions document describes.
 
 Each figure below names the section of the Lemur-KDB specification or
 interface, or the run of the runs table, that it comes from. Build and
-sign-off figures of release 1.3 come from run r08: ``make signoff`` built
-all four revisions from a clean checkout of commit 1f97fe1, and each was
-then signed off on that build by a full sign-off run of its own. The
-all-port comparison of the timing models was not repeated, and its figures
-are release 1.1.1's (commit 08ae0f5, run r05), as the text marks. The
-outline, pins, pin order, macros and power grid are those frozen with the
-RTL, so the figures on them equal release 1.0's (run r02).
+sign-off figures of release 1.3 come from its release run r09: one
+``make signoff`` with the release bars built all four revisions from a
+clean checkout of commit e8e04f1 and signed each of them off. The base
+revision's layout is the one of run r08, byte for byte. The all-port
+comparison of the timing models was not repeated, and its figures are
+release 1.1.1's (commit 08ae0f5, run r05), as the text marks. The outline,
+pins, pin order, macros and power grid are those frozen with the RTL, so the
+figures on them equal release 1.0's (run r02).
 
 Placement and pins
 ------------------
@@ -30,7 +31,7 @@ clocks at its middle. The south edge has no pins (specification, Floorplan).
 
 The positions in the table are measured from the die's south-west corner.
 The ECO revisions keep every pin, its layer and the pin order, as their
-frozen checks show (r08).
+frozen checks show (r09).
 
 .. list-table::
    :header-rows: 1
@@ -79,7 +80,7 @@ Supply
 The M9 straps run north-south over the full core height and alternate
 between VSS and VDD. They are laid by the power grid script
 (``flow/pdn.tcl``), and the table gives them as they stand in the final
-layout of release 1.1.1 (r05). The frozen checks of r08 found M8, V8 and M9
+layout of release 1.1.1 (r05). The frozen checks of r09 found M8, V8 and M9
 of every ECO revision equal to the base's.
 
 .. list-table::
@@ -123,7 +124,7 @@ cells, so the drop in your grid up to the straps adds to the block's own. At
    * - drop in the block's own grid, worst of the four revisions
      - 0.85% (5.92 mV)
      - 0.79% (5.50 mV)
-     - r08
+     - r09
    * - left to the chip's grid at the straps
      - 1.15% (8.08 mV)
      - 1.21% (8.50 mV)
@@ -131,7 +132,7 @@ cells, so the drop in your grid up to the straps adds to the block's own. At
    * - power on the workload, TT, release 1.3
      - 100.41, 100.49, 100.49 and 100.49 mW
      -
-     - r08, base, ECO a, ECO b and ECO c
+     - r09, base, ECO a, ECO b and ECO c
 
 The power that sign-off reports is three parts, and only the last is the
 logic's. For the IR analysis the specification's limits add each SRAM's
@@ -144,7 +145,7 @@ total as a supply budget, not as the block's dissipation on the workload.
    * - part of the power on the workload, TT
      - r05 base (release 1.1.1)
      - r06 base (release 1.2)
-     - r08 base (release 1.3)
+     - r09 base (release 1.3)
    * - SRAM full-activity figures that sign-off adds (specification,
        Floorplan)
      - 40.30 mW
@@ -168,7 +169,7 @@ total as a supply budget, not as the block's dissipation on the workload.
      - 100.41 mW
 
 The release 1.1.1 split is from run r05, the release 1.2 split from run r06
-and the release 1.3 split from run r08, all by ``make power-split``. In
+and the release 1.3 split from run r09, all by ``make power-split``. In
 release 1.3 the standard cells take 10.74 mW in the flip-flops, 5.36 mW in
 823 clock buffers, 1.07 mW in the clock gates, 1.53 mW in 3,612 setup
 buffers, 3.47 mW in port and slew buffers, 0.16 mW in hold buffers, 0.93 mW
@@ -211,10 +212,10 @@ The port budgets below count from the mean arrival of the clock at the
 block's registers, not from the clock pin. The table gives that arrival. In
 the release 1.3 base the port registers of ``clk`` are clocked within
 26.0 ps of it at SS, within the limit of 46.9 ps (5% of the period), and
-those of ``pclk`` within 0.7 ps (r08). The ECO revisions keep the base
+those of ``pclk`` within 0.7 ps (r09). The ECO revisions keep the base
 revision's clock tree, and their ``clk`` port registers are clocked within
 25.9 ps (ECO a), 26.0 ps (ECO b) and 26.0 ps (ECO c) of the same mean
-(r08). Release 1.1.1 held them within 34.4 ps (r05, whose cause run r06
+(r09). Release 1.1.1 held them within 34.4 ps (r05, whose cause run r06
 traces), and release 1.0, without clock gates, within 14.2 ps (r02).
 
 .. list-table::
@@ -233,7 +234,7 @@ traces), and release 1.0, without clock gates, within 14.2 ps (r02).
      - 54 ps
      - 43 ps
 
-These are the base revision's sign-off figures in r08.
+These are the base revision's sign-off figures in r09.
 
 Resets
 ------
@@ -328,10 +329,10 @@ between your clock's arrival at the block's ``clk`` pin and at your
 registers that launch or capture across the edge, comes straight off that
 hold, so keep the arrival at the ``clk`` pin within the one that you timed
 the views with. The worst hold slack inside the block at FF is 1.5 ps in
-the base, 1.5 ps in ECO a, 1.5 ps in ECO b and 1.5 ps in ECO c (r08), found with
+the base, 1.5 ps in ECO a, 1.5 ps in ECO b and 1.5 ps in ECO c (r09), found with
 the block alone. It is small because the route stage pads only the endpoints
 that miss its margin, with 577 hold cells at the SRAM inputs and 926
-elsewhere in every revision (r08). Treat it as fixed, not as margin for the
+elsewhere in every revision (r09). Treat it as fixed, not as margin for the
 chip. Flat timing in the chip, with your parasitics at the block's edge, can
 read hold inside the block a few ps worse (r05, Weaknesses). No run has
 measured that loss, so time hold inside the block again in your flat
@@ -362,7 +363,7 @@ block.
 
 The chains are stitched again after the clock tree in the order of their
 clock leaves. The lengths come from the chain lists that the tree stage and
-each ECO write (``cts/scan_chains.txt``) in the build of r08. ECO c adds no
+each ECO write (``cts/scan_chains.txt``) in the build of r09. ECO c adds no
 flip-flop and keeps ECO b's chains.
 
 .. list-table::
@@ -386,18 +387,18 @@ flip-flop and keeps ECO b's chains.
      - 1,277
      - 1,277
      - 1,277
-   * - 9, 14
-     - ``clk``
-     - 1,275
-     - 1,275
-     - 1,275
-     - 1,275
-   * - 10
+   * - 9
      - ``clk``
      - 1,275
      - 1,275
      - 1,276
      - 1,276
+   * - 10, 14
+     - ``clk``
+     - 1,275
+     - 1,275
+     - 1,275
+     - 1,275
    * - 11
      - ``clk``
      - 1,275
@@ -407,15 +408,15 @@ flip-flop and keeps ECO b's chains.
    * - 12
      - ``clk``
      - 1,275
-     - 1,276
-     - 1,276
-     - 1,276
+     - 1,277
+     - 1,277
+     - 1,277
    * - 13
      - ``clk``
      - 1,275
-     - 1,283
-     - 1,283
-     - 1,283
+     - 1,282
+     - 1,282
+     - 1,282
    * - 15
      - ``pclk``
      - 105
@@ -434,8 +435,8 @@ revisions. ECO a and ECO b put each new flip-flop into the chain of a
 neighbour on the same clock, so no chain end moves. The ASAP7 scan
 flip-flop has only an inverted output, so a chain of odd length returns the
 inverse of the data shifted in. ``make scan-shift`` on the final netlists
-of r08 reported chains 9 to 15 as inverting in the base, 5, 9 to 11, 13, 14
-and 15 in ECO a, and 5, 9, 11, 13, 14 and 15 in ECO b and ECO c.
+of r09 reported chains 9 to 15 as inverting in the base, 5, 9 to 12, 14
+and 15 in ECO a, and 5, 10 to 12, 14 and 15 in ECO b and ECO c.
 
 Estimates
 ---------
@@ -447,11 +448,11 @@ figures are estimates:
 - the slack of every path that starts or ends at an SRAM, at SS and FF, and
   the timing model arcs that pass through one (no port path of the block
   does),
-- the power on the workload (100.4 mW in the release 1.3 base, r08), whose
+- the power on the workload (100.4 mW in the release 1.3 base, r09), whose
   SRAM share is only what the views and the sign-off settings give, and
   which leaves out glitches because its activity comes from a simulation
   without cell delays (e01),
-- the IR drop (0.85% on VDD, r08), which rests on that power.
+- the IR drop (0.85% on VDD, r09), which rests on that power.
 
 Views
 -----
@@ -460,7 +461,7 @@ Views
 ``build/views/REVISION``, and ``make signoff`` builds them beside its first
 sign-off run. The LEF abstract, the constraints and the pin order are the
 base revision's, since the ECO revisions keep its outline, pins and clock
-tree. In r08 the read-back of the base's constraints agreed with the
+tree. In r09 the read-back of the base's constraints agreed with the
 sign-off report within 1.7 ps in every mode and corner, and every timing
 model of the four revisions was within 2 ps of its routed design, or below
 it, at the 52 port checks of ``make port-arcs``. The all-port comparison and

@@ -379,3 +379,15 @@ record of their own, linked in the first column.
      - 0 router markers
      - 371, 237 and 0 ECO cells (ECO a, b, c)
      - 
+   * - :doc:`r09 <r09-release-1.3>`
+     - e8e04f1
+     - release 1.3: one ``make signoff THREADS=4 SIGNOFF_FLAGS=--release``
+       of a clean checkout, SIGNOFF PASS with the release bars for all four
+       revisions
+     - +29.9 (base), +18.1 (ECO a, ECO b), +18.0 (ECO c)
+     - 0
+     - +1.5 (all four)
+     - 0
+     - 0
+     - 86,916 placed, 26.18 mW of standard cells, 577 + 926 hold cells (base)
+     - frozen outline, 43.96%
