@@ -197,14 +197,15 @@ it. Test names are runs of the testbench (``+test=NAME``) and cases in
        1,024 points at the minimum arriving after 1,024 spread far above
        split 512 / 1,536 against 1,024 / 1,024.
      - medium
-     - Open. Taking the elected value only where neither edge comes within
-       S / 8 of half mends the late duplicates in the model but not the
-       lane-position tile, whose samples put 64% of the node in bin 0
-       against 55% of its points. In a trial layout that test added 44
-       flip-flops and 384 gates to ECO a, over the 400 cells of requirement
-       8 before any repair, so it was not built (run e07). The bound of
-       DR-19 leaves both tiles as they were.
-     - none; both tiles are worked in the model in run e07
+     - Open. A pivot that estimates the elected value's split and takes it
+       only when that is nearer half than the preferred edge splits the two
+       tiles 1,128 / 920 and 1,024 / 1,024 in the model and passes the
+       ECO a bench, but its edit needs 478 cells before repair against the
+       400 of requirement 8, so it is not built (run e08). An edge test of
+       S / 8 was also too large (run e07).
+     - none in the built revisions; cases ``lane_zero`` and
+       ``late_minimum`` of the trial patch fail on the release RTL (run
+       e08)
    * - DR-19
      - The bound k >= S / 8 needs about three quarters of lane 0's samples
        at one value in shuffled data, not about half as the specification
@@ -225,10 +226,15 @@ it. Test names are runs of the testbench (``+test=NAME``) and cases in
        at the minimum also split about 616 / 1,432, where the bound of
        S / 8 kept the edge at about 1,283 / 765 (run e07).
      - medium
-     - None in release 1.3. Requirement 8 asks for alternation of every
-       equal point; a tie direction chosen per node from P(m - 1), H(m) and
-       P(m) needs the customer's approval of the changed rule.
-     - ``tie_maximum`` in the ECO a bench holds the present behaviour.
+     - None in release 1.3. The trial pivot of run e08 keeps the
+       alternation of every equal point and takes a bin edge, or at a bin
+       width of 1 the next value, where the elected value lies at the
+       node's minimum or maximum (1,276 / 772, 783 / 1,265 and 1,269 / 779
+       for 60% at the minimum, 60% at the maximum and 56% at the minimum of
+       a unit-width node). It is not built for its size (run e08).
+     - ``tie_maximum`` in the ECO a bench holds the present behaviour;
+       cases ``dup_minimum``, ``dup_maximum`` and ``dup_unit`` of the trial
+       patch fail on the release RTL (run e08)
    * - DR-21
      - A node of zero range stops at depth 7, not at the leaf size: 1,536
        equal points and 512 far above end in 64 leaves of 24.

@@ -391,3 +391,14 @@ record of their own, linked in the first column.
      - 0
      - 86,916 placed, 26.18 mW of standard cells, 577 + 926 hold cells (base)
      - frozen outline, 43.96%
+   * - :doc:`e08 <e08-pivot-trial>`
+     - bf5cd20
+     - ECO a's split-aware elected pivot (patch in ``runs/``): model and
+       ECO a bench, then the ECO edit alone; not laid out
+     - not timed
+     -
+     -
+     -
+     -
+     - 478 ECO cells before repair (34 flip-flops, 444 gates), limit 400
+     -
