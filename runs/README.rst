@@ -400,5 +400,5 @@ record of their own, linked in the first column.
      -
      -
      -
-     - 478 ECO cells before repair (34 flip-flops, 444 gates), limit 400
+     - 467 to 555 ECO cells before repair in six trials, limit 400
      -

@@ -153,29 +153,57 @@ generator's counts, before any layout or repair, were:
      - 34
      - 440
      - 65
-   * - trial 3: trial 2 with the edge sum shared with the preference
+   * - trial 3: trial 2 with the edge sum shared with the preference (the
+       patch kept here)
      - 34
      - 444
      - 65
+   * - trial 4: at a bin width of 1 the value from the upper edge and the
+       next value through the elected-value adder with a carry of 2
+     - 34
+     - 433
+     - 59
+   * - trial 5: the base's edge choice kept whole as a wire that the
+       comparison matches to the base, the value test registered at step 4,
+       the next value at unit width only below the maximum
+     - 35
+     - 464
+     - 60
+   * - trial 6: trial 5 with the value test written on the complements of
+       its three counts, kept as wires
+     - 35
+     - 462
+     - 60
 
 In trial 3 the cone of ``u_pivot.pivot_value`` takes 244 gates, where the
 release's pivot value, taken flag and bound took 108. The value test alone
-is about 100 gates. Its three operands (the two prefix counts and the
-group threshold, 33 bits) come from base registers that have only an
-inverted output, which costs an inverter a bit, and the rebuilt cone
-creates its adders and compares anew. The unit-width rule adds about 40
-gates (the shifted upper edge, the stricter lower edge and the value
-offset). The release's layout added 34 repair changes (30 resized, 4
-moved), so trial 3 would count about 512 cells against the 400 of
-requirement 8. The trial was therefore not laid out, and ECO a, ECO b and
-ECO c stay those of release 1.3. The trials also need
-``u_sampler.candidate_votes[8]`` and ``u_pivot.value_possible`` in
-``eco/eco_a.ungated`` in place of the release's two pivot flags.
+is about 100 gates, and about 130 where it is registered a step earlier
+(trial 5). Its three operands (the two prefix counts and the group
+threshold, 33 bits) come from base registers that have only an inverted
+output, which costs an inverter a bit, and the rebuilt cone creates its
+adders and compares anew. Writing the test on the complements (trial 6)
+left the inverters in place. Keeping the base's edge choice as a wire did
+let the comparison match it to the base (trial 5), which took the edge
+compares out of the rebuilt cone, but the registered test grew by as much. The release's layout added 34 repair changes (30
+resized, 4 moved), so the smallest trial (trial 4, 467 cells) would count
+about 500 against the 400 of requirement 8, where release 1.3 counted 371.
+The trials were therefore not laid out, and ECO a, ECO b and ECO c stay
+those of release 1.3. Each trial also lists its new pivot flip-flops and
+``u_sampler.candidate_votes[8]`` in ``eco/eco_a.ungated`` in place of the
+release's two pivot flags.
 
-Two ways remain to fit the change: build the value test from the base's
-spare cells, which lie in the band around the pivot and count as rewired,
-not added, as in ECO c, or write its edit by hand against the base's own
-nets rather than from a fresh synthesis.
+Cheaper rules were worked in the model. Refusing the elected value in
+the first and last bins of the node passes the six cases but splits other
+nodes worse than release 1.3 (2,045, 2 and 1 points at three consecutive
+values split 2,046 / 2, against 1,023 / 1,025), and like release 1.3 it
+splits 40% duplicates at x = 300 in a node over 0 to 2,000 about 29 / 71.
+
+Two ways remain to fit the change, neither tried: build part of the edit
+from the base's spare gates, which count as rewired, not added, as in
+ECO c (the inverters alone are 121 to 136 of each trial's gates, but only
+about 32 of the 80 on base registers have a spare inverter within 30 um),
+or write the value test by hand against the base's own nets rather than
+from a fresh synthesis.
 
 Not checked
 -----------
