@@ -198,12 +198,15 @@ nodes worse than release 1.3 (2,045, 2 and 1 points at three consecutive
 values split 2,046 / 2, against 1,023 / 1,025), and like release 1.3 it
 splits 40% duplicates at x = 300 in a node over 0 to 2,000 about 29 / 71.
 
-Two ways remain to fit the change, neither tried: build part of the edit
-from the base's spare gates, which count as rewired, not added, as in
-ECO c (the inverters alone are 121 to 136 of each trial's gates, but only
-about 32 of the 80 on base registers have a spare inverter within 30 um),
-or write the value test by hand against the base's own nets rather than
-from a fresh synthesis.
+Release 1.3's ECO a leaves 29 cells of the 400, so even a value test of
+40 gates built by hand would not fit beside the release's vote and pivot.
+Two ways remain, neither tried: build part of the edit from the base's
+spare gates, which count as rewired, not added, as in ECO c (the inverters
+alone are 121 to 136 of each trial's gates, but only about 32 of the 80 on
+base registers have a spare inverter within 30 um), or write the whole
+edit of the sampler and pivot by hand against the base's own nets, taking
+the registers' inverted outputs directly, rather than from a fresh
+synthesis.
 
 Not checked
 -----------
