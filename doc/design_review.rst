@@ -200,8 +200,9 @@ it. Test names are runs of the testbench (``+test=NAME``) and cases in
      - Open. A pivot that estimates the elected value's split and takes it
        only when that is nearer half than the preferred edge splits the two
        tiles 1,128 / 920 and 1,024 / 1,024 in the model and passes the
-       ECO a bench, but its edit needed 467 cells or more before repair
-       against the 400 of requirement 8, so it is not built (run e08). An edge test of
+       ECO a bench, but its edit needed 391 cells or more before repair,
+       and over 440 with repair where laid out, against the 400 of
+       requirement 8, so it is not built (run e08). An edge test of
        S / 8 was also too large (run e07).
      - none in the built revisions; cases ``lane_zero`` and
        ``late_minimum`` of the trial patch fail on the release RTL (run

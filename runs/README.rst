@@ -400,5 +400,6 @@ record of their own, linked in the first column.
      -
      -
      -
-     - 467 to 555 ECO cells before repair in six trials, limit 400
+     - 391 to 555 ECO cells before repair in eight trials, over 440 with
+       repair where laid out, limit 400
      -

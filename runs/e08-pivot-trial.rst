@@ -80,8 +80,9 @@ passes.
 Trial change
 ------------
 
-The change is kept as ``runs/e08-pivot-trial.patch``, which applies on top
-of ``eco/eco_a.patch`` (``patch -p1``). It changes the sampler, the pivot,
+The change is kept as ``runs/e08-pivot-trial.patch`` (trial 3 below),
+which applies on top of ``eco/eco_a.patch`` (``patch -p1``), and
+``runs/e08-pivot-trial8.patch`` (trial 8) applies the same way. It changes the sampler, the pivot,
 the model, the case generator and the directed test's list:
 
 - The vote adds three for a sample equal to the candidate and takes one
@@ -174,6 +175,16 @@ generator's counts, before any layout or repair, were:
      - 35
      - 462
      - 60
+   * - trial 7: trial 5 with the value test and the elected-value adder
+       written out as carry chains, bit by bit
+     - 35
+     - 356
+     - 60
+   * - trial 8: trial 7 with the value test as two compares that do not
+       wait for the preferred edge
+     - 35
+     - 373
+     - 60
 
 In trial 3 the cone of ``u_pivot.pivot_value`` takes 244 gates, where the
 release's pivot value, taken flag and bound took 108. The value test alone
@@ -185,12 +196,28 @@ adders and compares anew. Writing the test on the complements (trial 6)
 left the inverters in place. Keeping the base's edge choice as a wire did
 let the comparison match it to the base (trial 5), which took the edge
 compares out of the rebuilt cone, but the registered test grew by as much. The release's layout added 34 repair changes (30
-resized, 4 moved), so the smallest trial (trial 4, 467 cells) would count
-about 500 against the 400 of requirement 8, where release 1.3 counted 371.
+resized, 4 moved), so each trial would count well over the 400 of requirement 8,
+where release 1.3 counted 371.
 The trials were therefore not laid out, and ECO a, ECO b and ECO c stay
 those of release 1.3. Each trial also lists its new pivot flip-flops and
 ``u_sampler.candidate_votes[8]`` in ``eco/eco_a.ungated`` in place of the
 release's two pivot flags.
+
+Trial 8 differs from trial 3 at a bin width of 1: the value comes from
+the upper edge or the elected value, the next value only below the
+maximum, and the lower edge only for an elected value of bin m when that
+edge is nearer half than the value's estimate. Its six cases
+and the ECO a bench pass as trial 3's do.
+
+Trials 7 and 8 were also laid out with ``make eco_a`` (both proofs ended
+equivalent) to see their repair. Trial 7's value test read the base's
+preference compare, whose net arrives 1,112 ps after the clock edge, so
+setup at SS ended at -604 ps after routing and -452 ps after repair, with
+46 cells resized. Trial 8 missed by 294 ps before repair and by 113 ps
+after, with 74 cells resized. Its worst path was the tie-break's compare
+in the partition (``u_partition.equal[4]``), whose logic ECO a's
+synthesis builds anew on every run, and its value test missed by 4 ps.
+Counted as the sign-off counts them, both were over 440 cells.
 
 Cheaper rules were worked in the model. Refusing the elected value in
 the first and last bins of the node passes the six cases but splits other
