@@ -400,6 +400,6 @@ record of their own, linked in the first column.
      -
      -
      -
-     - 391 to 555 ECO cells before repair in eight trials, over 440 with
+     - 391 to 555 ECO cells before repair in nine trials, over 440 with
        repair where laid out, limit 400
      -

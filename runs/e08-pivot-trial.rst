@@ -185,6 +185,12 @@ generator's counts, before any layout or repair, were:
      - 35
      - 373
      - 60
+   * - trial 9: trial 7's written-out test moved to step 5, where it reads
+       the registered preference, and the next value at unit width allowed
+       up to the maximum
+     - 34
+     - 407
+     - 59
 
 In trial 3 the cone of ``u_pivot.pivot_value`` takes 244 gates, where the
 release's pivot value, taken flag and bound took 108. The value test alone
@@ -217,7 +223,12 @@ setup at SS ended at -604 ps after routing and -452 ps after repair, with
 after, with 74 cells resized. Its worst path was the tie-break's compare
 in the partition (``u_partition.equal[4]``), whose logic ECO a's
 synthesis builds anew on every run, and its value test missed by 4 ps.
-Counted as the sign-off counts them, both were over 440 cells.
+Counted as the sign-off counts them, both were over 440 cells. In
+trial 9 the test fed the pivot value's choice in step 5, and synthesis
+rebuilt its written-out chain as a wide adder for speed (the pivot value's
+cone grew from 109 to 228 gates), so it was not laid out. The same
+tie-break RTL took 36 to 48 gates across these syntheses, so a count
+moves by tens of cells with changes elsewhere.
 
 Cheaper rules were worked in the model. Refusing the elected value in
 the first and last bins of the node passes the six cases but splits other
