@@ -277,8 +277,8 @@ $$($(1)_DIR)/layout/route/kdb.odb $$($(1)_DIR)/layout/cts/scan_chains.txt &: $$(
 	cp $(2)/fix/kdb.odb $$($(1)_DIR)/layout/start/kdb.odb
 	$$(call run_layout_in,$$($(1)_DIR)/layout,eco,ECO_EDITS=$$($(1)_DIR)/edits.tcl ECO_CHAINS=$(3) ECO_PREFIX=$(1))
 
-$$($(1)_DIR)/layout/fix/kdb.odb: $$($(1)_DIR)/layout/route/kdb.odb flow/fix.tcl
-	$$(call run_layout_in,$$($(1)_DIR)/layout,fix,)
+$$($(1)_DIR)/layout/fix/kdb.odb: $$($(1)_DIR)/layout/route/kdb.odb flow/eco_fix.tcl
+	$$(call run_layout_in,$$($(1)_DIR)/layout,eco_fix,)
 endef
 
 # The equivalence proof of ECO b's first layout found two registers whose logic the value match got

@@ -413,6 +413,13 @@ while {[llength $work] > 0} {
 }
 puts "eco: $removed cells removed that drove nothing, $unused new cells dropped unused"
 
+# List the cells that the ECO added, which alone the fix stage may size or buffer
+set handle [open $result_dir/eco_cells.txt w]
+foreach name [lsort [dict keys $created]] {
+  puts $handle $name
+}
+close $handle
+
 # Legalize the new cells around the fixed old ones
 set locked [lock_placed_cells]
 dict for {name inst} $created {
