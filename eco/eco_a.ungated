@@ -28,6 +28,7 @@ u_sampler.candidate_votes[4]
 u_sampler.candidate_votes[5]
 u_sampler.candidate_votes[6]
 u_sampler.candidate_votes[7]
+u_sampler.candidate_votes[8]
 u_sampler.vote_restart
-u_pivot.candidate_enough
-u_pivot.candidate_taken
+u_pivot.elected_here
+u_pivot.value_nearer

@@ -18,7 +18,7 @@ gds = "$build/eco_a/layout/final/kdb.gds"
 start = "$build/fix/kdb.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M8", "V8", "M9"]
-except = ["u_partition.tie_toggle*", "u_sampler.candidate_*", "u_sampler.vote_restart*", "u_pivot.candidate_*"]
+except = ["u_partition.tie_toggle*", "u_sampler.candidate_*", "u_sampler.vote_restart*", "u_pivot.elected_here*", "u_pivot.value_nearer*"]
 reason = "the ECO adds only the flip-flops listed, each on an existing clock leaf; placement is left out of the kept items because the ECO removes the cells of the replaced logic, and every cell that it keeps is locked while the new ones are legalized"
 
 # cells added, resized or moved by the ECO
