@@ -13,7 +13,7 @@ index 7569b14..3e3d14a 100644
       - split axis, 0 x, 1 y, 2 z (zero for a leaf)
     * - 25:18
 diff --git a/doc/specification.rst b/doc/specification.rst
-index b1743c0..b4b0865 100644
+index b1743c0..ab9c652 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -67,8 +67,15 @@ A node is a leaf when any of these holds:
@@ -44,13 +44,13 @@ index b1743c0..b4b0865 100644
 +Lane 0 also elects a candidate value c over its samples (the point at the
 +row's first address when that lies inside the node), taken in row order. A
 +vote count k starts at 0. For each sample v, c becomes v and k becomes 1 when
-+k is 0, k grows by 3 when v equals c, and k falls by 1 otherwise. The count
-+of a value that holds more than a quarter of lane 0's samples grows on
-+average, so in random order a value well above that share is usually the
-+candidate at the end, while one just above it is elected only about two
-+times in three. A node of at most 32 points that starts inside a row gives
-+lane 0 a single sample, so it elects nothing. Lane 0 takes at most 128
-+samples, so k stays below 512.
++k is 0, k grows by 3 when v equals c, and k falls by 1 otherwise. The count of
++a value that holds more than a quarter of lane 0's samples grows on average,
++so in random order a value well above that share is usually the candidate at
++the end, while one just above it is elected only about two times in three. A
++node that starts inside a row and holds fewer than 32 points gives lane 0 one
++sample at most, so it elects nothing. Lane 0 takes at most 128 samples, so k
++stays below 512.
  
  Pivot
  ~~~~~
