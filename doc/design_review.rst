@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviews that had no part in it
 and were given only the requirements and the plan. A second reading of the
 plan followed, and the recovery plan of release 1.1 had a review of its own
 (DR-10 to DR-12), as had the spare pool of release 1.2 (DR-13 to DR-17)
-and ECO a's elected pivot of release 1.3 (DR-18 to DR-23). Each finding
+and ECO a's elected pivot of release 1.3 (DR-18 to DR-23), and so had its
+split-aware pivot of release 1.4 (DR-24 to DR-28). Each finding
 below was worked as a concrete case. The table gives the case, its severity, what was done, and the test or run that covers
 it. Test names are runs of the testbench (``+test=NAME``) and cases in
 ``tests/cases``.
@@ -197,27 +198,28 @@ it. Test names are runs of the testbench (``+test=NAME``) and cases in
        1,024 points at the minimum arriving after 1,024 spread far above
        split 512 / 1,536 against 1,024 / 1,024.
      - medium
-     - Open. A pivot that estimates the elected value's split and takes it
-       only when that is nearer half than the preferred edge splits the two
-       tiles 1,128 / 920 and 1,024 / 1,024 in the model and passes the
-       ECO a bench, but its edit needed 391 cells or more before repair,
-       and over 440 with repair where laid out, against the 400 of
-       requirement 8, so it is not built (run e08). An edge test of
-       S / 8 was also too large (run e07).
-     - none in the built revisions; cases ``lane_zero`` and
-       ``late_minimum`` of the trial patch fail on the release RTL (run
-       e08)
+     - The pivot takes the elected value only where its split, estimated at
+       the middle of bin m's prefix counts, is nearer half than the
+       preferred edge's (Pivot, rule 6 of ECO a), so a value that wins lane
+       0 by its place or its arrival keeps the edge where the edge splits
+       nearer half. The two tiles split 1,128 / 920 and 1,024 / 1,024
+       (run e09).
+     - Cases ``lane_zero`` and ``late_minimum`` in the ECO a bench; each
+       fails alone on the release 1.3 RTL (run e08)
    * - DR-19
      - The bound k >= S / 8 needs about three quarters of lane 0's samples
        at one value in shuffled data, not about half as the specification
        says. 2,048 shuffled points with 60% at x = 1,000 and the rest over
        0 to 2,000 split about 80 / 20.
      - medium
-     - The bound is k >= S / 32, met whenever the value holds 9/16 of lane
-       0's samples, and the specification gives that share (Pivot, rule 7
-       of ECO a). The tile now splits at 1,000, 1,038 and 1,010.
-     - Case ``dup_share`` (1,229 of 2,048 shuffled points at x = 1,000) in
-       the ECO a bench; it fails on the old bound (pivot 1,023), run e07
+     - The vote adds three for a sample equal to the candidate and takes
+       one for any other, and two votes are enough, so a value of more than
+       a quarter of lane 0's samples is elected (Sampling of ECO a). The
+       tile splits at 1,000, 1,038 / 1,010, and 1,024 points at x = 1,000,
+       which the majority vote missed, split 1,024 / 1,024 (run e09).
+     - Cases ``dup_share`` (1,229 of 2,048 shuffled points at x = 1,000),
+       which fails on the bound of S / 8 (run e07), and ``dup_half``, which
+       fails on the release 1.3 RTL (run e08), in the ECO a bench
    * - DR-20
      - Points equal to an edge pivot alternate too, so where the duplicates
        fill one side of the median half of them go the wrong way: 1,024
@@ -227,15 +229,16 @@ it. Test names are runs of the testbench (``+test=NAME``) and cases in
        at the minimum also split about 616 / 1,432, where the bound of
        S / 8 kept the edge at about 1,283 / 765 (run e07).
      - medium
-     - None in release 1.3. The trial pivot of run e08 keeps the
-       alternation of every equal point and takes a bin edge, or at a bin
-       width of 1 the next value, where the elected value lies at the
-       node's minimum or maximum (1,276 / 772, 783 / 1,265 and 1,269 / 779
-       for 60% at the minimum, 60% at the maximum and 56% at the minimum of
-       a unit-width node). It is not built for its size (run e08).
-     - ``tie_maximum`` in the ECO a bench holds the present behaviour;
-       cases ``dup_minimum``, ``dup_maximum`` and ``dup_unit`` of the trial
-       patch fail on the release RTL (run e08)
+     - Where the elected value lies at the node's minimum or maximum, or
+       fills bin m on one side of the median, its estimated split is far
+       from half and an edge takes its place. At a bin width of 1 the value
+       after it stands in for the upper edge, and the lower edge must lie
+       above the node's lowest two values. 60% at the minimum splits
+       1,276 / 772, 60% at the maximum 783 / 1,265, and 56% at the minimum of
+       a unit-width node 1,269 / 779 (run e09).
+     - Cases ``dup_minimum``, ``dup_maximum`` and ``dup_unit`` in the ECO a
+       bench, each failing alone on the release 1.3 RTL (run e08), and
+       ``tie_maximum``, which now checks pivot 8 below the maximum
    * - DR-21
      - A node of zero range stops at depth 7, not at the leaf size: 1,536
        equal points and 512 far above end in 64 leaves of 24.
@@ -259,3 +262,49 @@ it. Test names are runs of the testbench (``+test=NAME``) and cases in
        (5,438 on the workload), and the estimate is only printed by the case
        generator.
      - ``workload`` prints ``tile_cycles``
+   * - DR-24
+     - At a bin width of 1 with no elected value, a preferred upper edge at
+       the maximum falls to the lower edge: a node of 21 points that starts
+       inside a row, 20 at x = 100 and one at 99 that no sample sees, splits
+       1 / 20 at 99, where release 1.3 took 100 and split 11 / 10.
+     - medium
+     - None in release 1.4. The edge choice is the base's, kept whole so
+       that ECO a fits its 382 of 400 cells, and only nodes whose lane 0
+       takes fewer than two samples of the value reach it.
+     - none; the case is worked in the model (run e09)
+   * - DR-25
+     - At a bin width of 1 the next value c + 1 is judged as if its own
+       points all went left: 1,352 points at x = 5 and 696 at 6 split
+       1,700 / 348 at 6, where c = 5 gives 676 / 1,372.
+     - serious
+     - None in release 1.4. Taking c + 1 only below the maximum mends this
+       node, but it cost about 26 gates, which ECO a's limit of 400 cells
+       did not leave (run e09). Nodes with further values above c + 1, such
+       as the case ``dup_unit``, split as the rule intends.
+     - none; the case is worked in the model (run e09)
+   * - DR-26
+     - At a bin width of 1 the lower edge is judged as if its own points
+       all went left: 20, 901, 615 and 512 points at x = 0 to 3 split
+       471 / 1,577 at 1, where bin m's own value gives 1,229 / 819.
+     - serious
+     - None in release 1.4. Without the lower edge, 1,200 points at the
+       maximum and 848 below (case ``tie_maximum``) would split 1,448 /
+       600 again, and the neighbours' own counts are not at the pivot.
+     - none; the case is worked in the model (run e09)
+   * - DR-27
+     - An elected value at one end of a wide bin that holds other values
+       too is estimated as if it held the whole bin: 574 points at x = 0,
+       860 over 1 to 127 and 614 over 128 to 2,000 split 287 / 1,761 at 0,
+       where the edge 127 gives about 30%.
+     - medium
+     - None in release 1.4. A bound from the vote count of c's own share
+       would need a multiplier that the limit does not leave.
+     - none; the case is worked in the model (run e09)
+   * - DR-28
+     - A node of at most 32 points that starts inside a row gives lane 0
+       one sample, so nothing is elected and its duplicates split at an
+       edge: 19 points at 500 with one at 488 and one at 518 split 20 / 1.
+     - medium
+     - None; release 1.3 does the same. The specification states it
+       (Sampling of ECO a).
+     - none; the case is worked in the model (run e09)

@@ -135,6 +135,44 @@ to S / 32 and the three ECOs were made again (run e07).
      - +18.1 ps, +1.5 ps
      - +18.0 ps, +1.5 ps
 
+Release 1.4
+-----------
+
+Release 1.4 changes ECO a's pivot again (specification, Pivot, rule 6 of the
+patched copy) on the unchanged base, so the three ECOs are made again in
+order (run e09). ECO a's new pivot flip-flops are ``u_pivot.elected_here``
+and ``u_pivot.value_nearer``, which ``eco/eco_a.ungated`` and ECO a's
+``[frozen]`` table list in place of release 1.3's two. Its value test and
+elected-value adder are written out as carry chains, and its edge choice is
+kept as a wire that the netlist comparison matches to the base. The fix
+stage of an ECO in all layers (``flow/eco_fix.tcl``) holds every cell of the
+revision before while it repairs, so the count takes no resized or moved
+cell of that revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (run r10)
+     - ECO a
+     - ECO b
+     - ECO c
+   * - gates and flip-flops added by the edit
+     - 347, 35
+     - 222, 3
+     - 11 spare gates wired
+   * - cells added, resized, moved (limit 400, ECO c 0)
+     - 382, 0, 0 (382)
+     - 227, 0, 0 (227)
+     - 0, 0, 0 (0)
+   * - cells removed, nets rerouted
+     - 12, 694
+     - 90, 672
+     - 0, 33
+   * - setup at SS, hold at FF
+     - +16.5 ps, +1.4 ps
+     - +16.5 ps, +1.4 psIMING
+     - +16.4 ps, +1.4 psIMING
+
 ECO c, section end marker
 -------------------------
 
@@ -263,21 +301,22 @@ Neither ECO adds or moves a port, and both await approval.
    * - new flip-flops
      - ``u_partition.tie_toggle``, the vote of ``u_sampler``
        (``candidate_offset``, ``candidate_bin``, ``candidate_votes``,
-       ``vote_restart``) and ``u_pivot.candidate_enough`` and
-       ``candidate_taken``, 34 on ``clk``, scan chains 5, 11, 12 and 13
+       ``vote_restart``) and ``u_pivot.elected_here`` and
+       ``value_nearer``, 35 on ``clk``
      - ``u_apb_regs.ctrl_leaf_size`` and ``u_cdc.pull_hold[1]`` on
        ``pclk``, scan chain 15, and ``u_cdc.cfg_word[1]`` on ``clk``, scan
        chain 9
    * - behaviour
      - Points equal to the pivot alternate between left and right in
        arrival order (in a reversed node from lane 7 down), starting left at
-       each node. Lane 0 of the sampler elects a value by majority vote, and
-       an elected value of bin m whose vote count ends at 2 or more and at
-       S / 32 or more (S samples) is the pivot, so the duplicates tie with
-       it and alternate. Otherwise the edge rules apply, and at a bin width
-       of 1 the pivot is bin m's own value, so a node of zero range splits
-       down to the leaf size or to depth 7 instead of becoming one leaf. The split value in the node
-       entry is the pivot. The tree and the point order of a tile can
+       each node. Lane 0 of the sampler elects a value by a vote of three
+       up and one down. An elected value of bin m is the pivot where its
+       split, estimated at the middle of the bin's prefix counts, is nearer
+       half than either edge's, so the duplicates tie with it and
+       alternate, and at a bin width of 1 the value after it stands in for
+       the upper edge. Otherwise the edge rules apply, so a node of zero
+       range splits down to the leaf size or to depth 7 instead of becoming
+       one leaf. The split value in the node entry is the pivot. The tree and the point order of a tile can
        therefore differ from the base revision's.
      - The leaf test compares with 16 or 32. The bit travels in the
        configuration word pulled at the tile start, so a tile is built with
@@ -300,10 +339,12 @@ copy of it in ``build/eco_X/source``.
      - model, cases and bench
      - documents
    * - ``eco/eco_a.patch``
-     - compare stage (tie-break toggle and prefix parity), sampler (majority
-       vote in lane 0), pivot (elected value, bin width 1)
+     - compare stage (tie-break toggle and prefix parity), sampler (vote in
+       lane 0), pivot (elected value and its estimated split, bin width 1)
      - tie-break and pivot rule in the model, the cases ``tie_maximum``,
-       ``dup_narrow``, ``dup_wide`` and ``dup_share``
+       ``dup_narrow``, ``dup_wide``, ``dup_share``, ``dup_half``,
+       ``late_minimum``, ``dup_minimum``, ``dup_maximum``, ``dup_unit`` and
+       ``lane_zero``
      - sampling, pivot, partition, leaf test, split value
    * - ``eco/eco_b.patch``
      - ``CTRL.LEAF_SIZE``, its bit in the pulled configuration word, the
@@ -335,7 +376,8 @@ Each target runs these steps:
 2. Compare its netlist with the netlist of the routed database of the
    revision before (``scripts/eco_netlist.py``), and write the edit list.
 3. Apply the edit list to a copy of that database (``flow/eco.tcl``).
-4. Repair what misses timing on the extracted wires (``flow/fix.tcl``).
+4. Repair what misses timing on the extracted wires, sizing and buffering
+   only the cells that the edit added (``flow/eco_fix.tcl``).
 5. Fill and write the GDS (``flow/finish.tcl``).
 6. Prove the final netlist equal to the patched RTL (``build/eco_X/equiv``).
 
@@ -376,7 +418,10 @@ ahead of it, so no chain end changes. Cells that no longer drive anything are
 removed. The changed nets are then routed by an incremental global route and
 the detailed router. The fix stage repairs only a side that misses, and
 repairs hold to zero slack, because any hold margin above zero pads hundreds
-of endpoints that already meet.
+of endpoints that already meet. It holds every cell of the revision before
+while it repairs, so that the count of changed cells takes no resized or
+moved cell of that revision. A miss that only such a cell could mend stays,
+and the sign-off's slack check then fails on it.
 
 Proof
 -----

@@ -9,6 +9,14 @@ base (``kdb``) with its spare cell clusters (floorplan notes, Spare cells)
 and ECO a, ECO b and ECO c (``kdb-eco_a``, ``kdb-eco_b``, ``kdb-eco_c``),
 which the ECO revisions document describes.
 
+Release 1.4 changes ECO a, and so ECO b and ECO c, in their pivot alone
+(the ECO revisions document, Release 1.4). Its base is release 1.3's, and
+the views of its ECO revisions were not made again, so the figures of the
+ECO revisions below are release 1.3's. Release 1.4's sign-off figures of
+the ECO revisions (run r10) differ from them by at most 1.6 ps in setup and
+0.1 ps in hold and port skew, and ECO a adds one flip-flop to its scan
+chains.
+
 Each figure below names the section of the Lemur-KDB specification or
 interface, or the run of the runs table, that it comes from. Build and
 sign-off figures of release 1.3 come from its release run r09: one

@@ -403,3 +403,25 @@ record of their own, linked in the first column.
      - 391 to 555 ECO cells before repair in nine trials, over 440 with
        repair where laid out, limit 400
      -
+   * - :doc:`e09 <e09-split-aware-pivot>`
+     - 6033569
+     - ECO a's split-aware pivot in 347 gates and 35 flip-flops; ECO a,
+       ECO b and ECO c made again, the ECO fix stage on added cells only
+     - +1.7 (ECO a, ECO b, flow), +1.6 (ECO c)
+     - 0
+     - +1.4
+     -
+     - 0 router markers
+     - 382, 225 and 0 ECO cells (ECO a, b, c)
+     -
+   * - :doc:`r10 <e09-split-aware-pivot>`
+     - 6033569
+     - sign-off of each revision in the development build with ``--record``
+       (ECO a, ECO b, ECO c), the base at bf5cd20: SIGNOFF PASS for all four
+     - +16.5 (ECO a), +16.5 (ECO b), +16.4 (ECO c)
+     - 0
+     - +1.4 (ECO a), +1.4 (ECO b, ECO c)
+     - 0
+     - 0
+     - 87,286, 87,423 and 87,423 placed (ECO a, b, c)
+     - frozen outline

@@ -81,8 +81,10 @@ Trial change
 ------------
 
 The change is kept as ``runs/e08-pivot-trial.patch`` (trial 3 below),
-which applies on top of ``eco/eco_a.patch`` (``patch -p1``), and
-``runs/e08-pivot-trial8.patch`` (trial 8) applies the same way. It changes the sampler, the pivot,
+which applies on top of ``eco/eco_a.patch`` as it stands at commit bf5cd20
+(``patch -p1``), and ``runs/e08-pivot-trial8.patch`` (trial 8) applies the
+same way. Neither is part of the build. Run e09 took trial 8's rule into
+ECO a. It changes the sampler, the pivot,
 the model, the case generator and the directed test's list:
 
 - The vote adds three for a sample equal to the candidate and takes one
@@ -198,16 +200,15 @@ is about 100 gates, and about 130 where it is registered a step earlier
 (trial 5). Its three operands (the two prefix counts and the group
 threshold, 33 bits) come from base registers that have only an inverted
 output, which costs an inverter a bit, and the rebuilt cone creates its
-adders and compares anew. Writing the test on the complements (trial 6)
-left the inverters in place. Keeping the base's edge choice as a wire did
-let the comparison match it to the base (trial 5), which took the edge
-compares out of the rebuilt cone, but the registered test grew by as much. The release's layout added 34 repair changes (30
-resized, 4 moved), so each trial would count well over the 400 of requirement 8,
-where release 1.3 counted 371.
-The trials were therefore not laid out, and ECO a, ECO b and ECO c stay
-those of release 1.3. Each trial also lists its new pivot flip-flops and
-``u_sampler.candidate_votes[8]`` in ``eco/eco_a.ungated`` in place of the
-release's two pivot flags.
+adders and compares anew. Writing the test on the complements (trial 6) left
+the inverters in place. Keeping the base's edge choice as a wire did let the
+comparison match it to the base (trial 5), which took the edge compares out
+of the rebuilt cone, but the registered test grew by as much. The release's
+layout added 34 repair changes (30 resized, 4 moved), so each trial would
+count well over the 400 of requirement 8, where release 1.3 counted 371.
+None of these trials was taken into the ECOs. Each trial also lists its new
+pivot flip-flops and ``u_sampler.candidate_votes[8]`` in
+``eco/eco_a.ungated`` in place of the release's two pivot flags.
 
 Trial 8 differs from trial 3 at a bin width of 1: the value comes from
 the upper edge or the elected value, the next value only below the
