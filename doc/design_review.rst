@@ -270,8 +270,11 @@ it. Test names are runs of the testbench (``+test=NAME``) and cases in
      - medium
      - None in release 1.4. The edge choice is the base's, kept whole so
        that ECO a fits its 382 of 400 cells, and only nodes whose lane 0
-       takes fewer than two samples of the value reach it.
-     - none; the case is worked in the model (run e09)
+       takes fewer than two samples of the value reach it. Run e10's trial
+       counts each sample twice at a bin width of 1 and splits the node
+       11 / 10, but the whole trial needs about 700 ECO cells.
+     - case ``small_maximum`` of run e10's trial patch, which fails alone
+       on the release 1.4 RTL
    * - DR-25
      - At a bin width of 1 the next value c + 1 is judged as if its own
        points all went left: 1,352 points at x = 5 and 696 at 6 split
@@ -280,8 +283,10 @@ it. Test names are runs of the testbench (``+test=NAME``) and cases in
      - None in release 1.4. Taking c + 1 only below the maximum mends this
        node, but it cost about 26 gates, which ECO a's limit of 400 cells
        did not leave (run e09). Nodes with further values above c + 1, such
-       as the case ``dup_unit``, split as the rule intends.
-     - none; the case is worked in the model (run e09)
+       as the case ``dup_unit``, split as the rule intends. Run e10's
+       trial gives 676 / 1,372 from the second count at a bin width of 1.
+     - case ``placed_two_values`` of run e10's trial patch, which fails
+       alone on the release 1.4 RTL
    * - DR-26
      - At a bin width of 1 the lower edge is judged as if its own points
        all went left: 20, 901, 615 and 512 points at x = 0 to 3 split
@@ -290,21 +295,29 @@ it. Test names are runs of the testbench (``+test=NAME``) and cases in
      - None in release 1.4. Without the lower edge, 1,200 points at the
        maximum and 848 below (case ``tie_maximum``) would split 1,448 /
        600 again, and the neighbours' own counts are not at the pivot.
-     - none; the case is worked in the model (run e09)
+       Run e10's trial gives 1,229 / 819 from the second count at a bin
+       width of 1.
+     - case ``placed_four_values`` of run e10's trial patch, which fails
+       alone on the release 1.4 RTL
    * - DR-27
      - An elected value at one end of a wide bin that holds other values
        too is estimated as if it held the whole bin: 574 points at x = 0,
        860 over 1 to 127 and 614 over 128 to 2,000 split 287 / 1,761 at 0,
        where the edge 127 gives about 30%.
      - medium
-     - None in release 1.4. A bound from the vote count of c's own share
-       would need a multiplier that the limit does not leave.
-     - none; the case is worked in the model (run e09)
+     - None in release 1.4. Run e10's trial counts the samples equal to
+       the value in all four lanes and takes it only where even its worst
+       split beats the edge, which gives 1,429 / 619 at 127 here and
+       1,128 / 920 on DR-18's placed tile at 16 bins.
+     - cases ``placed_wide_bin`` and ``placed_lane_zero`` of run e10's
+       trial patch, each failing alone on the release 1.4 RTL
    * - DR-28
      - A node of at most 32 points that starts inside a row gives lane 0
        one sample, so nothing is elected and its duplicates split at an
        edge: 19 points at 500 with one at 488 and one at 518 split 20 / 1.
      - medium
      - None; release 1.3 does the same. The specification states it
-       (Sampling of ECO a).
-     - none; the case is worked in the model (run e09)
+       (Sampling of ECO a). Run e10's trial votes over all four lanes and
+       splits the node 11 / 10 at 500.
+     - case ``small_middle`` of run e10's trial patch, which fails alone on
+       the release 1.4 RTL

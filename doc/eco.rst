@@ -170,8 +170,8 @@ cell of that revision.
      - 0, 33
    * - setup at SS, hold at FF
      - +16.5 ps, +1.4 ps
-     - +16.5 ps, +1.4 psIMING
-     - +16.4 ps, +1.4 psIMING
+     - +16.5 ps, +1.4 ps
+     - +16.4 ps, +1.4 ps
 
 ECO c, section end marker
 -------------------------

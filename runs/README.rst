@@ -425,3 +425,15 @@ record of their own, linked in the first column.
      - 0
      - 87,286, 87,423 and 87,423 placed (ECO a, b, c)
      - frozen outline
+   * - :doc:`e10 <e10-pivot-mend-trial>`
+     - 4607448 and the trial patch
+     - model, case generator, ECO a bench and netlist comparison of a trial
+       pivot; not laid out
+     -
+     -
+     -
+     -
+     -
+     - 49 flip-flops and 600 gates before the counters' second count, which
+       the comparison refuses
+     -

@@ -1,0 +1,219 @@
+e10: a measured pivot for ECO a, which needs far more than 400 cells
+===================================================================
+
+Cause
+-----
+
+Release 1.4's ECO a still splits some duplicate-heavy nodes far from half
+(design review, DR-24 to DR-28). Its split estimate treats the elected
+value as if it held all of bin m, since the value's own share of the
+samples is never counted. At a bin width of 1 it judges the next and the
+previous value as if their points all went one way, although the
+tie-break splits them. With no elected value at that width a preferred
+upper edge at the maximum falls to the lower edge, and the vote sees lane 0
+alone. Six tiles show the faults. In the four tiles of 2,048 points each
+group of addresses (lane 0's sample addresses 16j, the other sample
+addresses 16j + 2, 4 and 6, and the rest) holds fixed values in random
+order, so that the histogram and the vote depend only on the counts. The
+other two are right children of 21 points in tiles of 38.
+
+Rule
+----
+
+The trial changes the sampler, the pivot, the sequencer's bin width and
+the model (``runs/e10-pivot-mend-trial.patch``; it and the patch of the
+fourth form below apply on top of ``eco/eco_a.patch`` as it stands at
+commit 4607448 with ``patch -p1``, and neither is part of the build):
+
+- At a bin width of 1 each sample also counts in the bin after its own,
+  except lane 0's first sample of the node. A prefix count is then twice
+  the split that the value of its bin gives under the tie-break, so the
+  base's median and edge rule choose between the two values on either side
+  of half by their real splits, and the upper edge may be the maximum. The
+  total stays at 1,023 or below. Unit width needs a range of at most
+  BINS - 2, so that the second count finds a bin.
+- The vote runs over all four lanes, three up for a sample equal to the
+  candidate and one down for any other. When the count is zero, lane 0's
+  sample becomes the candidate and the other lanes of its row vote on it.
+  The samples equal to the candidate since it was taken are counted (E).
+- Above unit width the elected value of bin m is taken where even its
+  worst split is no farther from half than the preferred edge's. With
+  prefix counts x and y at bins m and m - 1 and S samples, its split lies
+  between y + E / 2 and x - E / 2, and both bounds pass when
+  E > 2 |x + y - S|. E must be at least 2, because a value seen once may be
+  the maximum with a single point, which the tie-break would send left
+  with all the others.
+
+Results in the model and on the RTL
+-----------------------------------
+
+``gen_cases.py`` passes all 53 cases at 16, 32 and 48 bins with the trial
+model, the six new ones among them. Each new case checks the split named
+below. The release 1.4 model fails each of them at 16 bins, and three of
+them at 48 bins, with the splits that the design review gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - tile
+     - release 1.4, 16 bins
+     - trial, 16 and 48 bins
+   * - ``placed_lane_zero``
+     - x = 0 at every address 16j, 1,000 over 3,000 to 4,095, 920 over
+       40,000 to 65,535
+     - 0: 64 / 1,984
+     - 4,095: 1,128 / 920
+   * - ``placed_two_values``
+     - 1,352 at x = 5 and 696 at 6, lane 0 all 5
+     - 6: 1,700 / 348
+     - 5: 676 / 1,372
+   * - ``placed_four_values``
+     - 20, 901, 615 and 512 at x = 0 to 3, lane 0 all 2
+     - 1: 471 / 1,577
+     - 2: 1,229 / 819
+   * - ``placed_wide_bin``
+     - 574 at x = 0, 860 over 1 to 127, 614 over 128 to 2,000, lane 0 all 0
+     - 0: 287 / 1,761
+     - 127: 1,429 / 619 (63: 1,019 / 1,029 at 48 bins)
+   * - ``small_maximum``
+     - 38 points, a right child of 20 at x = 100 and one unsampled 99
+     - 99: 1 / 20
+     - 100: 11 / 10
+   * - ``small_middle``
+     - as above with 19 at 500, 488 and 518
+     - 501: 20 / 1
+     - 500: 11 / 10
+
+Shuffled 16 times each at 16 and 48 bins, the six tiles of the last
+review and the second to fourth tiles above kept at least 35% of the root
+on the smaller side, except the two-value tile (33%, the most that any
+pivot gives it) and the wide-bin tile at 16 bins (30%, as its bin edge
+gives). On 300 random tiles with heavy duplicates (``dup``, 2,048 points)
+and 300 small ones of two to five values (``search``), nodes that split
+worse than 30% where a value allows 35% were counted against the three
+rules (the scripts are not committed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - set, bins
+     - release 1.3
+     - release 1.4
+     - trial
+   * - ``dup``, 16
+     - 1,263
+     - 1,210
+     - 991
+   * - ``search``, 16
+     - 398
+     - 353
+     - 285
+   * - ``dup``, 48
+     - 1,281
+     - 1,225
+     - 1,018
+   * - ``search``, 48
+     - 346
+     - 331
+     - 257
+
+Most of the trial's remaining cases are nodes of under 64 points, whose
+few samples misjudge them. No node of range above zero split one way in
+these sets or in the 44,000 small children of the review's one-way search.
+On 10 uniform tiles the output streams equal release 1.3's.
+
+On the trial RTL the ECO a bench passed all 16 items, and
+``bench_tile_cycles`` stayed 5,438. Each new tile alone in the directed
+test failed on the release 1.4 RTL at the node beat of the root or of the
+right child, whose low 16 bits hold the split value, and passed on the
+trial RTL (the release 1.4 bench with its own cases and the one new tile:
+15 of 16 items passed, the directed test failed):
+
+.. code-block:: text
+
+   ERROR at 3851.070 ns: tile placed_lane_zero, result beat 0 of 759 (node 0):
+     expected ... tdata ...ffff0000000000000100000008040fff
+     actual   ... tdata ...ffff0000000000000100000008040000
+   ERROR at 312.021 ns: tile small_maximum, result beat 2 of 17 (node 2):
+     expected ... tdata ...03e80064000003e800630c02a04418140064
+     actual   ... tdata ...03e80064000003e800630c02a04418140063
+
+Cost
+----
+
+The ECO flow's netlist comparison (``make build/eco_a/edits.tcl``) on the
+unchanged base gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - form
+     - flip-flops
+     - gates
+   * - release 1.4 ECO a (run e09)
+     - 35
+     - 347
+   * - trial, without the second count
+     - 49
+     - 600
+   * - the same, synthesized for area
+     - 49
+     - 592
+   * - release 1.4's lane 0 vote, E counted over four lanes, the trial's
+       value test, without the second count
+     - 48
+     - 581
+   * - candidate held in the pivot register while the node is sampled,
+       without the second count
+     - 35
+     - 438
+   * - the same with the lane 0 vote and one value test that reads the
+       registered preference
+     - 34
+     - 422
+
+In the first form the vote and E took about 290 gates, the value test 107
+and the pivot's value 57, and 162 of the 600 gates were inverters. The
+fourth form (``runs/e10-pivot-mend-compare.patch``, with the comparison's
+clock gate option below) drops the four comparators and the candidate
+register: while a node is sampled the pivot register holds the candidate,
+so that the partition's own compare stage, which the sample rows pass
+through, gives each sampled lane's equal flag, and a value that is taken
+simply stays in the register. The other lanes of the row in which a
+candidate is taken do not vote, so the maximum needs E of 2 or more and
+any other value 1. Its model passes the same 53 cases and the same
+shuffles, leaves 1,007 and 308 of the nodes counted above at 16 bins
+(1,037 and 265 at 48), and split no node one way in the small-child
+search. On its RTL the ECO a bench passed 15 of 16 items: the
+APB reset run failed once at one sweep position (``STATUS.TILES stays at 0,
+expected 1``), which was not looked into.
+
+With the second count the comparison stops: 60 of the 64 counters' clock
+gates must take a new enable, and the flow leaves every clock gate of the
+layout as it is. A trial option of the comparison (``--gate-enable``) lets
+a named register group's gate take a new enable, and finds the pivot
+register's, but its random patterns found only 6 of the 60 counter gates,
+since the sampler's shifter rarely gives a low bin under them. One AND-OR
+gate for each would give that enable from its own and the lower bin's, so
+the fourth form would come to about 540 cells before repair, against the
+limit of 400. Inverters are 133 of its 438 gates.
+
+The layout holds 1,208 spare cells, of which 9 clusters (36 inverters, 27
+NAND, 27 NOR, 9 each of XOR, AND-OR, AOI and OAI, 18 buffers and 9
+flip-flops) lie within 15 um of the sampler and pivot. A change built
+partly from them would count those as rewired, not added, as ECO c does,
+but the flow takes spares only in the metal-only ECO.
+
+Not done
+--------
+
+Neither form was laid out or proved equivalent. The specification and the
+ECO page were not changed, since the rule is not built. The 48-bin figures
+are the model's. Even the fourth form's edit exceeds the 400 cells that
+requirement 8 allows an ECO on the frozen layout, so release 1.4's ECO
+revisions stay as run r10 left them, and DR-24 to DR-28 stay open. What
+the forms show is where the cells go: each further step (the counters'
+clock gate enables in the comparison, the value test and the vote written
+smaller, and spare cells taken for the new gates near the sampler and
+pivot) must win part of the 140 cells by which the mend is over.
