@@ -203,7 +203,12 @@ The layout holds 1,208 spare cells, of which 9 clusters (36 inverters, 27
 NAND, 27 NOR, 9 each of XOR, AND-OR, AOI and OAI, 18 buffers and 9
 flip-flops) lie within 15 um of the sampler and pivot. A change built
 partly from them would count those as rewired, not added, as ECO c does,
-but the flow takes spares only in the metal-only ECO.
+but the flow takes spares only in the metal-only ECO. Placing the last
+form's 422 gates at the centre of what each connects to, and giving each
+the nearest free spare of its kind, about 59 of them find one within 20 um,
+74 within 30 um and 103 within 50 um, mostly inverters. That is not enough
+by itself, and a base with more spares in the band would need its own
+layout run.
 
 Not done
 --------
