@@ -187,7 +187,15 @@ shuffles, leaves 1,007 and 308 of the nodes counted above at 16 bins
 (1,037 and 265 at 48), and split no node one way in the small-child
 search. On its RTL the ECO a bench passed 15 of 16 items: the
 APB reset run failed once at one sweep position (``STATUS.TILES stays at 0,
-expected 1``), which was not looked into.
+expected 1``). The bench reads whether the tile has finished just before it
+pulses the APB reset, and when it has not it expects the finish push to
+arrive. Here the last beat came 0.3 ns after that read, inside the
+4-cycle pulse, and the reset cut the push. The interface page says that a
+tile in flight at an APB reset has its status arrive as usual, and gives no
+case for a push that meets the pulse, while the bench accepts a cut push
+only for a tile that finished before it. Whether the page, the bench or the
+RTL is at fault was not settled. The release 1.4 RTL's timing does not
+reach this window in the bench.
 
 With the second count the comparison stops: 60 of the 64 counters' clock
 gates must take a new enable, and the flow leaves every clock gate of the
