@@ -218,6 +218,15 @@ the nearest free spare of its kind, about 59 of them find one within 20 um,
 by itself, and a base with more spares in the band would need its own
 layout run.
 
+Spares also cost time. A trial stage of the all-layer ECO
+(``runs/e10-spare-trial.patch``, which applies to ``flow/eco.tcl`` of commit
+4607448) gives a new gate the nearest free spare of its kind within
+``ECO_SPARE_REACH`` um. On release 1.4's own ECO a edit (347 gates) it took
+66 spares within 30 um, and 26 within 12 um, but the fix stage, which sizes
+only added cells, then ended 556.6 ps and 65.7 ps short of setup at SS,
+where the same edit without spares closes at 0.0 ps. Spares would have to be
+kept off the paths that need the time.
+
 Not done
 --------
 
