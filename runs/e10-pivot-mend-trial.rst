@@ -1,5 +1,5 @@
 e10: a measured pivot for ECO a, which needs far more than 400 cells
-===================================================================
+====================================================================
 
 Cause
 -----
@@ -40,7 +40,7 @@ commit 4607448 with ``patch -p1``, and neither is part of the build):
   worst split is no farther from half than the preferred edge's. With
   prefix counts x and y at bins m and m - 1 and S samples, its split lies
   between y + E / 2 and x - E / 2, and both bounds pass when
-  E > 2 |x + y - S|. E must be at least 2, because a value seen once may be
+  ``E > 2 |x + y - S|``. E must be at least 2, because a value seen once may be
   the maximum with a single point, which the tie-break would send left
   with all the others.
 
