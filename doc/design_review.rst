@@ -272,7 +272,7 @@ it. Test names are runs of the testbench (``+test=NAME``) and cases in
        that ECO a fits its 382 of 400 cells, and only nodes whose lane 0
        takes fewer than two samples of the value reach it. Run e10's trial
        counts each sample twice at a bin width of 1 and splits the node
-       11 / 10, but the whole trial needs about 700 ECO cells.
+       11 / 10, but the whole trial needs at least 553 ECO cells.
      - case ``small_maximum`` of run e10's trial patch, which fails alone
        on the release 1.4 RTL
    * - DR-25

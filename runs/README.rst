@@ -435,6 +435,6 @@ record of their own, linked in the first column.
      -
      -
      -
-     - 49 flip-flops and 600 gates before the counters' second count, which
-       the comparison refuses
+     - 553 ECO cells in the smallest whole form (35 flip-flops, 518 gates),
+       against 400
      -

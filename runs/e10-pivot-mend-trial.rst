@@ -172,6 +172,10 @@ unchanged base gave:
        registered preference
      - 34
      - 422
+   * - candidate held in the pivot register, with the second count
+       (65,536 patterns, counters' clock gates edited)
+     - 35
+     - 518
 
 In the first form the vote and E took about 290 gates, the value test 107
 and the pivot's value 57, and 162 of the 600 gates were inverters. The
@@ -197,15 +201,20 @@ only for a tile that finished before it. Whether the page, the bench or the
 RTL is at fault was not settled. The release 1.4 RTL's timing does not
 reach this window in the bench.
 
-With the second count the comparison stops: 60 of the 64 counters' clock
-gates must take a new enable, and the flow leaves every clock gate of the
-layout as it is. A trial option of the comparison (``--gate-enable``) lets
-a named register group's gate take a new enable, and finds the pivot
-register's, but its random patterns found only 6 of the 60 counter gates,
-since the sampler's shifter rarely gives a low bin under them. One AND-OR
-gate for each would give that enable from its own and the lower bin's, so
-the fourth form would come to about 540 cells before repair, against the
-limit of 400. Inverters are 133 of its 438 gates.
+With the second count the comparison stops as it stands: 60 of the 64
+counters' clock gates must take a new enable, and the flow leaves every
+clock gate of the layout as it is. The fourth form's patch therefore
+carries three trial options of the comparison: ``--gate-enable`` lets a
+named register group's gate take a new enable, built where it can as one
+AND-OR gate of a new net, another gate's old enable and its own (the
+cheapest such net is taken), ``--one-hot`` drives register groups that the
+RTL keeps one-hot (the sampler's decoded shift) one-hot in the patterns,
+and more patterns make rare enables show. With random words the shifter
+rarely gave a low bin, and only 6 of the 60 counter gates were found. So
+run, the comparison found all 60 and the pivot register's gate, and the
+whole mend came to 35 flip-flops and 518 gates, 553 cells before repair
+against the limit of 400. Inverters are 133 of the 438 gates without the
+second count.
 
 The layout holds 1,208 spare cells, of which 9 clusters (36 inverters, 27
 NAND, 27 NOR, 9 each of XOR, AND-OR, AOI and OAI, 18 buffers and 9
@@ -238,4 +247,4 @@ revisions stay as run r10 left them, and DR-24 to DR-28 stay open. What
 the forms show is where the cells go: each further step (the counters'
 clock gate enables in the comparison, the value test and the vote written
 smaller, and spare cells taken for the new gates near the sampler and
-pivot) must win part of the 140 cells by which the mend is over.
+pivot) must win part of the 153 cells by which the mend is over.
