@@ -180,7 +180,7 @@ unchanged base gave:
 In the first form the vote and E took about 290 gates, the value test 107
 and the pivot's value 57, and 162 of the 600 gates were inverters. The
 fourth form (``runs/e10-pivot-mend-compare.patch``, with the comparison's
-clock gate option below) drops the four comparators and the candidate
+trial options below) drops the four comparators and the candidate
 register: while a node is sampled the pivot register holds the candidate,
 so that the partition's own compare stage, which the sample rows pass
 through, gives each sampled lane's equal flag, and a value that is taken
@@ -244,7 +244,10 @@ ECO page were not changed, since the rule is not built. The 48-bin figures
 are the model's. Even the fourth form's edit exceeds the 400 cells that
 requirement 8 allows an ECO on the frozen layout, so release 1.4's ECO
 revisions stay as run r10 left them, and DR-24 to DR-28 stay open. What
-the forms show is where the cells go: each further step (the counters'
-clock gate enables in the comparison, the value test and the vote written
-smaller, and spare cells taken for the new gates near the sampler and
-pivot) must win part of the 153 cells by which the mend is over.
+the forms show is where the cells go. The value test (110 gates), the
+pivot register's input (64) and the vote and E (about 130) are the largest
+parts, and a smaller form of each, spare cells kept off the paths that
+need the time, or a base layout with more spares in the band must win the
+153 cells by which the mend is over. The trial options of the comparison
+were run only on this form, and the edit that they gave was not checked
+by a proof.
