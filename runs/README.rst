@@ -427,10 +427,11 @@ record of their own, linked in the first column.
      - frozen outline
    * - :doc:`e10 <e10-pivot-mend-trial>`
      - 4607448 and the trial patch
-     - model, case generator, ECO a bench and netlist comparison of a trial
-       pivot, not laid out; release 1.4's ECO a laid out with spare gates
-       within 30 and 12 um, to the ECO fix stage
-     - -556.6, -65.7 (with spares)
+     - model, case generator, ECO a bench and netlist comparison of trial
+       pivots, the held-candidate form laid out and proved; release 1.4's
+       ECO a laid out with spare gates within 30 and 12 um, to the ECO fix
+       stage
+     - -496.0 (held candidate), -556.6 and -65.7 (with spares)
      -
      -
      -

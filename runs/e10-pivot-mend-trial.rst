@@ -216,6 +216,24 @@ whole mend came to 35 flip-flops and 518 gates, 553 cells before repair
 against the limit of 400. Inverters are 133 of the 438 gates without the
 second count.
 
+Laid out with ``make eco_a THREADS=4`` on the unchanged base, this edit
+ended EQUIVALENT in both proofs (paired with the base netlist and against
+the patched RTL), which checks the trial options on it. It missed setup
+at SS by 496.0 ps after the fix stage, on the path from the pivot register
+through the partition's comparator of lane 4 into the equal count:
+
+.. code-block:: text
+
+   Startpoint: u_pivot.pivot_value[9]$_DFFE_PP_
+   Endpoint: u_sampler.candidate_equal[4]$_DFFE_PP_
+    110   444 ^ u_pivot.pivot_value[9]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+    119   913 ^ _126526_/Y (AND5x1_ASAP7_75t_R)
+     41  1658 ^ eco_a_424/Y (AO32x1_ASAP7_75t_L)
+          -496   slack (VIOLATED)
+
+The comparator takes most of the cycle, so the equal flags would need a
+register before the count, and the vote would then act one row late.
+
 The layout holds 1,208 spare cells, of which 9 clusters (36 inverters, 27
 NAND, 27 NOR, 9 each of XOR, AND-OR, AOI and OAI, 18 buffers and 9
 flip-flops) lie within 15 um of the sampler and pivot. A change built
@@ -239,7 +257,7 @@ kept off the paths that need the time.
 Not done
 --------
 
-Neither form was laid out or proved equivalent. The specification and the
+Only the fourth form was laid out, and it misses setup. The specification and the
 ECO page were not changed, since the rule is not built. The 48-bin figures
 are the model's. Even the fourth form's edit exceeds the 400 cells that
 requirement 8 allows an ECO on the frozen layout, so release 1.4's ECO
@@ -248,6 +266,5 @@ the forms show is where the cells go. The value test (110 gates), the
 pivot register's input (64) and the vote and E (about 130) are the largest
 parts, and a smaller form of each, spare cells kept off the paths that
 need the time, or a base layout with more spares in the band must win the
-153 cells by which the mend is over. The trial options of the comparison
-were run only on this form, and the edit that they gave was not checked
-by a proof.
+153 cells by which the mend is over, and its timing must close. The trial
+options of the comparison were run only on this form.
