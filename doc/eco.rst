@@ -152,7 +152,7 @@ cell of that revision.
 .. list-table::
    :header-rows: 1
 
-   * - figure (run r10)
+   * - figure (runs r10 and r11)
      - ECO a
      - ECO b
      - ECO c
@@ -547,4 +547,9 @@ equal to the committed one.
 The release run r09 of release 1.3 (commit e8e04f1) gave SIGNOFF PASS with
 the release bars for ECO a, ECO b and ECO c, with the figures of the
 Release 1.3 section, and held each one's pin order equal to the committed
+one.
+
+The release run r11 of release 1.4 (commit 4607448) gave SIGNOFF PASS with
+the release bars for ECO a, ECO b and ECO c, with the figures of the
+Release 1.4 section, and held each one's pin order equal to the committed
 one.

@@ -10,12 +10,12 @@ and ECO a, ECO b and ECO c (``kdb-eco_a``, ``kdb-eco_b``, ``kdb-eco_c``),
 which the ECO revisions document describes.
 
 Release 1.4 changes ECO a, and so ECO b and ECO c, in their pivot alone
-(the ECO revisions document, Release 1.4). Its base is release 1.3's, and
-the views of its ECO revisions were not made again, so the figures of the
-ECO revisions below are release 1.3's. Release 1.4's sign-off figures of
-the ECO revisions (run r10) differ from them by at most 1.6 ps in setup and
-0.1 ps in hold and port skew, and ECO a adds one flip-flop to its scan
-chains.
+(the ECO revisions document, Release 1.4). Its base is release 1.3's. The
+figures of the ECO revisions below are release 1.3's. Release 1.4's release
+run r11 made the views of all four revisions again and checked them, and
+its sign-off figures of the ECO revisions differ from release 1.3's by at
+most 1.6 ps in setup and 0.1 ps in hold and port skew, and ECO a adds one
+flip-flop to its scan chains.
 
 Each figure below names the section of the Lemur-KDB specification or
 interface, or the run of the runs table, that it comes from. Build and

@@ -425,6 +425,18 @@ record of their own, linked in the first column.
      - 0
      - 87,286, 87,423 and 87,423 placed (ECO a, b, c)
      - frozen outline
+   * - :doc:`r11 <r11-release-1.4>`
+     - 4607448
+     - ``make signoff THREADS=4 SIGNOFF_FLAGS=--release`` of a clean
+       checkout: SIGNOFF PASS for all four revisions, own checks and views
+       checks passed
+     - +29.9 (base), +16.5 (ECO a, ECO b), +16.4 (ECO c)
+     - 0
+     - +1.5 (base), +1.4 (ECO a, b, c)
+     - 0
+     - 0
+     - 86,916, 87,286, 87,423 and 87,423 placed
+     - frozen outline
    * - :doc:`e10 <e10-pivot-mend-trial>`
      - 4607448 and the trial patch
      - model, case generator, ECO a bench and netlist comparison of trial
